@@ -1,0 +1,247 @@
+Huahine-SWR specification
+=========================
+
+Huahine-SWR is the 16-port SpaceWire routing switch of the spacecraft data-handling chip, built in IHP SG13G2 with a
+133.3 MHz core clock. It is made of four instances of one hardened partition, `swr_port_group` (`u_group0` to
+`u_group3`), and a crossbar top level, `swr_top`. Group g serves link ports 4g to 4g+3. What is seen at the ports and
+registers is given in doc/interface.rst. This document gives the design behind it: units, pipeline, flow control,
+clocks and resets, test, floorplan, power grid and clock tree.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - Unit
+     - Level
+     - Function
+   * - `swr_rx_port` (4)
+     - partition
+     - Link register, header decode, header deletion, discard, EEP insertion when the link stops
+   * - `swr_routing_table`
+     - partition
+     - One single-port 256x32 SRAM shared by the four decoders, broadcast write register, clearing after reset
+   * - `swr_input_buffer` (4)
+     - partition
+     - One two-port 256x16 SRAM holding 16 virtual output queues as linked segments, free list, credit release,
+       requests, header holding registers and a read scheduler for up to `PLANES` open paths
+   * - `swr_output_port` (4)
+     - partition
+     - Two-slot elastic buffer, character FIFO with stop and go levels, link transmit register, discard while the
+       link is stopped
+   * - `swr_crossbar_plane` (`PLANES`)
+     - top
+     - Bufferless 16x16 character multiplexer steered by the arbiters' locks, plane output registers, stop return
+   * - `swr_output_arbiter` (16)
+     - top
+     - 16 x `PLANES` requests, aged first, then high priority, round robin within a rank, one-cycle decision, lock
+       from header to EOP or EEP
+   * - `swr_ahb_slave`
+     - top
+     - AHB-Lite decode in the `hclk` domain and the bus bridge into the core domain
+   * - `swr_registers`
+     - top
+     - Configuration, status, counters and the routing table broadcast
+
+Wrappers hold every cell that is not plain logic: `swr_sram_2p` and `swr_sram_1p` (the SRAMs), `swr_clock_gate`
+(`sg13g2_slgcp_1`), `swr_synchroniser` (two flip-flops) and `swr_reset_synchroniser`. `PLANES` is set in `swr_pkg`.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Use
+     - Count
+     - Size (um)
+   * - `RM_IHPSG13_2P_256x16_c2_bm_bist`
+     - Input buffer, one character a word, port A writes and port B reads
+     - 16
+     - 420 x 137
+   * - `RM_IHPSG13_1P_256x32_c2_bm_bist`
+     - Routing table
+     - 4
+     - 417 x 119
+
+BIST inputs are tied inactive, byte masks are all ones, and `A_DLY` and `B_DLY` are tied to 1. Both macros take over
+5.1 ns from clock to read data at the slow corner, so read data is registered beside the macro and used in the next
+cycle. The two ports of the buffer SRAM never address the same word in one cycle, because a word is read only after
+its write has completed.
+
+Pipeline
+--------
+
+The header of a logically addressed packet passes these registers. Cycle n is the edge n cycles after the header was
+transferred at `rx`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+     - Level
+   * - 1
+     - Link register
+     - partition
+   * - 2
+     - Table address, in the SRAM (after up to three cycles behind the group's other ports)
+     - partition
+   * - 3
+     - Table data beside the macro
+     - partition
+   * - 4
+     - Output chosen, header held, character written, request at the spine edge
+     - partition
+   * - 5
+     - Arbiter decision, opposite the output's group
+     - top
+   * - 6
+     - Grant at the input's group
+     - partition
+   * - 7
+     - Header launched from its holding register
+     - partition
+   * - 8
+     - Plane output register, opposite the output's group
+     - top
+   * - 9
+     - Elastic buffer
+     - partition
+   * - 10
+     - FIFO
+     - partition
+   * - 11
+     - Link transmit register
+     - partition
+
+The header is transferred at `tx` at edge 12, 11 cycles after it was received. The four decoders of a group share
+one table port in a fixed rotation that starts at the port after the one served last, so a header waits at most three
+cycles, and the worst header takes 14 cycles against the limit of 15. Lookups take the table port ahead of broadcast
+writes, which wait in a one-entry register. A path-addressed header needs no lookup and is decoded in cycle 2. One
+cycle of margin is left for a spine register on the request to a far arbiter.
+
+Header holding. The header of the packet at the head of each request is kept in a register of its request slot, so
+that it is sent at grant without a buffer read. When a packet arrives at an empty queue, the header is taken from the
+write port at cycle 4. When the packet waits behind others, the header is read from the buffer while the request is
+set up.
+
+After the header, the read scheduler reads one character a cycle from the buffer, alternating between the open
+paths that are not stopped. A character read at edge r is in the data register at r+1, in the `fwd_` register at
+r+2, in the plane output register at r+3, in the elastic buffer at r+4 and in the FIFO at r+5.
+
+Input buffer
+------------
+
+The buffer holds C = 256 characters in 64 segments of 4 words. Each of the 16 virtual output queues is a linked list
+of segments, and free segments form a free list. A segment is taken from the free list when a character is written to
+a queue whose tail segment is full or which is empty, and is returned once its last character has been read. Space
+is counted in whole segments, because a partly filled tail segment can take characters of its own queue only.
+
+An input holds or requests at most one path to each output, and at most `PLANES` paths at once. A free request slot
+goes to the next queue, in rotation, whose head packet has its header stored and whose output the input does not
+already hold or request.
+
+Flow control
+------------
+
+Free space reserve. Credited characters that have not yet arrived can open new segments in up to 16 queues. The most
+segments that c characters can open is
+
+   R(c) = min(16, c) + floor((c - min(16, c)) / 4)
+
+because each queue that receives characters may need a new segment for its first one, and one more for every 4 after
+it. A character also must fit for the EEP that ends a packet cut by a stopped link.
+
+Release rule. With O the outstanding credit and F the free segments, a token is released when
+
+- O <= 48, and
+- F >= R(O + 8 + 1), and
+- the buffer is not held, or the packet arriving at the link holds an output.
+
+At O = 48 the reserve is R(57) = 26 segments, and at most R(65) = 28 segments are ever reserved, so the buffer can
+hold 36 full segments (144 characters) of packets that wait for busy outputs. O never exceeds 56, the seven FCTs that
+SpaceWire allows outstanding. After reset, with F = 64, seven tokens are released at once.
+
+Hold. The buffer enters its hold state when its used segments reach H = 32 (128 characters), and leaves it when they
+fall below L = 16 (64 characters). The hold is the upper and lower boundary of the elastic buffer flow control
+(Elastic Flow Control and Parallel Switch Design for SpaceWire Router, section 2): it stops credit well before the
+free-space rule would, so that one input with blocked outputs does not keep taking space in bursts, and its low
+boundary leaves 64 characters, 3.2 us at the link rate, to cover the time for a released token to bring characters.
+H must lie below 64 - R(57) = 38 segments, where the free-space rule stops credit anyway.
+
+Hold suspension. While the packet arriving at the link holds an output (it has been granted and its EOP or EEP has not
+yet been received), tokens follow the free-space rule alone. Without this, two inputs deadlock: each holds an output
+that the other's queued packets wait for, each packet still needs characters from its link, and both buffers are
+held above L.
+
+Request condition. A packet that is still arriving may request an output only while F >= R(O + 8 + 1). Once raised, a
+request is never withdrawn. This keeps one token of space free of other packets when the arriving packet is granted.
+Until its EOP arrives, every character that the input receives belongs to that packet and drains through its held
+output, so another token is always released and the packet always completes. A packet that has fully arrived can
+always complete once granted.
+
+Output FIFO. Each output has a two-slot elastic buffer followed by a FIFO of 16 characters. `out_stop` is asserted
+while the FIFO holds 8 or more characters and released when it holds fewer than 4. The stop takes three register
+stages to reach the read scheduler (`out_stop`, the top's stop register, `fwd_stop`), and characters read before it
+takes effect are still in the five-stage data pipeline, so at most 8 characters arrive after the FIFO reaches its stop
+level and 16 words cover them. The link takes a character at most every 6.67 cycles, and after a go a new character
+reaches the FIFO within 8 cycles, so 4 characters keep the link busy.
+
+Arbitration. Each request carries an age count of the decisions of its output that it has lost while waiting. At 31
+the request is aged and ranks above high priority, so a low-priority request waits at most 32 decisions of its output.
+Without ageing, an input whose two request slots wait for two overloaded outputs could never request a third,
+idle output.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Reaches
+   * - `clk`
+     - 7.5 ns (133.3 MHz)
+     - every register but the `hclk` side of the bus bridge
+   * - `hclk`
+     - 20 ns (50 MHz), asynchronous to `clk`
+     - `swr_ahb_slave`
+
+`rst_n` is asserted asynchronously and released through `swr_reset_synchroniser` in the top. The synchronised reset
+is distributed to the partitions as a timed signal. `hresetn` is synchronised in the same way for the `hclk` side.
+
+Bus bridge. The `hclk` side registers the address, write data and direction of a transfer in registers without reset,
+which are held until the core acknowledges, and raises a request level. The core side samples the request through a
+two-flop synchroniser, performs the access, and returns an acknowledge level through another. Each side is also
+cleared by the other side's reset, seen through a synchroniser, and applies that clear only when it is idle. The core
+side completes any request it has seen. The `hclk` side raises no new request until it has seen the core side's
+acknowledge fall. While the core is in reset, the `hclk` side answers transfers to core registers with ERROR.
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - `test_mode`
+     - `scan_en`
+     - Clocks
+   * - `func`
+     - 0
+     - 0
+     - `clk` 7.5 ns, `hclk` 20 ns
+   * - `shift`
+     - 1
+     - 1
+     - both 40 ns
+
+Every flip-flop is scanned. Chains never mix clock domains and never end on the first stage of a synchroniser.
+Each partition has two chains, and the top adds two `clk` chains and one `hclk` chain, eleven in all at the top's
+ports. Clock gates (`swr_clock_gate`) take `test_mode` on their test enable. With `test_mode` at 1 the reset
+synchronisers pass their reset input straight through, so shifted data never resets the core.
