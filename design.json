@@ -12,6 +12,7 @@
     "rtl/swr_input_buffer.sv",
     "rtl/swr_output_port.sv",
     "rtl/swr_port_group.sv",
+    "rtl/swr_request_age.sv",
     "rtl/swr_output_arbiter.sv",
     "rtl/swr_crossbar_plane.sv",
     "rtl/swr_ahb_slave.sv",
@@ -20,24 +21,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.5, "target_ns": 7.5},
-    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "swr_tb",
-    "files": ["tb/swr_tb.sv"],
+    "files": [
+      "tb/swr_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=credit",
+      "+test=deadlock",
+      "+test=arbitration",
+      "+test=link",
+      "+test=core_reset",
+      "+test=bus_reset",
+      "+test=registers"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/swr_model.py",
-  "macros": ["RM_IHPSG13_2P_256x16_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x16_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "swr_port_group"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/swr_top/config.mk", "sdc": ["constraints/swr_top.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/swr_top/config.mk",
+    "sdc": [
+      "constraints/swr_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -103,7 +103,9 @@ Link receive
 A character is transferred at a rising edge of `clk` at which `rx_valid` and `rx_ready` are both high. The switch can
 accept one character every cycle. `rx_ready` is low while the core is in reset, while the routing tables are being
 cleared after reset (256 cycles), while `link_running` of the port is low, and while the port is disabled in
-`PORT_ENABLE`. It is high otherwise. The codec must not drop `rx_valid` or change `rx_data` while `rx_valid` is high
+`PORT_ENABLE`. It also falls for a few cycles when headers arrive on the group's ports faster than the shared
+routing table serves them, because the decoder holds at most four characters behind a lookup. It is high
+otherwise. The codec must not drop `rx_valid` or change `rx_data` while `rx_valid` is high
 and `rx_ready` is low.
 
 Credit. `rx_credit` is a one-cycle pulse. Each pulse allows the codec to send one flow-control token (FCT) to the far
@@ -310,7 +312,8 @@ Registers are 32 bits wide at word addresses. Only word transfers (`hsize` = 2) 
      - Routing table entry n (0 to 255)
 
 Writes to `ID` and `LINK_STATUS` are ignored and answered OKAY. A write to `PORT_ENABLE` takes effect for headers that
-arrive after it completes. Disabling a port acts on its input and output as a falling `link_running` does.
+arrive after it completes. Disabling a port acts on its input and output as a falling `link_running` does, except
+that the outstanding credit O is kept, because the codec still holds it. Only a falling `link_running` clears O.
 
 A write to `PACKETS[p]` or `DISCARDS[p]` clears the counter whatever the data. When the core counts an event in the
 same cycle as the write, the write wins and the event is not counted. When a table read sets `table_mismatch` in

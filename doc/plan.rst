@@ -94,7 +94,7 @@ transferred at `rx`.
      - Table data beside the macro
      - partition
    * - 4
-     - Output chosen, header held, character written, request at the spine edge
+     - Output chosen, header held, request at the spine edge
      - partition
    * - 5
      - Arbiter decision, opposite the output's group
@@ -125,9 +125,10 @@ writes, which wait in a one-entry register. A path-addressed header needs no loo
 cycle of margin is left for a spine register on the request to a far arbiter.
 
 Header holding. The header of the packet at the head of each request is kept in a register of its request slot, so
-that it is sent at grant without a buffer read. When a packet arrives at an empty queue, the header is taken from the
-write port at cycle 4. When the packet waits behind others, the header is read from the buffer while the request is
-set up.
+that it is sent at grant without a buffer read. When a packet arrives at an empty queue and a slot is free, the
+header goes straight into the slot's holding register at cycle 4 and is never written to the buffer. Otherwise the
+character is written to the buffer at cycle 5, and the header is read back while its request is set up. Data
+characters are written at cycle 5, one cycle after the decode, to keep the write address off the decode path.
 
 After the header, the read scheduler reads one character a cycle from the buffer, alternating between the open
 paths that are not stopped. A character read at edge r is in the data register at r+1, in the `fwd_` register at
@@ -138,7 +139,8 @@ Input buffer
 
 The buffer holds C = 256 characters in 64 segments of 4 words. Each of the 16 virtual output queues is a linked list
 of segments, and free segments form a free list. A segment is taken from the free list when a character is written to
-a queue whose tail segment is full or which is empty, and is returned once its last character has been read. Space
+a queue whose tail segment is full or which is empty, and is returned once its last character has been read. A queue
+that is emptied returns its partly filled tail segment as well, so that idle queues hold no space. Space
 is counted in whole segments, because a partly filled tail segment can take characters of its own queue only.
 
 An input holds or requests at most one path to each output, and at most `PLANES` paths at once. A free request slot
@@ -162,9 +164,13 @@ Release rule. With O the outstanding credit and F the free segments, a token is 
 - F >= R(O + 8 + 1), and
 - the buffer is not held, or the packet arriving at the link holds an output.
 
-At O = 48 the reserve is R(57) = 26 segments, and at most R(65) = 28 segments are ever reserved, so the buffer can
-hold 36 full segments (144 characters) of packets that wait for busy outputs. O never exceeds 56, the seven FCTs that
-SpaceWire allows outstanding. After reset, with F = 64, seven tokens are released at once.
+Characters that have been accepted at `rx` but are not yet written count with O in the reserve. The free-space
+test is registered, so a token is released at most every second cycle, and the seven tokens after reset take 13
+cycles.
+
+At O = 48 the reserve is R(57) = 26 segments, the most that is ever reserved, so the buffer can hold 38 full
+segments (152 characters) of packets that wait for busy outputs. O never exceeds 56, the seven FCTs that
+SpaceWire allows outstanding.
 
 Hold. The buffer enters its hold state when its used segments reach H = 32 (128 characters), and leaves it when they
 fall below L = 16 (64 characters). The hold is the upper and lower boundary of the elastic buffer flow control
@@ -213,7 +219,10 @@ Clocks and resets
      - `swr_ahb_slave`
 
 `rst_n` is asserted asynchronously and released through `swr_reset_synchroniser` in the top. The synchronised reset
-is distributed to the partitions as a timed signal. `hresetn` is synchronised in the same way for the `hclk` side.
+is distributed to the partitions as a timed signal. `hresetn` is released on an `hclk` edge by the bus system, as
+AHB-Lite requires, so it resets the `hclk` side of the bridge directly and its release is timed as an AHB-Lite input
+(8 ns). A synchronised copy of it clears the crossing synchronisers and tells the core side of a bus reset. Using
+the synchronised copy for the `hclk` side would lose a transfer in the first cycle after `hresetn` rises.
 
 Bus bridge. The `hclk` side registers the address, write data and direction of a transfer in registers without reset,
 which are held until the core acknowledges, and raises a request level. The core side samples the request through a

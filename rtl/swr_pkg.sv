@@ -10,6 +10,7 @@ package swr_pkg;
   localparam int PLANES = 2;
   localparam int PLANE_BITS = (PLANES > 2) ? 2 : 1;
   localparam int REQUESTERS = PORTS * PLANES;
+  localparam int REQUESTER_BITS = $clog2(REQUESTERS);
 
   // Characters
   localparam int CHAR_BITS = 9;

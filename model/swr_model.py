@@ -1,0 +1,844 @@
+#!/usr/bin/env python3
+# Huahine-SWR reference model
+
+import argparse
+import pathlib
+import random
+import sys
+
+PORTS = 16
+EOP = 0x100
+EEP = 0x101
+ID_VALUE = 0x53575202
+
+ADDRESS_ID = 0x000
+ADDRESS_PORT_ENABLE = 0x004
+ADDRESS_STATUS = 0x008
+ADDRESS_LINK_STATUS = 0x00C
+ADDRESS_PACKETS = 0x100
+ADDRESS_DISCARDS = 0x140
+ADDRESS_TABLE = 0x400
+
+FLAG_MEASURE = 0x1
+FLAG_SOLO = 0x2
+FLAG_DELETED = 0x4
+FLAG_ALT_SHIFT = 4
+
+GENERATOR = "python3 model/swr_model.py generate tests/cases"
+
+
+def table_address(entry):
+    return ADDRESS_TABLE + 4 * entry
+
+
+def packets_address(port):
+    return ADDRESS_PACKETS + 4 * port
+
+
+def discards_address(port):
+    return ADDRESS_DISCARDS + 4 * port
+
+
+def encode(chars):
+    """Two hex digits for a data character, ! and the low eight bits for a control character."""
+    return "".join(f"!{c & 0xFF:02x}" if c & 0x100 else f"{c:02x}" for c in chars)
+
+
+def normalise(char):
+    if char & 0x100:
+        return EOP | (char & 1)
+    return char & 0xFF
+
+
+class Switch:
+    """Registers, routing and counters as seen at the ports."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.table = [0] * 256
+        self.port_enable = 0xFFFF
+        self.packets = [0] * PORTS
+        self.discards = [0] * PORTS
+
+    def enabled(self, port):
+        return (self.port_enable >> port) & 1 == 1
+
+    def read(self, address):
+        if address == ADDRESS_ID:
+            return ID_VALUE
+        if address == ADDRESS_PORT_ENABLE:
+            return self.port_enable
+        if address == ADDRESS_STATUS:
+            return 0x1
+        if ADDRESS_PACKETS <= address < ADDRESS_PACKETS + 4 * PORTS:
+            return self.packets[(address - ADDRESS_PACKETS) // 4]
+        if ADDRESS_DISCARDS <= address < ADDRESS_DISCARDS + 4 * PORTS:
+            return self.discards[(address - ADDRESS_DISCARDS) // 4]
+        if ADDRESS_TABLE <= address < ADDRESS_TABLE + 4 * 256:
+            return self.table[(address - ADDRESS_TABLE) // 4]
+        raise ValueError(f"no register at {address:#x}")
+
+    def write(self, address, data):
+        if address == ADDRESS_PORT_ENABLE:
+            self.port_enable = data & 0xFFFF
+        elif ADDRESS_PACKETS <= address < ADDRESS_PACKETS + 4 * PORTS:
+            self.packets[(address - ADDRESS_PACKETS) // 4] = 0
+        elif ADDRESS_DISCARDS <= address < ADDRESS_DISCARDS + 4 * PORTS:
+            self.discards[(address - ADDRESS_DISCARDS) // 4] = 0
+        elif ADDRESS_TABLE <= address < ADDRESS_TABLE + 4 * 256:
+            self.table[(address - ADDRESS_TABLE) // 4] = data & 0xFFFFFFFF
+        elif address not in (ADDRESS_ID, ADDRESS_STATUS, ADDRESS_LINK_STATUS):
+            raise ValueError(f"no register at {address:#x}")
+
+    def route(self, header):
+        """Return (output, delete, priority), output None for a discard."""
+        if header & 0x100:
+            return None, False, False
+        if header == 0 or 17 <= header <= 31:
+            return None, False, False
+        if header <= 16:
+            output = header - 1
+            if not self.enabled(output):
+                return None, False, False
+            return output, True, False
+        entry = self.table[header]
+        mask = entry & 0xFFFF & self.port_enable
+        if mask == 0:
+            return None, False, False
+        output = (mask & -mask).bit_length() - 1
+        return output, (entry >> 17) & 1 == 1, (entry >> 16) & 1 == 1
+
+    def receive(self, port, chars):
+        """Count a packet received at an input and return (output, delete, chars at the output)."""
+        output, delete, _ = self.route(chars[0])
+        if output is None:
+            self.discards[port] = (self.discards[port] + 1) & 0xFFFF
+            return None, False, None
+        self.packets[port] = (self.packets[port] + 1) & 0xFFFF
+        body = chars[1:] if delete else chars
+        return output, delete, [normalise(c) for c in body]
+
+
+class Case:
+    """One test: the commands the testbench runs and what it must see."""
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.seed = seed
+        self.rng = random.Random(seed)
+        self.switch = Switch()
+        self.stim = []
+        self.expect = []
+        self.discarded = []
+        self.counter_blocks = []
+        self.sequence = [0] * PORTS
+        self.pending_entries = set()
+        self.pending_outputs = set()
+        self.at_idle = True
+
+    # Characters
+    def marker(self, error=False):
+        return 0x100 | (self.rng.randrange(128) << 1) | (1 if error else 0)
+
+    def tag(self, port, sequence):
+        return [(port << 4) | (sequence >> 8), sequence & 0xFF]
+
+    # Traffic
+    def packet(self, port, header, length=8, terminator=EOP, flags=0, data=None):
+        """Queue a packet of a header, length data characters and a terminator; return its sequence number."""
+        sequence = self.sequence[port]
+        self.sequence[port] += 1
+        assert sequence < 4096 and length >= 2
+        body = self.tag(port, sequence)
+        if data is not None:
+            body += list(data)
+        body += [self.rng.randrange(256) for _ in range(length - len(body))]
+        chars = [header] + body[:length] + [self.marker(terminator == EEP)]
+        self.queue(port, sequence, chars, flags)
+        return sequence
+
+    def empty(self, port, terminator=EOP):
+        sequence = self.sequence[port]
+        self.sequence[port] += 1
+        self.queue(port, sequence, [self.marker(terminator == EEP)], 0)
+        return sequence
+
+    def queue(self, port, sequence, chars, flags):
+        output, delete, body = self.switch.receive(port, chars)
+        self.stim.append(f"P {port:x} {sequence:x} " + encode(chars))
+        self.at_idle = False
+        if not chars[0] & 0x100 and chars[0] >= 32:
+            self.pending_entries.add(chars[0])
+        if output is None:
+            self.discarded.append((port, sequence))
+            return
+        assert body[0] < 0x100, "a forwarded packet must start with a data character"
+        self.pending_outputs.add(output)
+        if delete:
+            flags |= FLAG_DELETED
+        self.expect.append((output, port, sequence, flags, body))
+
+    def packet_alternatives(self, port, entry, values, length=8):
+        """Queue a packet whose entry may hold either of two values; both outputs are expected."""
+        sequence = self.sequence[port]
+        self.sequence[port] += 1
+        chars = [entry] + self.tag(port, sequence)
+        chars += [self.rng.randrange(256) for _ in range(length - 2)] + [self.marker()]
+        self.stim.append(f"P {port:x} {sequence:x} " + encode(chars))
+        self.at_idle = False
+        saved = self.switch.table[entry]
+        for alternative, value in enumerate(values, start=1):
+            self.switch.table[entry] = value
+            output, delete, _ = self.switch.route(entry)
+            assert output is not None
+            body = chars[1:] if delete else chars
+            flags = (alternative << FLAG_ALT_SHIFT) | (FLAG_DELETED if delete else 0)
+            self.expect.append((output, port, sequence, flags, [normalise(c) for c in body]))
+        self.switch.table[entry] = saved
+        self.switch.packets[port] = (self.switch.packets[port] + 1) & 0xFFFF
+        return sequence
+
+    # Bus
+    def write(self, address, data):
+        if ADDRESS_TABLE <= address:
+            entry = (address - ADDRESS_TABLE) // 4
+            assert entry not in self.pending_entries, f"{self.name}: entry {entry} rewritten under traffic"
+        if address == ADDRESS_PORT_ENABLE:
+            assert self.at_idle, f"{self.name}: PORT_ENABLE written under traffic"
+        self.switch.write(address, data)
+        self.stim.append(f"W {address:x} {data:x}")
+
+    def read(self, address, mask=0xFFFFFFFF, value=None):
+        if value is None:
+            value = self.switch.read(address)
+        self.stim.append(f"R {address:x} {value & mask:x} {mask:x}")
+
+    def error(self, address, size=2, write=0, data=0):
+        self.stim.append(f"F {address:x} {size:x} {write:x} {data:x}")
+
+    def idle_transfer(self, address, trans):
+        self.stim.append(f"T {address:x} {trans:x}")
+
+    def unselected_write(self, address, data):
+        self.stim.append(f"U {address:x} {data:x}")
+
+    # Sequence
+    def idle(self):
+        self.stim.append("I")
+        self.pending_entries.clear()
+        self.pending_outputs.clear()
+        self.at_idle = True
+
+    def sync(self):
+        self.stim.append("H")
+        self.pending_entries.clear()
+
+    def delay(self, cycles):
+        self.stim.append(f"D {cycles:x}")
+
+    def stop(self, name, *args):
+        values = list(args) + [0] * (4 - len(args))
+        self.stim.append(f"S {name} " + " ".join(f"{v & 0xFFFFFFFF:x}" for v in values))
+
+    def counters(self):
+        block = len(self.counter_blocks)
+        self.counter_blocks.append(list(self.switch.packets) + list(self.switch.discards))
+        self.stim.append(f"C {block:x}")
+
+    def core_reset(self):
+        self.switch.reset()
+        self.pending_entries.clear()
+        self.pending_outputs.clear()
+        self.at_idle = True
+
+    def end(self):
+        self.stim.append("E")
+
+    # Files
+    def save(self, folder):
+        title = f"# Generated by {GENERATOR} (case {self.name}, seed {self.seed}); do not edit"
+        stim = [title] + self.stim
+        expect = [title]
+        for output, port, sequence, flags, body in sorted(self.expect, key=lambda e: e[0]):
+            expect.append(f"X {output:x} {port:x} {sequence:x} {flags:x} " + encode(body))
+        for port, sequence in self.discarded:
+            expect.append(f"N {port:x} {sequence:x}")
+        for block, values in enumerate(self.counter_blocks):
+            expect.append(f"K {block:x} " + " ".join(f"{v:x}" for v in values))
+        expect.append("E")
+        (folder / f"{self.name}.stim").write_text("\n".join(stim) + "\n")
+        (folder / f"{self.name}.expect").write_text("\n".join(expect) + "\n")
+
+
+def entry_value(mask, priority=False, delete=False, upper=0):
+    return (upper << 18) | (int(delete) << 17) | (int(priority) << 16) | (mask & 0xFFFF)
+
+
+# Sustained permutation traffic
+def case_workload():
+    case = Case("workload", 1)
+    case.stop("wait_ready")
+    target = [(port + 6) % PORTS for port in range(PORTS)]
+
+    # Headers are kept, so that every output carries as many characters as its input
+    for port in range(PORTS):
+        case.write(table_address(64 + port), entry_value(1 << target[port], port % 2 == 1))
+    for port in range(PORTS):
+        header = 64 + port
+        sent = 0
+        while sent < 600:
+            length = case.rng.randrange(40, 121)
+            case.packet(port, header, length)
+            sent += length + 2
+    case.stop("measure")
+    case.idle()
+    case.counters()
+    for port in range(PORTS):
+        case.read(table_address(64 + port))
+    case.end()
+    return case
+
+
+# Header latency without contention
+def case_latency():
+    case = Case("latency", 1)
+    case.stop("wait_ready")
+    for output in range(PORTS):
+        case.write(table_address(32 + output), entry_value(1 << output, output % 2 == 1))
+    case.stop("tx_always")
+
+    # Single headers to another group and to the same group
+    for port in range(PORTS):
+        for output in ((port + 9) % PORTS, port ^ 1):
+            case.packet(port, 32 + output, 3, flags=FLAG_MEASURE | FLAG_SOLO)
+            case.idle()
+
+    # Four headers in one cycle on the ports of one group
+    for group in range(4):
+        for outputs in ([(4 * group + 8 + k) % PORTS for k in range(4)],
+                        [4 * ((group + 1 + k) % 4) + k for k in range(4)]):
+            for k in range(4):
+                case.packet(4 * group + k, 32 + outputs[k], 3, flags=FLAG_MEASURE)
+            case.stop("simultaneous", 4)
+            case.idle()
+
+    # The same with a table write landing near the lookups
+    for offset in range(40):
+        group = offset % 4
+        outputs = [(4 * group + 5 + 3 * k) % PORTS for k in range(4)]
+        if outputs[0] == 15:
+            outputs = [(o + 1) % PORTS for o in outputs]
+        entry = 32 + outputs[0]
+        extra = 1 << (15 if offset % 2 else outputs[0] + 1)
+        value = entry_value((1 << outputs[0]) | extra, outputs[0] % 2 == 1, upper=offset)
+        case.switch.write(table_address(entry), value)
+        case.stop("table_write", entry, value, offset)
+        for k in range(4):
+            case.packet(4 * group + k, 32 + outputs[k], 3, flags=FLAG_MEASURE)
+        case.stop("simultaneous", 4)
+        case.idle()
+    case.counters()
+    for output in range(PORTS):
+        case.read(table_address(32 + output))
+    case.end()
+    return case
+
+
+def random_header(case, entries, hot):
+    roll = case.rng.random()
+    if roll < 0.30:
+        return case.rng.randrange(1, 17)
+    if roll < 0.40:
+        return case.rng.choice(hot) + 1
+    if roll < 0.75:
+        return case.rng.choice(entries)
+    if roll < 0.80:
+        return case.rng.choice([e for e in range(32, 256) if case.switch.table[e] == 0])
+    if roll < 0.85:
+        return 0
+    return case.rng.randrange(17, 32) if roll < 0.90 else None
+
+
+def random_traffic(case, ports, entries, hot, count):
+    for port in ports:
+        for _ in range(count):
+            header = random_header(case, entries, hot)
+            terminator = EEP if case.rng.random() < 0.15 else EOP
+            if header is None:
+                case.empty(port, terminator)
+                continue
+            length = case.rng.randrange(80, 200) if case.rng.random() < 0.04 else case.rng.randrange(2, 32)
+            case.packet(port, header, length, terminator)
+
+
+# Contention, addressing, discards and enables
+def case_random(seed):
+    case = Case(f"random_seed{seed}", seed)
+    rng = case.rng
+    case.stop("wait_ready")
+
+    # Fill part of the table
+    entries = rng.sample(range(32, 256), 48)
+    for entry in entries:
+        bits = rng.choice([1, 1, 2, 3])
+        mask = sum(1 << p for p in rng.sample(range(PORTS), bits))
+        if rng.random() < 0.1:
+            mask = 0
+        case.write(table_address(entry), entry_value(mask, rng.random() < 0.5, rng.random() < 0.5,
+                                                      rng.randrange(1 << 14)))
+    for entry in rng.sample(range(32), 4):
+        case.write(table_address(entry), rng.randrange(1 << 32))
+    used = [e for e in entries if case.switch.table[e] & 0xFFFF]
+
+    # Traffic with output stalls
+    hot = rng.sample(range(PORTS), 2)
+    case.stop("random_stall", 1)
+    random_traffic(case, range(PORTS), used, hot, 10)
+    case.stop("random_stall", 0)
+    case.idle()
+    case.counters()
+
+    # Two ports disabled
+    off = rng.sample(range(PORTS), 2)
+    case.write(ADDRESS_PORT_ENABLE, 0xFFFF0000 | (0xFFFF & ~((1 << off[0]) | (1 << off[1]))))
+    case.read(ADDRESS_PORT_ENABLE)
+    on = [p for p in range(PORTS) if p not in off]
+    for port in on:
+        for _ in range(4):
+            choice = rng.random()
+            if choice < 0.3:
+                header = rng.choice(off) + 1
+            elif choice < 0.6:
+                header = rng.choice([e for e in used if case.switch.table[e] & (1 << off[0] | 1 << off[1])] or used)
+            else:
+                header = rng.choice(used)
+            case.packet(port, header, rng.randrange(2, 30))
+    case.idle()
+    case.counters()
+    case.write(ADDRESS_PORT_ENABLE, 0xFFFF)
+
+    # Table writes under traffic
+    first, second = used[:len(used) // 2], used[len(used) // 2:]
+    random_traffic(case, range(PORTS), first, hot, 5)
+    for entry in second[:8]:
+        case.write(table_address(entry), entry_value(1 << rng.randrange(PORTS), rng.random() < 0.5, rng.random() < 0.5))
+    case.sync()
+    entry = first[0]
+    case.write(table_address(entry), entry_value(1 << rng.randrange(PORTS), False, True))
+    for group in range(4):
+        case.packet(4 * group + rng.randrange(4), entry, rng.randrange(2, 20))
+    random_traffic(case, range(PORTS), second[:8], hot, 3)
+    case.idle()
+    case.counters()
+
+    # Counter clears
+    for port in rng.sample(range(PORTS), 4):
+        case.write(packets_address(port), rng.randrange(1 << 32))
+        case.write(discards_address(port), 0)
+    random_traffic(case, range(PORTS), used, hot, 3)
+    case.idle()
+    case.counters()
+    for entry in entries[:12]:
+        case.read(table_address(entry))
+    case.read(ADDRESS_STATUS)
+    case.end()
+    return case
+
+
+# Credit limits and the partial-segment reserve
+def case_credit():
+    case = Case("credit", 1)
+    rng = case.rng
+    case.stop("check_tokens")
+    case.stop("wait_ready")
+
+    for stalled in ((3, 12), (7, 8)):
+        case.stop("stall", 1 << stalled[0] | 1 << stalled[1])
+        others = [p for p in range(PORTS) if p not in stalled]
+        for _ in range(2):
+            for port in range(PORTS):
+                for output in stalled:
+                    case.packet(port, output + 1, rng.randrange(16, 33))
+                for output in rng.sample(others, len(others)):
+                    case.packet(port, output + 1, rng.choice([2, 3]))
+        case.delay(2000)
+        case.stop("stall", 0)
+        case.idle()
+        case.counters()
+
+    # Every output held while every input sends
+    case.stop("stall", 0xFFFF)
+    for port in range(PORTS):
+        for _ in range(12):
+            case.packet(port, rng.randrange(1, 17), rng.choice([2, 3, 5, 9, 30]))
+    case.delay(1500)
+    case.stop("stall", 0)
+    case.idle()
+    case.counters()
+    case.end()
+    return case
+
+
+# Crossed queues and long packets
+def case_deadlock():
+    case = Case("deadlock", 1)
+    rng = case.rng
+    case.stop("wait_ready")
+    bound = 20000
+
+    # Both outputs busy, then each input sends a long packet to the other's queue's output
+    case.packet(2, 6, 250)
+    case.packet(3, 10, 250)
+    case.delay(60)
+    long_packets = []
+    for port, queued, other in ((0, 9, 5), (1, 5, 9)):
+        for _ in range(30):
+            case.packet(port, queued + 1, 3)
+        long_packets.append((port, case.packet(port, other + 1, 1000)))
+    for port, sequence in long_packets:
+        case.stop("bound", port, sequence, bound)
+    case.idle()
+    case.counters()
+
+    # A long packet ahead of the queued packets and another behind them
+    case.packet(2, 6, 250)
+    case.packet(3, 10, 250)
+    case.delay(60)
+    long_packets = []
+    for port, queued, other in ((0, 9, 5), (1, 5, 9)):
+        long_packets.append((port, case.packet(port, other + 1, 150)))
+        for _ in range(30):
+            case.packet(port, queued + 1, rng.choice([2, 3]))
+        long_packets.append((port, case.packet(port, other + 1, 300)))
+    for port, sequence in long_packets:
+        case.stop("bound", port, sequence, bound)
+    case.idle()
+    case.counters()
+
+    # One input whose queued packets wait for a stalled output
+    case.stop("stall", 1 << 9)
+    for _ in range(30):
+        case.packet(0, 10, 3)
+    sequence = case.packet(0, 6, 400)
+    case.stop("delivered", 0, sequence, bound)
+    case.stop("stall", 0)
+    case.idle()
+    case.counters()
+    case.end()
+    return case
+
+
+# Plane use and ageing
+def case_arbitration():
+    case = Case("arbitration", 1)
+    case.stop("wait_ready")
+
+    # Two packets for a stalled output, then one for an idle output
+    case.stop("stall", 1 << 13)
+    first = case.packet(0, 14, 200)
+    case.packet(0, 14, 10)
+    third = case.packet(0, 6, 10)
+    case.stop("delivered", 0, third, 3000)
+    case.stop("stall", 0)
+    case.stop("before", 0, third, 0, first)
+    case.idle()
+    case.counters()
+
+    # High-priority overload of outputs 0 and 1
+    case.write(table_address(100), entry_value(1 << 0, True))
+    case.write(table_address(101), entry_value(1 << 1, True))
+    case.write(table_address(102), entry_value(1 << 5, True))
+    for port, entry in ((1, 100), (2, 100), (4, 101), (5, 101)):
+        for _ in range(90):
+            case.packet(port, entry, 5)
+    case.delay(300)
+    low = {}
+    for output in (0, 1):
+        for k in range(3):
+            sequence = case.packet(3, output + 1, 6)
+            low.setdefault(output, sequence)
+    high = case.packet(3, 102, 6)
+    # Packets granted before the request can still start after it from the output FIFO
+    for output in (0, 1):
+        case.stop("ageing", 3, low[output], 30, 34)
+    case.stop("bound", 3, high, 8000)
+    case.idle()
+    case.counters()
+    case.end()
+    return case
+
+
+# Links stopping under traffic
+def case_link():
+    case = Case("link", 1)
+    case.stop("check_tokens")
+    case.stop("wait_ready")
+    case.write(table_address(60), entry_value(1 << 10))
+
+    # Input link stops mid-packet, after the header and while idle
+    case.packet(6, 11, 300)
+    case.stop("rx_drop", 6, 40, 600)
+    case.packet(6, 11, 20)
+    case.idle()
+    case.packet(6, 60, 100)
+    case.stop("rx_drop", 6, 1, 600)
+    case.packet(6, 11, 20)
+    case.idle()
+    case.stop("rx_drop_idle", 6, 300)
+    case.packet(6, 11, 20)
+    case.idle()
+
+    # Output link stops mid-packet and while idle
+    case.packet(7, 12, 500)
+    for _ in range(2):
+        case.packet(8, 12, 40)
+    case.stop("tx_drop", 11, 30, 200)
+    case.packet(7, 12, 40)
+    case.packet(8, 12, 40)
+    case.idle()
+    case.stop("tx_drop_idle", 11, 200)
+    case.packet(7, 12, 40)
+    case.idle()
+    case.counters()
+    case.end()
+    return case
+
+
+def mixed_traffic(case, ports, headers, count, lengths=(10, 80)):
+    for port in ports:
+        for _ in range(count):
+            case.packet(port, case.rng.choice(headers), case.rng.randrange(*lengths))
+
+
+# Core reset alone under traffic
+def case_core_reset():
+    case = Case("core_reset", 1)
+    rng = case.rng
+    case.stop("check_tokens")
+    case.stop("wait_ready")
+    case.write(table_address(50), entry_value(1 << 4, False, True))
+    case.write(table_address(51), entry_value(1 << 13, True, False))
+    headers = list(range(1, 17)) + [50, 51]
+
+    for hold in (30, 4):
+        mixed_traffic(case, range(PORTS), headers, 8, (10, 40))
+        case.stop("core_reset", 700, hold)
+        case.core_reset()
+        case.stop("check_tokens")
+        case.stop("wait_ready")
+        for address in (ADDRESS_ID, ADDRESS_PORT_ENABLE, ADDRESS_STATUS):
+            case.read(address)
+        for port in range(PORTS):
+            case.read(packets_address(port))
+            case.read(discards_address(port))
+        for entry in (50, 51, 200):
+            case.read(table_address(entry))
+
+        # Entries never written since the reset
+        for port in (1, 13, 6):
+            case.packet(port, 200, 10)
+        case.packet(9, 50, 10)
+        mixed_traffic(case, range(PORTS), list(range(1, 17)), 3)
+        case.idle()
+        case.counters()
+        case.write(table_address(50), entry_value(1 << 9, False, True))
+        for port in (0, 5, 10, 15):
+            case.packet(port, 50, rng.randrange(5, 30))
+        case.idle()
+        case.counters()
+    case.end()
+    return case
+
+
+# Bus reset alone, and core reset during a bus write
+def case_bus_reset():
+    case = Case("bus_reset", 1)
+    rng = case.rng
+    case.stop("wait_ready")
+    values = {entry: entry_value(1 << rng.randrange(PORTS), upper=rng.randrange(1 << 14)) for entry in range(70, 74)}
+    for entry, value in values.items():
+        case.write(table_address(entry), value)
+    old = entry_value(1 << 2, False, True, 0x1234)
+    new = entry_value(1 << 5, True, True, 0x2BCD)
+    case.write(table_address(74), old)
+
+    # Traffic that the bus resets must leave alone
+    for port, output in ((1, 3), (6, 7), (11, 13), (14, 15)):
+        for _ in range(16):
+            case.packet(port, output + 1, rng.randrange(30, 60))
+
+    # Bus reset during a table read, then a read or a write in the first cycle after it
+    for wait in range(6):
+        for delay in (0, 10):
+            timing = wait | delay << 8
+            case.stop("hreset_read", timing, 71, 72, values[72])
+            value = entry_value(1 << rng.randrange(PORTS), upper=timing)
+            case.switch.write(table_address(73), value)
+            case.stop("hreset_read_write", timing, 71, 73, value)
+    case.read(table_address(73))
+
+    # Bus reset around the core's capture of a table write, in steps of a quarter cycle
+    for wait in range(5):
+        for delay in (0, 5, 10, 15):
+            timing = wait | delay << 8
+            case.stop("hreset_write", timing, 74, old, new)
+            for port in (0, 4, 8, 12):
+                case.packet_alternatives(port, 74, (old, new), rng.randrange(4, 12))
+            case.idle()
+            case.write(table_address(74), old)
+    case.idle()
+    case.counters()
+
+    # Core reset during the data phase of a write
+    for wait in (0, 1, 3):
+        case.stop("core_reset_write", wait, ADDRESS_PORT_ENABLE if wait % 2 else table_address(80), 0x5A5A)
+        case.core_reset()
+        case.stop("wait_ready")
+        case.read(ADDRESS_PORT_ENABLE)
+        case.read(table_address(80))
+        case.read(table_address(74))
+        mixed_traffic(case, range(0, PORTS, 3), list(range(1, 17)), 2)
+        case.idle()
+        case.counters()
+    case.end()
+    return case
+
+
+# Register map and bus responses
+def case_registers():
+    case = Case("registers", 1)
+    rng = case.rng
+    case.stop("early")
+    case.stop("wait_ready")
+
+    # Reset values
+    case.read(ADDRESS_ID)
+    case.read(ADDRESS_PORT_ENABLE)
+    case.read(ADDRESS_STATUS)
+    case.read(ADDRESS_LINK_STATUS, value=0x0000FFFF)
+    for port in range(PORTS):
+        case.read(packets_address(port))
+        case.read(discards_address(port))
+    for entry in list(range(0, 256, 5)) + [255]:
+        case.read(table_address(entry))
+
+    # Read-only fields and stored bits
+    case.write(ADDRESS_ID, 0xFFFFFFFF)
+    case.read(ADDRESS_ID)
+    case.write(ADDRESS_LINK_STATUS, 0)
+    case.read(ADDRESS_LINK_STATUS, value=0x0000FFFF)
+    case.write(ADDRESS_STATUS, 0xFFFFFFFF)
+    case.read(ADDRESS_STATUS)
+    case.write(ADDRESS_PORT_ENABLE, 0xFFFFFFFF)
+    case.read(ADDRESS_PORT_ENABLE)
+    patterned = list(range(0, 32, 3)) + list(range(32, 256, 13))
+    for entry in patterned:
+        case.write(table_address(entry), rng.randrange(1 << 32))
+    for entry in patterned:
+        case.read(table_address(entry))
+
+    # Wrong size, unlisted address, idle and unselected transfers
+    case.error(ADDRESS_ID, size=0)
+    case.error(ADDRESS_STATUS, size=1)
+    case.error(ADDRESS_PORT_ENABLE, size=0, write=1, data=0)
+    case.error(ADDRESS_PORT_ENABLE, size=1, write=1, data=0)
+    case.error(table_address(1), size=3, write=1, data=0)
+    for address in (0x010, 0x0FC, 0x180, 0x1FC, 0x200, 0x3FC, 0x800, 0xC00, 0xFFC):
+        case.error(address)
+        case.error(address, write=1, data=0xFFFFFFFF)
+    case.idle_transfer(ADDRESS_PORT_ENABLE, 0)
+    case.idle_transfer(ADDRESS_PORT_ENABLE, 1)
+    case.unselected_write(ADDRESS_PORT_ENABLE, 0)
+    case.unselected_write(table_address(1), 0)
+    case.read(ADDRESS_PORT_ENABLE)
+    case.read(table_address(1))
+
+    # Effects of PORT_ENABLE
+    case.write(table_address(80), entry_value(1 << 2 | 1 << 6, False, True))
+    case.write(table_address(81), entry_value(1 << 9))
+    case.write(table_address(82), entry_value(1 << 2))
+    case.idle()
+    case.write(ADDRESS_PORT_ENABLE, 0xFFFF & ~(1 << 2 | 1 << 9))
+    case.read(ADDRESS_LINK_STATUS, value=0x0000FFFF)
+    for port in (0, 5, 10, 15):
+        for header in (3, 10, 80, 81, 82, 7):
+            case.packet(port, header, rng.randrange(3, 20))
+    case.idle()
+    case.counters()
+    case.write(ADDRESS_PORT_ENABLE, 0xFFFF)
+    for port in (2, 9, 4):
+        for header in (3, 10, 80, 81, 82):
+            case.packet(port, header, rng.randrange(3, 20))
+    case.idle()
+    case.counters()
+
+    # Counter clears racing counted packets
+    for _ in range(60):
+        case.packet(4, rng.randrange(1, 17), 3)
+        case.packet(5, 0, 3)
+    case.stop("clear_race", 4, 5)
+    case.idle()
+    case.write(packets_address(4), 0)
+    case.write(discards_address(5), 0)
+    case.counters()
+
+    # Table writes under traffic
+    case.write(table_address(90), entry_value(1 << 11))
+    case.write(table_address(91), entry_value(1 << 12, True))
+    for port in range(PORTS):
+        for _ in range(3):
+            case.packet(port, rng.choice([90, 91]), rng.randrange(4, 20))
+    for entry in range(92, 100):
+        case.write(table_address(entry), entry_value(1 << (entry - 92), upper=entry))
+    case.sync()
+    case.write(table_address(90), entry_value(1 << 14, False, True))
+    for group in range(4):
+        case.packet(4 * group + 1, 90, 8)
+    case.idle()
+    case.counters()
+    for entry in range(90, 100):
+        case.read(table_address(entry))
+
+    # Output lock and link state in LINK_STATUS
+    case.stop("stall", 1 << 4)
+    case.packet(0, 5, 100)
+    case.stop("locked", 4)
+    case.stop("stall", 0)
+    case.idle()
+    case.read(ADDRESS_LINK_STATUS, value=0x0000FFFF)
+    case.stop("link_status_down", 3)
+    case.read(ADDRESS_STATUS)
+    case.counters()
+    case.end()
+    return case
+
+
+CASES = [case_workload, case_latency, lambda: case_random(1), lambda: case_random(2), case_credit,
+         case_deadlock, case_arbitration, case_link, case_core_reset, case_bus_reset, case_registers]
+
+
+def generate(folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    for make in CASES:
+        case = make()
+        case.save(folder)
+        forwarded = len(case.expect)
+        print(f"{case.name}: {len(case.stim)} commands, {forwarded} expected packets, "
+              f"{len(case.discarded)} discards")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Huahine-SWR reference model and test case generator")
+    commands = parser.add_subparsers(dest="command", required=True)
+    command = commands.add_parser("generate", help="write the testbench's case files")
+    command.add_argument("folder", type=pathlib.Path)
+    arguments = parser.parse_args()
+    if arguments.command == "generate":
+        generate(arguments.folder)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,30 @@
+include = "signoff/swr_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/swr_top/results/ihp-sg13g2/swr_top/base/1_2_yosys.v"
+odb = "build/swr_top/results/ihp-sg13g2/swr_top/base/6_final.odb"
+gds = "build/swr_top/results/ihp-sg13g2/swr_top/base/6_final.gds"
+
+# Kit SRAMs inside the partitions
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Hardened port group partition
+[[macro]]
+name = "swr_port_group"
+lef = "build/views/swr_port_group.lef"
+gds = "build/swr_port_group/results/ihp-sg13g2/swr_port_group/base/6_final.gds"
+lib = { slow = "build/views/swr_port_group_slow.lib", typical = "build/views/swr_port_group_typ.lib", fast = "build/views/swr_port_group_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/swr_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/swr_top.shift.sdc"]
