@@ -192,22 +192,31 @@ module swr_input_buffer
 
   // Check the reserve a cycle ahead and skip the cycle after a token, which the check has not seen
   logic space_ok_q;
+  logic space_after_token_q;
+  logic request_space;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       space_ok_q <= 1'b0;
+      space_after_token_q <= 1'b0;
     end else begin
       space_ok_q <= RESERVE_BITS'(free_count) >= reserve_segments(reserved + RESERVE_BITS'(TOKEN_CHARS + 1));
+      space_after_token_q <= RESERVE_BITS'(free_count)
+                          >= reserve_segments(reserved + RESERVE_BITS'(2 * TOKEN_CHARS + 1));
     end
   end
 
   assign space_ok = space_ok_q && !rx_credit;
 
+  // Count the token of the last cycle for a request instead of skipping the cycle, so that a header stored just
+  // after a token still goes straight into its holding register
+  assign request_space = rx_credit ? space_after_token_q : space_ok_q;
+
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       queue_eligible[q] = !queue_empty[q]
                         && !queue_held[q]
-                        && (space_ok || !arriving_head || write_queue != PORT_BITS'(q));
+                        && (request_space || !arriving_head || write_queue != PORT_BITS'(q));
     end
   end
 
@@ -238,7 +247,7 @@ module swr_input_buffer
                    && store_first
                    && |(store_select & queue_empty & ~queue_held)
                    && |slot_free
-                   && space_ok;
+                   && request_space;
 
   // Start a header fetch for a waiting queue
   logic [PLANES-1:0]     fetch_free;
