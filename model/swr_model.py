@@ -566,8 +566,88 @@ def case_arbitration():
     case.stop("bound", 3, high, 8000)
     case.idle()
     case.counters()
+
+    round_robin_rounds(case)
+    repeat_after_grant(case)
+    ageing_rounds(case)
+    case.counters()
     case.end()
     return case
+
+
+# Seven requests held at once on each output, served in input order after the last grant. The second pass queues
+# each input's packets in the other order, so that its requests use the other plane.
+def round_robin_rounds(case):
+    rng = case.rng
+    for starts, reverse in (((0, 5, 3, 6), False), ((1, 4, 2, 7), True)):
+        for first, start in zip(range(0, PORTS, 4), starts):
+            outputs = [first + k for k in range(4)]
+            users = {output: [(start + 8 * (k % 2) + 4 * (k // 2) + m) % PORTS for m in range(8)]
+                     for k, output in enumerate(outputs)}
+            if reverse:
+                outputs.reverse()
+            case.stop("stall", sum(1 << output for output in outputs))
+            order = {}
+            for output in outputs:
+                order[output] = [(users[output][0], case.packet(users[output][0], output + 1, 30))]
+            case.delay(60)
+            for output in outputs:
+                for port in users[output][1:]:
+                    order[output].append((port, case.packet(port, output + 1, rng.choice([2, 3, 4]))))
+            case.delay(350)
+            case.stop("stall", 0)
+            for output in outputs:
+                for before, after in zip(order[output], order[output][1:]):
+                    case.stop("before", before[0], before[1], after[0], after[1])
+            case.idle()
+
+
+# An input granted an output requests it again on the same plane, because its other plane waits for a stalled output,
+# together with another input: the other input follows in the round robin
+def repeat_after_grant(case):
+    for outputs, held, repeat_of, other_of in ((range(8), 15, lambda o: o + 8, lambda o: o),
+                                              (range(8, 16), 0, lambda o: o - 8, lambda o: (o + 3) % 8 + 8)):
+        outputs = list(outputs)
+        case.stop("stall", 1 << held)
+        case.packet(other_of(outputs[1]), held + 1, 30)
+        case.delay(60)
+        for output in outputs:
+            case.packet(repeat_of(output), held + 1, 3)
+        case.delay(200)
+        for output in outputs:
+            case.packet(repeat_of(output), output + 1, 3)
+        case.delay(300)
+        pairs = []
+        for output in outputs:
+            pairs.append((other_of(output), case.packet(other_of(output), output + 1, 3)))
+            pairs.append((repeat_of(output), case.packet(repeat_of(output), output + 1, 3)))
+        case.stop("simultaneous", len(pairs))
+        case.delay(200)
+        for k in range(0, len(pairs), 2):
+            case.stop("before", pairs[k][0], pairs[k][1], pairs[k + 1][0], pairs[k + 1][1])
+        case.stop("stall", 0)
+        case.idle()
+
+
+# Low-priority requests on both planes of three inputs age under high-priority overload of six outputs
+def ageing_rounds(case):
+    rng = case.rng
+    for output in range(PORTS):
+        case.write(table_address(160 + output), entry_value(1 << output, True))
+    for waiters, outputs in (((7, 2, 12), (4, 9, 14, 0, 6, 11)),
+                             ((0, 5, 10), (3, 13, 8, 1, 15, 7))):
+        loaders = [port for port in range(PORTS) if port not in waiters]
+        rng.shuffle(loaders)
+        for k, output in enumerate(outputs):
+            for port in loaders[2 * k:2 * k + 2]:
+                for _ in range(22):
+                    case.packet(port, 160 + output, 5)
+        case.delay(200)
+        for k, port in enumerate(waiters):
+            for output in outputs[2 * k:2 * k + 2]:
+                sequence = case.packet(port, output + 1, 6)
+                case.stop("ageing", port, sequence, 30, 34)
+        case.idle()
 
 
 # Links stopping under traffic
@@ -691,6 +771,19 @@ def case_bus_reset():
     case.idle()
     case.counters()
 
+    # Bus reset during a table access that waits for the clearing after a core reset, then a read or a write in the
+    # first cycle after it
+    for wait, entry, next_entry in ((2, 75, 0), (3, 76, 77)):
+        case.idle()
+        case.stop("hreset_clearing", wait, entry, next_entry, 0x0BAD_0000 | next_entry)
+        case.core_reset()
+        if next_entry:
+            case.switch.write(table_address(next_entry), 0x0BAD_0000 | next_entry)
+        case.stop("wait_ready")
+        case.read(table_address(entry))
+        case.read(table_address(next_entry))
+        case.read(ADDRESS_ID)
+
     # Core reset during the data phase of a write
     for wait in (0, 1, 3):
         case.stop("core_reset_write", wait, ADDRESS_PORT_ENABLE if wait % 2 else table_address(80), 0x5A5A)
@@ -766,6 +859,19 @@ def case_registers():
         for header in (3, 10, 80, 81, 82, 7):
             case.packet(port, header, rng.randrange(3, 20))
     case.idle()
+    case.counters()
+
+    # Every input sends path and logical addresses for disabled ports
+    for off in ((2, 9), (4, 13), (0, 15)):
+        case.write(ADDRESS_PORT_ENABLE, 0xFFFF & ~(1 << off[0] | 1 << off[1]))
+        case.write(table_address(83), entry_value(1 << off[0] | 1 << off[1]))
+        for port in range(PORTS):
+            if port in off:
+                continue
+            target = (port + 5) % PORTS if (port + 5) % PORTS not in off else (port + 6) % PORTS
+            for header in (off[0] + 1, off[1] + 1, 83, target + 1):
+                case.packet(port, header, rng.randrange(2, 6))
+        case.idle()
     case.counters()
     case.write(ADDRESS_PORT_ENABLE, 0xFFFF)
     for port in (2, 9, 4):

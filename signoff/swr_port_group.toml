@@ -63,3 +63,10 @@ output_ns = [0.0, 11.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
+
+# Scan chains are stitched in layout, and test mode serves only scan shift
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement, and test_mode only opens the clock gates and bypasses the reset synchronisers for shift"

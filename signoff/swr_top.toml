@@ -28,3 +28,10 @@ sdc = ["constraints/swr_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/swr_top.shift.sdc"]
+
+# Scan chains are stitched in layout, and test mode serves only scan shift
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement, and test_mode only opens the clock gates and bypasses the reset synchronisers for shift"

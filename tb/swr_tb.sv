@@ -1294,9 +1294,10 @@ module swr_tb;
       if (expect_state[first] != DELIVERED || expect_state[second] != DELIVERED)
         fail("ordering check on packets that were not delivered");
       else if (expect_tx_start[first] >= expect_tx_end[second])
-        fail($sformatf("R8: packet of input %0d sequence %0d for idle output %0d started at %0d, %s %0d finished at %0d",
+        fail($sformatf("order: packet of input %0d sequence %0d at output %0d started at %0d, %s %0d sequence %0d %s %0d %s %0d",
                        expect_port[first], expect_sequence[first], expect_output[first], expect_tx_start[first],
-                       "after output", expect_output[second], expect_tx_end[second]));
+                       "after the packet of input", expect_port[second], expect_sequence[second], "at output",
+                       expect_output[second], "finished at", expect_tx_end[second]));
     end
     before_first.delete();
     before_second.delete();
@@ -1537,6 +1538,8 @@ module swr_tb;
       step_hreset_read(int'(a[7:0]), real'(a[15:8]), int'(b), int'(c), 32'(d), 1);
     else if (name == "hreset_write")
       step_hreset_write(int'(a[7:0]), real'(a[15:8]), int'(b), 32'(c), 32'(d));
+    else if (name == "hreset_clearing")
+      step_hreset_clearing(int'(a), int'(b), int'(c), 32'(d));
     else if (name == "core_reset_write")
       step_core_reset_write(int'(a), 12'(b), 32'(c));
     else if (name == "early")
@@ -1778,6 +1781,43 @@ module swr_tb;
                    pick == 1 ? "old" : "new",
                    request_aborted[first] ? " (transfer abandoned)" : ""));
     ahb_read_expect(ADDRESS_STATUS, 32'h1, 32'h3, "(table_mismatch after a bus reset during a table write)");
+  endtask
+
+  // Reset the bus side while a table read waits for the clearing after a core reset. The first transfer after
+  // hresetn must wait until the core side is idle and then be answered normally.
+  task automatic step_hreset_clearing(int wait_cycles, int entry, int next, logic [31:0] value);
+    int release_id;
+    int first;
+    int second;
+    bit error;
+    logic [31:0] data;
+    bit ready;
+    core_reset_assert();
+    tick(10);
+    release_id = ahb_submit(REQUEST_RELEASE, 0, 0, 0);
+    ahb_wait(release_id);
+    ready = 0;
+    for (int i = 0; i < 40 && !ready && !failed; i++) begin
+      ahb_transfer(ADDRESS_ID, 0, 0, error, data);
+      ready = !error;
+    end
+    if (!ready)
+      fail("AHB: ERROR responses for 40 transfers after the core reset ended");
+    if (cycle > rise_cycle + CLEAR_CYCLES - 100)
+      fail("bench: the table clearing is too far on for a bus reset during it");
+    first = ahb_submit(REQUEST_TRANSFER, table_address_of(entry), 0, 0, 3'd2, 2'b10, 1, wait_cycles);
+    if (next == 0)
+      second = ahb_submit(REQUEST_TRANSFER, ADDRESS_ID, 0, 0);
+    else
+      second = ahb_submit(REQUEST_TRANSFER, table_address_of(next), 1, value);
+    ahb_wait(second);
+    note($sformatf("bus reset %0d cycles into a table read during the clearing, next transfer answered at %0d",
+                   wait_cycles, cycle - rise_cycle));
+    if (request_error[second])
+      fail($sformatf("R6: %s in the first cycle after hresetn: ERROR response", next == 0 ? "read" : "write"));
+    else if (next == 0 && request_rdata[second] != ID_VALUE)
+      fail($sformatf("R6: read of ID in the first cycle after hresetn returned %08h, expected %08h",
+                     request_rdata[second], ID_VALUE));
   endtask
 
   task automatic step_core_reset_write(int wait_cycles, logic [11:0] address, logic [31:0] value);
