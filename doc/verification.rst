@@ -58,7 +58,9 @@ Runs
        stalled output, each within a bound
    * - `arbitration`
      - An idle output starts while a busy one is held (R8), and a low-priority request is served under high-priority
-       overload (S4)
+       overload (S4). Seven requests held on each output are granted in input order after the last grant, on both
+       planes. An input that asks again for an output it was just granted, together with another input, follows that
+       input. Low-priority requests of six inputs on both planes age under high-priority overload of twelve outputs.
    * - `link`
      - `link_running` falling mid-packet on an input (EEP) and on an output (rest dropped, next packet whole), and no
        credit while the link is down (S1)
@@ -67,10 +69,13 @@ Runs
        every table entry cleared in all partitions (S6)
    * - `bus_reset`
      - `hresetn` during table reads and writes, then a read or write in the first cycle after (R6, S5). The entry
-       must read old or new in all partitions, never a mixture. `rst_n` during a write's data phase.
+       must read old or new in all partitions, never a mixture. `rst_n` during a write's data phase. `hresetn`
+       during a table read that waits for the clearing after a core reset, then a read of `ID` or a table write in
+       the first cycle after it.
    * - `registers`
      - Reset values, read-only and stored bits, ERROR cases, `PORT_ENABLE`, counter clears under traffic,
-       `LINK_STATUS`
+       `LINK_STATUS`. Path and logical addresses for three pairs of disabled ports from every enabled input, with
+       counters.
 
 Results
 -------
@@ -91,4 +96,37 @@ Not covered
 - The exact count of 31 lost decisions before a request is aged. Packets granted earlier can still leave from the
   output FIFO, so 30 to 34 packets are accepted.
 - A path-addressed packet of only a header and an EOP, which leaves as a lone EOP. The model never generates one.
-- Scan shift, which has its own simulation of the scanned netlist.
+- Scan shift, which needs its own simulation of the scanned netlist. That simulation is not written yet.
+
+Mutants
+-------
+
+The mutant check of `signoff` (`--only mutants` on `swr_top`, 14 minutes on 8 cores) catches 24 of 30 mutants over
+all modules, against 26 required, and 15 of 20 in control logic (14 required). The survivors and what is known of
+each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Status
+   * - Round-robin comparator of one requester of output 13
+     - Not caught. The order test covers one requester per output, and this fault needs a particular requester to
+       be granted and ask again on its other plane. Covering all sixteen inputs per output does not fit the time
+       budget of the bench.
+   * - Lock release on an end marker without valid, output 7
+     - Not caught. The plane output data is zero whenever its valid bit is low, so the fault is thought to be
+       unobservable, but the proof did not finish.
+   * - Request condition of a still-arriving packet, input 11
+     - Not caught. The crossed-queue deadlock case on input 11 with four output pairs passed under this mutant.
+       A test that reaches it is still missing.
+   * - Second slot of the elastic buffer, output 10
+     - Not caught. By the stop level of 8, at most 8 characters in flight and the FIFO of 16, the slot is thought
+       never to be used, but this is not proved.
+   * - `port_enable` of a partition without reset, and one further register without reset
+     - Not caught. Both reload every cycle during reset, so they are thought to be unobservable.
+   * - Control: an age counter's clear, a segment link's clock-gate enable, the output's drop logic after a link
+       stop, the free-list push of one buffer, and one set aside in an earlier draw
+     - Not caught. Link stops mid-packet on every output and repeated full fill and drain of every buffer are the
+       tests still to add.
