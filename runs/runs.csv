@@ -4,3 +4,11 @@ swr_port_group_place_1,swr_port_group,resize before timing repair,-8.361,-12100.
 swr_port_group_place_2,swr_port_group,global place,,,,,,,"708 open supply pins of port buffers, fixed by global_connect; halo check moved to detailed placement"
 swr_port_group_synth_2,swr_port_group,synth,,,,,,464696,"26,412 logic cells without buffers (4,938 flops, 458 clock gates), 2,876 buffers"
 swr_port_group_place_3,swr_port_group,detail place,-0.174,-4.833,,,,550580,"slow corner, functional, placement parasitics; 31,886 cells, 54.7% utilization, chains 2 x 2,469"
+swr_top_synth_1,swr_top,synth,,,,,,373859,"35,945 cells with 1,962 buffers that the flow removes (33,983 logic cells, 1,376 flops); top's RTL as first elaborated, typical area"
+swr_top_place_1,swr_top,detail place,-0.731,-2.96,,0.249,,,"DPL-0036 on 716 cells; L core with rows in the foot, density 0.60; provisional partition views"
+swr_top_place_2,swr_top,global place,,,,,,,"GPL-0307 and GPL-0301 with regions; core made the left arm, channel rows removed after global placement"
+swr_top_place_3,swr_top,global place,,,,,,,"GPL-0307 in routability mode, 34% of tiles overflowed in the spine; routability mode off"
+swr_top_place_4,swr_top,detail place,-1.076,-126.252,,0.099,,,"partition timed by its budgets; regions dropped before legalisation; link budgets of the levels do not add up"
+swr_top_place_5,swr_top,detail place,-0.041,-0.166,0.086,0.099,,373752,"views of the placed partition; 34,990 cells, 48.4% of the spine; hold at fast with ideal clocks"
+swr_top_place_6,swr_top,detail place,-0.142,-0.727,,,,,"1 ns slew limit: 5,018 buffers from repair_design; reverted"
+swr_top_place_7,swr_top,detail place,-0.062,-0.147,0.083,0.098,,373235,"rebuffer chains removed after setup repair; 34,895 cells, 48.3% of the spine; views of the placed partition"

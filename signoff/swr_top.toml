@@ -2,6 +2,9 @@ include = "signoff/swr_top.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+views = "build/swr_top/partition_views"
+
 [files]
 synth = "build/swr_top/results/ihp-sg13g2/swr_top/base/1_2_yosys.v"
 odb = "build/swr_top/results/ihp-sg13g2/swr_top/base/6_final.odb"
@@ -17,9 +20,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # Hardened port group partition
 [[macro]]
 name = "swr_port_group"
-lef = "build/views/swr_port_group.lef"
+lef = "$views/swr_port_group.lef"
 gds = "build/swr_port_group/results/ihp-sg13g2/swr_port_group/base/6_final.gds"
-lib = { slow = "build/views/swr_port_group_slow.lib", typical = "build/views/swr_port_group_typ.lib", fast = "build/views/swr_port_group_fast.lib" }
+lib = { slow = "$views/swr_port_group_slow.lib", typical = "$views/swr_port_group_typ.lib", fast = "$views/swr_port_group_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -35,3 +38,29 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after global placement, and test_mode only opens the clock gates and bypasses the reset synchronisers for shift"
+
+# Chain ports, which the locked limits leave out
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Link and bus ports in scan shift, at the budgets of functional mode
+[[timing.port]]
+name = ["rx_*", "tx_*", "link_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = ["h*"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]

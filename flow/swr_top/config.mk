@@ -1,0 +1,59 @@
+# Switch top level
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME = swr_top
+export DESIGN_NICKNAME = swr_top
+export NUM_CORES = 4
+
+export TOP_FLOW := $(FLOW_ROOT)/swr_top
+SCAN_FLOW := $(FLOW_ROOT)/scan
+
+# Partition abstract: LEF and Liberty at both corners
+PARTITION_VIEWS ?= $(REPOSITORY)/build/swr_top/partition_views
+export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/swr_port_group.lef
+export ADDITIONAL_SLOW_LIBS += $(PARTITION_VIEWS)/swr_port_group_slow.lib
+export ADDITIONAL_FAST_LIBS += $(PARTITION_VIEWS)/swr_port_group_fast.lib
+
+# Synthesis: the partition is a black box, and the top keeps its hierarchy so that the floorplan finds each output's
+# arbiter by name
+export VERILOG_FILES = $(REPOSITORY)/rtl/swr_pkg.sv \
+  $(filter-out %/swr_pkg.sv,$(sort $(wildcard $(REPOSITORY)/rtl/*.sv)))
+export SDC_FILE = $(REPOSITORY)/constraints/swr_top.func.sdc
+export SYNTH_BLACKBOXES = swr_port_group
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_canonicalize.tcl
+
+# Floorplan: L outline, partitions and pins from floorplan.py, tracks on the cells' grid
+export FLOORPLAN_DIR ?= $(REPOSITORY)/build/swr_top/floorplan
+-include $(FLOORPLAN_DIR)/floorplan.mk
+export FOOTPRINT_TCL = $(TOP_FLOW)/footprint.tcl
+export MAKE_TRACKS = $(TOP_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+
+# Floorplan: scan flops before the grid, then the arbiter regions, sized for this density
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
+export SCAN_SWAP_TCL = $(SCAN_FLOW)/scan_swap.tcl
+export SPINE_REGION_DENSITY = 0.55
+
+# Floorplan: rows cut under the partitions, grid of the top joined to the partitions' pins
+export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/post_pdn.tcl
+
+# Placement: the spine holds the top's cells near half its area, and with the placer's padding near 0.6
+export PLACE_DENSITY = 0.72
+
+# The global router's estimate overflows in the spine, where every request and character bus runs its full length,
+# and the routability mode then inflates the arbiter regions until the placer diverges. Placement follows wire
+# length alone, and congestion is judged at global routing.
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# Placement: the top's three chains stitched and the channel rows removed after global placement, setup repaired
+# before legalisation
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
+export SCAN_STITCH_TCL = $(SCAN_FLOW)/scan_stitch.tcl
+export SCAN_CHAINS = clk 8 9 hclk 10
+export POST_RESIZE_TCL = $(TOP_FLOW)/repair_timing.tcl
+export TNS_END_PERCENT = 100
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/pre_detail_place.tcl

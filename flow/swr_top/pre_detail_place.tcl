@@ -1,0 +1,17 @@
+# Arbiter regions
+
+# Drop the arbiter regions before legalisation. Global placement has put their cells in the bands, and this
+# OpenROAD's placement check and detailed improvement both fail on a design that still has regions.
+set block [ord::get_db_block]
+set dropped 0
+foreach cluster [$block getGroups] {
+  foreach inst [$cluster getInsts] {
+    $cluster removeInst $inst
+    incr dropped
+  }
+  odb::dbGroup_destroy $cluster
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+puts "Dropped the arbiter regions of $dropped cells before legalisation"
