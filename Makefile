@@ -5,6 +5,7 @@ SHELL := /bin/bash
 SIGNOFF_JOBS ?= 8
 
 include flow/swr_port_group/Makefile.inc
+include flow/swr_top/Makefile.inc
 
 # Reference model cases
 .PHONY: cases
@@ -16,20 +17,33 @@ cases:
 model:
 	$(MAKE) -C model
 
-# RTL testbench and mutants at both levels
-.PHONY: bench
-bench:
+# Testbench and mutants on the RTL
+.PHONY: bench bench_top bench_group
+bench: bench_top bench_group
+
+bench_top:
 	signoff run signoff/swr_top.toml --only lock,design,bench,mutants --out build/signoff/bench_top -j $(SIGNOFF_JOBS)
-	signoff run signoff/swr_port_group.toml --only lock,design,bench --out build/signoff/bench_group -j $(SIGNOFF_JOBS)
 
-# Constraints and taps before routing
-.PHONY: early
-early: port_group_place
-	signoff run signoff/swr_port_group.toml --early $(PORT_GROUP_RESULTS)/3_place.odb --out build/signoff/early_group -j $(SIGNOFF_JOBS)
+bench_group:
+	signoff run signoff/swr_port_group.toml --only lock,design,bench --out build/signoff/bench_group -j 4
 
+# Constraints and taps before routing, on the placed partition and the synthesized top
+.PHONY: early early_group early_top
+early: early_group early_top
+
+early_group: port_group_place
+	signoff run signoff/swr_port_group.toml --early $(PORT_GROUP_RESULTS)/3_place.odb --out build/signoff/early_group -j 4
+
+early_top: top_synth top_partition_views
+	signoff run signoff/swr_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_top -j 4
+
+# Both levels through detailed placement
 .PHONY: place
-place: port_group_place
+place: port_group_place top_place
 
-# Continuous integration
-.PHONY: ci
-ci: bench port_group_ci early
+# Continuous integration: the functional checks run beside the partition's flow
+.PHONY: ci ci_flow
+ci_flow: port_group_ci early
+
+ci:
+	$(MAKE) -j 2 --output-sync=target bench ci_flow
