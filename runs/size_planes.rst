@@ -31,18 +31,24 @@ buffers that the flow removes.
      - 4,938
      - 458
      - run `swr_port_group_synth_2`
-   * - `swr_top`, own logic with the partitions as black boxes
+   * - `swr_top`, own logic with the partitions as black boxes, first synthesis in the flow
      - 14,000
-     - 19,535
+     - 33,983
+     - 1,376
+     - 0
+     - run `swr_top_synth_1`
+   * - `swr_top`, latest synthesis in the flow
+     - 14,000
+     - 31,352
      - 1,344
      - 0
-     - Yosys `synth -flatten` on the slow library
+     - flow of run `swr_top_place_7`
    * - Switch, four partitions and the top
      - 74,000
-     - 125,183
+     - 137,000
      -
      -
-     - sum of the two rows above
+     - sum of the two latest rows
 
 Choice
 ------
@@ -54,6 +60,7 @@ away.
 
 The partition is larger than planned mainly because of the input buffer state: 64 segment links, 16 queue head
 and tail pointers, the free map and the request slots come to about 750 flops in each of the four buffers. The
-output FIFOs add 576 flops. In the top, the 16 arbiters (about 8,200 cells) and the two planes' AND-OR selects
-(about 6,300) are most of it. Both stay within the locked `cells` limits of 30,000 and 28,000 and within the 1.5
-times that the size check allows.
+output FIFOs add 576 flops. In the top, the two crossbar planes (about 7,500 cells each), the 16 arbiters (about 660
+each) and the registers (about 4,600) are most of it. The partition stays within its locked `cells` figure of
+30,000. The top is above its figure of 28,000, and within the 1.5 times of it (42,000) that the size check of
+`signoff` allows.
