@@ -254,3 +254,65 @@ Every flip-flop is scanned. Chains never mix clock domains and never end on the 
 Each partition has two chains, and the top adds two `clk` chains and one `hclk` chain, eleven in all at the top's
 ports. Clock gates (`swr_clock_gate`) take `test_mode` on their test enable. With `test_mode` at 1 the reset
 synchronisers pass their reset input straight through, so shifted data never resets the core.
+
+Floorplan
+---------
+
+The die is an L: a 2 x 2 array of partitions around a horizontal spine that holds the whole top level, with the
+notch for the processor cluster cut from the top right corner. Groups 0 and 1 are placed N below the spine and
+groups 2 and 3 FS above it, so that every partition's crossbar edge faces the spine and its link edge faces the die
+edge. Ports 0 to 7 leave on the bottom edge and 8 to 15 on the top edge, beside their partition's link pins.
+AHB-Lite, clocks, resets and test ports enter on the notch's inner edge at the spine's east end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Rule
+   * - Partition outline
+     - 1251.36 x 1254.96 um
+     - Synthesized cells, scan flops and SRAMs at 52% utilization
+   * - Channel between partitions
+     - 29.76 um
+     - At most 30 um, plain
+   * - Spine height
+     - 302.40 um
+     - The top's cells at about 50% utilization
+   * - Edge strips
+     - 20 um
+     - The top's port buffers
+   * - Left arm a x height H
+     - 2532.48 x 2852.32 um
+     - Two partitions and a channel wide, two partitions, the spine and two strips high
+   * - Foot height f
+     - 300 um
+     - Grid and fill only
+   * - Notch width u
+     - 982.08 um
+     - u = aH / (3H - 4f), so that the notch is a quarter of W x H
+   * - Die area
+     - 7.52 mm2
+     - WH - u(H - f)
+
+doc/floorplan.rst derives each figure, places the macros, pins and regions of both levels, and gives the port
+budgets of the partition. The partition grew from the plan's first estimate of 1.14 mm because the RTL holds about
+26,400 logic cells, against the 15,000 planned.
+
+Power grid
+----------
+
+The partitions route signals on Metal1 to Metal5 and build their grid on Metal1 rails, Metal5 stripes over the
+SRAMs and TopMetal1 straps, which are their supply pins. The top's grid is TopMetal1 in the spine, foot and
+channels and TopMetal2 across the whole die, joined to the partitions' TopMetal1 pins. The static drop of 3% of
+each rail is shared: 1.5% for the partition and 1.5% for the top, because their drops add.
+
+Clock tree
+----------
+
+`clk` enters at the spine's east end. A script builds an H-tree on TopMetal1 and TopMetal2: a trunk from the pin to
+the spine's centre, then an H to one tap at each partition's clock pin, at the middle of its spine edge. The four
+taps sit at mirrored positions and share the trunk, so their wires match. Further taps drive the top's own sinks,
+delayed to match the partitions' internal insertion delay. The tree builder then builds the local trees below the
+taps. The limits are 5.1 ns of insertion delay, 0.6 ns of skew across the hierarchy and 120 ps between the four
+taps at both corners.

@@ -1,0 +1,48 @@
+Integration notes
+=================
+
+Huahine-SWR is delivered as the top level `swr_top`, an L-shaped block of 7.52 mm2 that fits around the processor
+cluster, with four instances of the hardened partition `swr_port_group` inside it. This page lists what the chip
+needs to know to place and connect it. The ports and registers are specified in doc/interface.rst and the
+floorplan in doc/floorplan.rst.
+
+Placement and pins
+------------------
+
+The notch of the L is cut from the top right corner of the bounding box and is a quarter of it. The link ports of
+ports 0 to 7 lie on the bottom edge and those of 8 to 15 on the top edge, each port's pins together and in port
+order, so that the codecs at the pad ring can sit beside them. `clk`, `rst_n`, `hclk`, `hresetn`, the AHB-Lite
+ports and the test ports lie on the notch's inner edge at the spine's east end, which faces the processor cluster.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Requirement
+   * - `clk`
+     - 133.3 MHz. Driven by the equivalent of `sg13g2_buf_4`
+   * - `hclk`
+     - 50 MHz, asynchronous to `clk`
+   * - `rst_n`
+     - Asserted asynchronously, released at any time. The codecs' link reset must include `rst_n`
+   * - `hresetn`
+     - Asserted asynchronously and released on an `hclk` edge, as AHB-Lite requires, within the 8 ns budget
+   * - `test_mode`, `scan_en`
+     - 0 in functional mode, 1 in scan shift, where both clocks run at 40 ns
+
+Timing budgets
+--------------
+
+Link inputs and outputs have 3.75 ns and AHB-Lite ports 8 ns outside the block, counted from the mean clock
+arrival at the registers. Every input is driven by the equivalent of `sg13g2_buf_4`, and every output drives
+20 fF.
+
+Hand-off views
+--------------
+
+The views of both levels (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and SDC) are built
+by the Makefile once the levels are routed. At present both levels are placed, not routed, so only the placed
+databases and the placed partition's timing views exist. See the README for what is closed.
