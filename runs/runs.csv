@@ -12,3 +12,4 @@ swr_top_place_4,swr_top,detail place,-1.076,-126.252,,0.099,,,"partition timed b
 swr_top_place_5,swr_top,detail place,-0.041,-0.166,0.086,0.099,,373752,"views of the placed partition; 34,990 cells, 48.4% of the spine; hold at fast with ideal clocks"
 swr_top_place_6,swr_top,detail place,-0.142,-0.727,,,,,"1 ns slew limit: 5,018 buffers from repair_design; reverted"
 swr_top_place_7,swr_top,detail place,-0.062,-0.147,0.083,0.098,,373235,"rebuffer chains removed after setup repair; 34,895 cells, 48.3% of the spine; views of the placed partition"
+swr_port_group_place_4,swr_port_group,detail place,-0.184,-12.349,,,,,"slow corner, functional; RTL and flow of commit 9f03a29 built from a clean clone as CI does; worst path write_index to a queue head of the input buffer"
