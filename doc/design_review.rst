@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before design work, by reading it against the requirements and working concrete cases
 through it. A second review of the plan added six cases (S1 to S6). Each row gives the failing case, its severity,
-the fix and the test or run that covers it. The test names are runs of the testbench (`+test=NAME`) or targets of
-the model check (doc/model_check.rst).
+the fix and the test or run that covers it. The test names are runs of the testbench (`+test=NAME`) or runs of
+the model check (doc/model_check.rst), in which the rule is removed and the counterexample must appear.
 
 .. list-table::
    :header-rows: 1
@@ -21,13 +21,13 @@ the model check (doc/model_check.rst).
      - high
      - The hold is suspended while the packet arriving at the link holds an output. H is 32 segments, below the
        38 at which the free-space rule stops credit.
-     - `deadlock`, model `flow_control`
+     - `deadlock`, model run `no_hold_suspension`
    * - R2
      - After reset the free-space rule alone releases 32 tokens, against the 7 FCTs that SpaceWire allows
        outstanding.
      - high
      - A token is released only while the outstanding credit is at most 48 characters.
-     - codec model in every run, `credit`
+     - codec model in every run, `credit`, model run `no_credit_bound`
    * - R3
      - Four logical headers on one group in one cycle wait for the shared table port, and the last reaches `tx`
        after 17 to 19 cycles.
@@ -76,13 +76,13 @@ the model check (doc/model_check.rst).
      - A suspended hold releases the one free token, which the next packets use up, so two inputs still deadlock.
      - high
      - A packet still arriving requests an output only while F >= R(O + 9) free segments remain.
-     - `deadlock`, model `flow_control`
+     - `deadlock`, model run `no_request_condition`
    * - S3
      - Credit counted in characters overflows the buffer when short packets to many outputs each open a segment.
      - high
      - Free space is counted in whole segments of 4 words, and the release rule reserves R(c) segments for the
        credited characters.
-     - `credit`, model `flow_control`
+     - `credit`, model run `space_in_characters`
    * - S4
      - Low-priority requests that never win hold both planes of an input, so its urgent packet for an idle output is
        never requested.

@@ -132,7 +132,10 @@ characters are written at cycle 5, one cycle after the decode, to keep the write
 
 After the header, the read scheduler reads one character a cycle from the buffer, alternating between the open
 paths that are not stopped. A character read at edge r is in the data register at r+1, in the `fwd_` register at
-r+2, in the plane output register at r+3, in the elastic buffer at r+4 and in the FIFO at r+5.
+r+2, in the plane output register at r+3, in the elastic buffer at r+4 and in the FIFO at r+5. A header launched at
+grant takes the `fwd_` register first. A character that waits in the data register then stays there, the next read
+goes to a spare register, and a read starts only when a register will be free for its data, so characters of the
+other path can reach `fwd_` later than r+2.
 
 Input buffer
 ------------
@@ -180,21 +183,26 @@ boundary leaves 64 characters, 3.2 us at the link rate, to cover the time for a 
 H must lie below 64 - R(57) = 38 segments, where the free-space rule stops credit anyway.
 
 Hold suspension. While the packet arriving at the link holds an output (it has been granted and its EOP or EEP has not
-yet been received), tokens follow the free-space rule alone. Without this, two inputs deadlock: each holds an output
+yet been written into the buffer), tokens follow the free-space rule alone. The input knows a packet's queue only
+after the table lookup, so "arriving" ends when the end marker is written, not when it is received at `rx`. Without this, two inputs deadlock: each holds an output
 that the other's queued packets wait for, each packet still needs characters from its link, and both buffers are
 held above L.
 
-Request condition. A packet that is still arriving may request an output only while F >= R(O + 8 + 1). Once raised, a
+Request condition. A packet that is still arriving may request an output only while F >= R(O + 8 + 1), where O
+includes a token released in the previous cycle that the registered free-space test has not yet counted. Once raised, a
 request is never withdrawn. This keeps one token of space free of other packets when the arriving packet is granted.
 Until its EOP arrives, every character that the input receives belongs to that packet and drains through its held
 output, so another token is always released and the packet always completes. A packet that has fully arrived can
 always complete once granted.
 
 Output FIFO. Each output has a two-slot elastic buffer followed by a FIFO of 16 characters. `out_stop` is asserted
-while the FIFO holds 8 or more characters and released when it holds fewer than 4. The stop takes three register
-stages to reach the read scheduler (`out_stop`, the top's stop register, `fwd_stop`), and characters read before it
-takes effect are still in the five-stage data pipeline, so at most 8 characters arrive after the FIFO reaches its stop
-level and 16 words cover them. The link takes a character at most every 6.67 cycles, and after a go a new character
+while the FIFO holds 8 or more characters and released when it holds fewer than 4. It is registered from the FIFO
+level after this cycle's write, so it looks one cycle ahead. The stop takes three register stages to reach the read
+scheduler (`out_stop`, the top's stop register, `fwd_stop`), and characters read before it takes effect are still in
+the five-stage data pipeline, so at most 7 characters arrive after the FIFO reaches its stop level. At a lock
+handover the next packet's header is launched whatever `fwd_stop` says, which makes 8, and the 16 words cover them
+exactly. The elastic buffer's second slot is then never needed. Without the look-ahead, or with the stop level at 9,
+the FIFO overflows (doc/model_check.rst). The link takes a character at most every 6.67 cycles, and after a go a new character
 reaches the FIFO within 8 cycles, so 4 characters keep the link busy.
 
 Arbitration. Each request carries an age count of the decisions of its output that it has lost while waiting. At 31
