@@ -55,15 +55,17 @@ Runs
        reset (R2)
    * - `deadlock`
      - The crossed queues of R1, long packets ahead of and behind queued packets (S2), and one input against a
-       stalled output, each within a bound
+       stalled output, each within a bound. Complete packets queued behind an arriving packet that may not request
+       under the request condition must be delivered once their output runs again.
    * - `arbitration`
      - An idle output starts while a busy one is held (R8), and a low-priority request is served under high-priority
        overload (S4). Seven requests held on each output are granted in input order after the last grant, on both
        planes. An input that asks again for an output it was just granted, together with another input, follows that
        input. Low-priority requests of six inputs on both planes age under high-priority overload of twelve outputs.
+       Every input is granted every output on plane 1 and then asks again with another input, which must go first.
    * - `link`
      - `link_running` falling mid-packet on an input (EEP) and on an output (rest dropped, next packet whole), and no
-       credit while the link is down (S1)
+       credit while the link is down (S1). Every output link stops mid-packet with the next packet right behind.
    * - `core_reset`
      - `rst_n` alone mid-traffic (R5): quiet outputs, ERROR during reset, an access in the first cycle after, and
        every table entry cleared in all partitions (S6)
@@ -101,9 +103,10 @@ Not covered
 Mutants
 -------
 
-The mutant check of `signoff` (`--only mutants` on `swr_top`, 14 minutes on 8 cores) catches 24 of 30 mutants over
-all modules, against 26 required, and 15 of 20 in control logic (14 required). The survivors and what is known of
-each:
+The mutant check of `signoff` (`--only mutants` on `swr_top`, about 18 minutes on 6 cores) catches 26 of 30
+mutants over all modules (26 required) and 17 of 20 in control logic (14 required). Directed tests were added for
+each earlier survivor that a port can show: the round robin after a plane-1 grant on every input and output, complete
+packets behind an arriving packet that may not request, and output links stopping mid-packet. The survivors left:
 
 .. list-table::
    :header-rows: 1
@@ -111,22 +114,16 @@ each:
 
    * - Mutant
      - Status
-   * - Round-robin comparator of one requester of output 13
-     - Not caught. The order test covers one requester per output, and this fault needs a particular requester to
-       be granted and ask again on its other plane. Covering all sixteen inputs per output does not fit the time
-       budget of the bench.
+   * - `port_enable` of a partition and `step_queue` of an input buffer without reset
+     - Both reload every cycle during reset, so they are thought to be unobservable.
    * - Lock release on an end marker without valid, output 7
-     - Not caught. The plane output data is zero whenever its valid bit is low, so the fault is thought to be
-       unobservable, but the proof did not finish.
-   * - Request condition of a still-arriving packet, input 11
-     - Not caught. The crossed-queue deadlock case on input 11 with four output pairs passed under this mutant.
-       A test that reaches it is still missing.
+     - The plane output data is zero whenever its valid bit is low, so the fault is thought to be unobservable. The
+       proof did not finish.
    * - Second slot of the elastic buffer, output 10
-     - Not caught. By the stop level of 8, at most 8 characters in flight and the FIFO of 16, the slot is thought
-       never to be used, but this is not proved.
-   * - `port_enable` of a partition without reset, and one further register without reset
-     - Not caught. Both reload every cycle during reset, so they are thought to be unobservable.
-   * - Control: an age counter's clear, a segment link's clock-gate enable, the output's drop logic after a link
-       stop, the free-list push of one buffer, and one set aside in an earlier draw
-     - Not caught. Link stops mid-packet on every output and repeated full fill and drain of every buffer are the
-       tests still to add.
+     - By the stop level of 8 and the FIFO of 16 the slot is never used (doc/model_check.rst).
+   * - Control: the clear of an age counter when its request drops
+     - The grant clears the count a cycle before the request drops, and requests are never withdrawn, so no port
+       event is known to reach it.
+   * - Control: the clock gate of the highest segment link, and the free-list push at a free count of zero
+     - Free segments are handed out lowest first and the credit rule keeps segments free, so the highest segment
+       never gets a successor and the free list is never empty.

@@ -526,8 +526,36 @@ def case_deadlock():
     case.stop("stall", 0)
     case.idle()
     case.counters()
+
+    complete_behind_arriving(case)
+    case.counters()
     case.end()
     return case
+
+
+# A long packet granted a stalled output fills its buffer until no credit is left, and the next packet, which still
+# arrives, may not request. Complete packets for another output, queued behind a request that waits for a third
+# input's packet, must still request and leave when that output runs. Output numbers of the two queues differ in
+# bit 1.
+def complete_behind_arriving(case):
+    for complete, holder, inputs in ((13, 0, range(8, 16)), (4, 8, range(8))):
+        stalled = [output for output in range(PORTS) if output not in (complete, complete | 2)][:8]
+        case.stop("stall", 1 << complete | sum(1 << output for output in stalled))
+        case.packet(holder, complete + 1, 60)
+        case.delay(40)
+        last = {}
+        for port, output in zip(inputs, stalled):
+            for _ in range(5):
+                last[port] = case.packet(port, complete + 1, 2)
+            # At 212 characters the next header is taken with the last credit before the buffer is full
+            case.packet(port, output + 1, 212)
+            case.packet(port, (complete | 2) + 1, 20)
+        case.delay(1800)
+        case.stop("stall", sum(1 << output for output in stalled))
+        for port in inputs:
+            case.stop("delivered", port, last[port], 2500)
+        case.stop("stall", 0)
+        case.idle()
 
 
 # Plane use and ageing
@@ -570,6 +598,7 @@ def case_arbitration():
     round_robin_rounds(case)
     repeat_after_grant(case)
     ageing_rounds(case)
+    repeat_on_second_plane(case)
     case.counters()
     case.end()
     return case
@@ -629,6 +658,35 @@ def repeat_after_grant(case):
         case.idle()
 
 
+# Every input in turn is granted each output on plane 1, because plane 0 of every input waits for a stalled output,
+# and then asks again together with another input on plane 1: the other input follows in the round robin
+def repeat_on_second_plane(case):
+    for held, locker, outputs in ((15, 3, range(8)), (0, 12, range(8, 16))):
+        case.stop("stall", 1 << held)
+        case.packet(locker, held + 1, 30)
+        case.delay(60)
+        for port in range(PORTS):
+            if port != locker:
+                case.packet(port, held + 1, 2)
+        case.delay(150)
+        for shift in range(PORTS):
+            for output in outputs:
+                case.packet((output + shift) % PORTS, output + 1, 2)
+            case.delay(65)
+            pairs = []
+            for output in outputs:
+                other = (output + shift + 8) % PORTS
+                repeat = (output + shift) % PORTS
+                pairs.append((other, case.packet(other, output + 1, 2)))
+                pairs.append((repeat, case.packet(repeat, output + 1, 2)))
+            case.stop("simultaneous", len(pairs))
+            case.delay(65)
+            for k in range(0, len(pairs), 2):
+                case.stop("before", pairs[k][0], pairs[k][1], pairs[k + 1][0], pairs[k + 1][1])
+        case.stop("stall", 0)
+        case.idle()
+
+
 # Low-priority requests on both planes of three inputs age under high-priority overload of six outputs
 def ageing_rounds(case):
     rng = case.rng
@@ -681,6 +739,15 @@ def case_link():
     case.stop("tx_drop_idle", 11, 200)
     case.packet(7, 12, 40)
     case.idle()
+
+    # Every output link stops mid-packet while the rest still arrives, with the next packet right behind it
+    for outputs in (range(8), range(8, 16)):
+        for output in outputs:
+            port = (output + 8) % PORTS
+            case.packet(port, output + 1, 150)
+            case.packet(port, output + 1, 20)
+        case.stop("tx_drop_group", sum(1 << output for output in outputs), 30, 150)
+        case.idle()
     case.counters()
     case.end()
     return case

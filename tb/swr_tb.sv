@@ -1530,6 +1530,8 @@ module swr_tb;
       step_tx_drop(int'(a), int'(b), int'(c));
     else if (name == "tx_drop_idle")
       step_tx_drop_idle(int'(a), int'(b));
+    else if (name == "tx_drop_group")
+      step_tx_drop_group(16'(a), int'(b), int'(c));
     else if (name == "core_reset")
       step_core_reset(int'(a), int'(b));
     else if (name == "hreset_read")
@@ -1675,6 +1677,28 @@ module swr_tb;
     end
     note($sformatf("link %0d stopped after %0d characters transmitted", p, assembly[p].size()));
     link_pulse(p, down);
+  endtask
+
+  // Stop several output links together once each has transmitted count characters of its packet
+  task automatic step_tx_drop_group(logic [15:0] mask, int count, int down);
+    longint start;
+    start = cycle;
+    for (int p = 0; p < PORTS; p++)
+      while (mask[p] && assembly[p].size() < count && !failed) begin
+        tick(1);
+        if (cycle - start > 5000)
+          fail($sformatf("link: output %0d did not start", p));
+      end
+    note($sformatf("links %04h stopped with at least %0d characters of their packets transmitted", mask, count));
+    for (int p = 0; p < PORTS; p++)
+      if (mask[p])
+        link_down_request[p] = 1;
+    tick(1);
+    tick(down);
+    for (int p = 0; p < PORTS; p++)
+      if (mask[p])
+        link_up_at[p] = cycle;
+    tick(LOSSY_MARGIN);
   endtask
 
   task automatic step_tx_drop_idle(int p, int down);

@@ -33,14 +33,13 @@ RTL testbench passes all eleven runs at both levels.
 | Channels between partitions | at most 30 um | 29.76 um | `swr_top_place_7` |
 | Static IR drop | 1.5% a level, 3% in all | not analysed | |
 | Cells | about 74,000 (15,000 a partition, 14,000 top) | 137,000 logic cells (26,412 a partition, 31,352 top) | `runs/size_planes.rst` |
-| Mutants caught (sign-off) | 26 of 30, 14 of 20 control | 24 of 30, 15 of 20 control | `signoff --only mutants`, 17b4d10 |
+| Mutants caught (sign-off) | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 control | `signoff --only mutants`, this commit's bench |
 | Coverage | 90% of lines and branches | not run | |
 
 The top's placed figures rest on views of the partition placed from the RTL before commit 1e67478, whose fix added
-one flop and a comparator to the input buffer. Open items are listed in `signoff/pending` and in the open points of
-doc/floorplan.rst and doc/verification.rst. The largest are the mutant score, the size of both levels against the
-plan, the link budgets of the two levels, which leave 25 ps for the top's edge strip, and everything from the clock
-tree on.
+one flop and a comparator to the input buffer. Open items are listed in the open points of doc/floorplan.rst and
+doc/verification.rst. The largest are the size of both levels against the plan, the link budgets of
+the two levels, which leave 25 ps for the top's edge strip, and everything from the clock tree on.
 
 ## Tools
 
