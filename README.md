@@ -29,11 +29,11 @@ RTL testbench passes all eleven runs at both levels.
 | Partition taps at both corners | within 120 ps | not built | |
 | Hold buffers | at most 10% of cell area | not built | |
 | Partition utilization at the start | 52% | 52.3% | `swr_port_group_place_3` |
-| CI (`.ci/run` from a clean clone) | about 20 minutes | 18 min 43 s, exit 0, on a machine shared with a routing run | 9f03a29 |
+| CI (`.ci/run` from a clean clone) | about 20 minutes | 18 min 27 s, exit 0, on a machine shared with a routing run | 3dadaae |
 | Channels between partitions | at most 30 um | 29.76 um | `swr_top_place_7` |
 | Static IR drop | 1.5% a level, 3% in all | not analysed | |
 | Cells | about 74,000 (15,000 a partition, 14,000 top) | 137,000 logic cells (26,412 a partition, 31,352 top) | `runs/size_planes.rst` |
-| Mutants caught (sign-off) | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 control | `signoff --only mutants`, this commit's bench |
+| Mutants caught (sign-off) | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 control | `signoff --only mutants` in CI, 3dadaae |
 | Coverage | 90% of lines and branches | not run | |
 
 The top's placed figures rest on views of the partition placed from the RTL before commit 1e67478, whose fix added
