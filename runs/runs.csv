@@ -13,3 +13,7 @@ swr_top_place_5,swr_top,detail place,-0.041,-0.166,0.086,0.099,,373752,"views of
 swr_top_place_6,swr_top,detail place,-0.142,-0.727,,,,,"1 ns slew limit: 5,018 buffers from repair_design; reverted"
 swr_top_place_7,swr_top,detail place,-0.062,-0.147,0.083,0.098,,373235,"rebuffer chains removed after setup repair; 34,895 cells, 48.3% of the spine; views of the placed partition"
 swr_port_group_place_4,swr_port_group,detail place,-0.184,-12.349,,,,,"slow corner, functional; RTL and flow of commit 9f03a29 built from a clean clone as CI does; worst path write_index to a queue head of the input buffer"
+swr_port_group_route_1,swr_port_group,cts,-0.004,-0.004,0.051,,,,"placement parasitics, both corners; test_mode net buffered with its case analysis lifted (87 buffers, 465 slew/cap/fanout misses to 0); 341 hold buffers; hold 0.158 slow, 0.051 fast"
+swr_port_group_route_2,swr_port_group,global route,-0.016,-0.028,0.052,0,,,"adjustments 0.65/0.5/0.15; slow -0.149 before repair; 10 antenna diodes; 62% utilization with macros; detailed routing started"
+swr_port_group_route_3,swr_port_group,final,-0.231,-2.755,0.019,0,0,658344,"extracted, slow alone -0.231 over 23 endpoints (queue offsets of g_port[0] input buffer); 8 router iterations and one antenna round, 73 min; 35,259 instances; GDS written"
+swr_port_group_route_4,swr_port_group,signoff,-0.719,-56.27,0.007,0,0,658344,"sign-off slow with max RC (1.12 x C): 336 setup endpoints, recovery -0.041, output -0.084, 23 slew, 1 SRAM cap, 4 chain ports unbuffered; stopped at the deadline before drc, ir, gatesim, rtl and mutants"

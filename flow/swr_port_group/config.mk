@@ -40,4 +40,4 @@ export POST_RESIZE_TCL = $(PORT_GROUP_FLOW)/repair_timing.tcl
 export TNS_END_PERCENT = 10
 
 # Clock tree and later stages
-export HOLD_SLACK_MARGIN = 0.03
+include $(PORT_GROUP_FLOW)/backend.mk

@@ -14,16 +14,19 @@ for the processor cluster at the top right.
 
 ## Status
 
-Both levels are placed at full size on their designed floorplans, with scan chains stitched. Neither level has
-been through clock tree synthesis, routing or a whole sign-off run yet, so the design is **not signed off**. The
-RTL testbench passes all eleven runs at both levels.
+Both levels are placed at full size on their designed floorplans, with scan chains stitched. The partition has
+also been taken through its clock tree and routing to a GDS with no router violation (run `swr_port_group_route_3`),
+and a first sign-off run of it was stopped before its DRC, drop, gate-level, RTL-match and mutant checks had
+finished. It misses setup by 0.719 ns at the slow corner with sign-off's parasitics and has slew and capacitance
+misses (`signoff/pending`). The top has not been through its clock tree or routing. The design is **not signed
+off**. The RTL testbench passes all eleven runs at both levels.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, permutation traffic | 200 Mbit/s on every link | 200.0 Mbit/s (`link_mbps_min`) | bench `workload`, 1e67478 |
 | Header latency without contention | at most 15 cycles | 14 cycles (`header_latency_max`) | bench `latency`, 1e67478 |
-| Setup at 133.3 MHz, slow corner, 5% OCV, 225 ps | slack >= 0 after routing | -0.184 ns placed (partition), -0.062 ns placed (top), estimates | `swr_port_group_place_4` (9f03a29), `swr_top_place_7` |
-| Hold, fast corner, 50 ps | slack >= 0 | +0.083 ns placed with ideal clocks (top), estimate | `swr_top_place_7` |
+| Setup at 133.3 MHz, slow corner, 5% OCV, 225 ps | slack >= 0 after routing | partition routed -0.719 ns (sign-off parasitics); placed -0.184 ns (partition), -0.062 ns (top), estimates | `swr_port_group_route_4`, `swr_port_group_place_4` (9f03a29), `swr_top_place_7` |
+| Hold, fast corner, 50 ps | slack >= 0 | partition routed +0.007 ns (sign-off); top +0.083 ns placed with ideal clocks, estimate | `swr_port_group_route_4`, `swr_top_place_7` |
 | Clock insertion delay | at most 5.1 ns | not built | |
 | Clock skew across the hierarchy | at most 0.6 ns | not built | |
 | Partition taps at both corners | within 120 ps | not built | |
@@ -31,7 +34,7 @@ RTL testbench passes all eleven runs at both levels.
 | Partition utilization at the start | 52% | 52.3% | `swr_port_group_place_3` |
 | CI (`.ci/run` from a clean clone) | about 20 minutes | 18 min 27 s, exit 0, on a machine shared with a routing run | 3dadaae |
 | Channels between partitions | at most 30 um | 29.76 um | `swr_top_place_7` |
-| Static IR drop | 1.5% a level, 3% in all | not analysed | |
+| Static IR drop | 1.5% a level, 3% in all | partition 6.0 mV on VSS (0.5%), the flow's own estimate; sign-off's check not finished | `swr_port_group_route_3` |
 | Cells | about 74,000 (15,000 a partition, 14,000 top) | 137,000 logic cells (26,412 a partition, 31,352 top) | `runs/size_planes.rst` |
 | Mutants caught (sign-off) | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 control | `signoff --only mutants` in CI, 3dadaae |
 | Coverage | 90% of lines and branches | not run | |
