@@ -279,6 +279,37 @@ The worst paths run from `running[2]` (the registered `link_running`) into the c
 `reserved` of the input buffer, from the table's read data register `u_table.table_data` into the header holding
 registers, and from `rst_n` through the reset tree (recovery, -0.11 ns). The runs are recorded in `runs/`.
 
+Clock tree and routing
+~~~~~~~~~~~~~~~~~~~~~~
+
+`flow/swr_port_group/backend.mk` and its hooks take the placed partition on to GDS. Leaves of the clock tree hold at
+most 8 sinks, because of the library's fanout limit. After the tree, `cts.tcl` reads the constraints again with the
+built tree, so that the port budgets count from the mean clock arrival, and repairs setup and hold at both corners.
+It also lifts the case analysis on `test_mode` for one `repair_design`, because the resizer skips a constant net and
+the net reaches all 458 clock gates. Global routing uses layer adjustments of 0.65 on Metal2, 0.5 on Metal3 and
+0.15 above, and repairs antennas. The views for the top are written by `views.tcl`, one corner a session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - `port_group_cts`, `port_group_global_route`, `port_group_route`, `port_group_final`
+     - The flow up to that stage, with the same stamps as above
+   * - `port_group_views`
+     - Abstract LEF and slow, typical and fast Liberty in `build/swr_port_group/views`
+   * - `port_group_route_image`
+     - The picture below
+
+.. image:: images/swr_port_group_route.png
+   :width: 400
+
+The routed partition (run `swr_port_group_route_3`) has no router violation and no antenna violation, and its cells
+fill 53.1% of the core. Sign-off times its slow corner with 1.12 times the extracted capacitance, which the flow's
+repairs did not see, so setup reads -0.231 ns in the flow and -0.719 ns in sign-off (run `swr_port_group_route_4`).
+The next pass scales the slow corner's wire capacitance in the tree and route hooks, keeps about 0.2 ns of setup
+margin at global route, and buffers the chain ports.
+
 Top level
 ---------
 
