@@ -32,7 +32,7 @@ off**. The RTL testbench passes all eleven runs at both levels.
 | Partition taps at both corners | within 120 ps | not built | |
 | Hold buffers | at most 10% of cell area | not built | |
 | Partition utilization at the start | 52% | 52.3% | `swr_port_group_place_3` |
-| CI (`.ci/run` from a clean clone) | about 20 minutes | 18 min 27 s, exit 0, on a machine shared with a routing run | 3dadaae |
+| CI (`.ci/run` from a clean clone) | about 20 minutes | 14 min 40 s, exit 0 | b3d77bc |
 | Channels between partitions | at most 30 um | 29.76 um | `swr_top_place_7` |
 | Static IR drop | 1.5% a level, 3% in all | partition 6.0 mV on VSS (0.5%), the flow's own estimate; sign-off's check not finished | `swr_port_group_route_3` |
 | Cells | about 74,000 (15,000 a partition, 14,000 top) | 137,000 logic cells (26,412 a partition, 31,352 top) | `runs/size_planes.rst` |
