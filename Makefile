@@ -6,6 +6,8 @@ SIGNOFF_JOBS ?= 8
 
 include flow/swr_port_group/Makefile.inc
 include flow/swr_top/Makefile.inc
+include flow/checks.mk
+include flow/sims.mk
 
 # Reference model cases
 .PHONY: cases
@@ -43,7 +45,12 @@ place: port_group_place top_place
 
 # Continuous integration: the functional checks run beside the partition's flow
 .PHONY: ci ci_flow
-ci_flow: port_group_ci early
+ci_flow: port_group_ci early selftest
+
+# Each of the project's own checks and simulations fails on its bad inputs
+.PHONY: selftest
+selftest: checks_selftest sims_selftest
 
 ci:
 	$(MAKE) -j 2 --output-sync=target bench ci_flow
+
