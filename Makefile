@@ -24,10 +24,10 @@ model:
 bench: bench_top bench_group
 
 bench_top:
-	signoff run signoff/swr_top.toml --only lock,design,bench,mutants --out build/signoff/bench_top -j $(SIGNOFF_JOBS)
+	signoff run signoff/swr_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench_top -j $(SIGNOFF_JOBS)
 
 bench_group:
-	signoff run signoff/swr_port_group.toml --only lock,design,bench --out build/signoff/bench_group -j 4
+	signoff run signoff/swr_port_group.toml --only lock,design,bench,coverage --out build/signoff/bench_group -j 4
 
 # Constraints and taps before routing, on the placed partition and the synthesized top
 .PHONY: early early_group early_top

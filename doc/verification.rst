@@ -28,7 +28,8 @@ Checks in every cycle
 - `rx_ready` is high otherwise, apart from dips of at most 4 cycles while headers wait for the table.
 - `tx_data` and `tx_valid` hold until taken, and `tx_data` holds the last transmitted character while `tx_valid`
   is low.
-- Every packet at `tx` starts with a data character and ends with EOP (9'h100) or EEP (9'h101).
+- Every packet at `tx` starts with a data character and ends with EOP (9'h100) or EEP (9'h101). A lone EOP or EEP
+  is accepted only where the model expects one, from a packet of a header and an end marker whose header is deleted.
 - `hreadyout` is high and `hrdata` is zero while no bus transfer is in progress, and `hrdata` is zero except in the
   last cycle of an OKAY read. ERROR responses take two cycles.
 
@@ -65,19 +66,24 @@ Runs
        Every input is granted every output on plane 1 and then asks again with another input, which must go first.
    * - `link`
      - `link_running` falling mid-packet on an input (EEP) and on an output (rest dropped, next packet whole), and no
-       credit while the link is down (S1). Every output link stops mid-packet with the next packet right behind.
+       credit while the link is down (S1). Every output link stops mid-packet with the next packet right behind. An
+       output link stops while its codec holds off a character, and `tx_data` must return to the last character
+       transmitted.
    * - `core_reset`
      - `rst_n` alone mid-traffic (R5): quiet outputs, ERROR during reset, an access in the first cycle after, and
-       every table entry cleared in all partitions (S6)
+       every table entry cleared in all partitions (S6). The accesses during the reset are made with `test_mode`
+       raised, whose bypass of the reset synchronisers must still hold the core in reset.
    * - `bus_reset`
      - `hresetn` during table reads and writes, then a read or write in the first cycle after (R6, S5). The entry
-       must read old or new in all partitions, never a mixture. `rst_n` during a write's data phase. `hresetn`
-       during a table read that waits for the clearing after a core reset, then a read of `ID` or a table write in
-       the first cycle after it.
+       must read old or new in all partitions, never a mixture. `rst_n` during a write's data phase, and in the last
+       cycle of a read, so that it reaches the bus side just after the write behind the read is accepted. That write
+       must end with ERROR. `hresetn` during a table read that waits for the clearing after a core reset, then a
+       read of `ID` or a table write in the first cycle after it.
    * - `registers`
      - Reset values, read-only and stored bits, ERROR cases, `PORT_ENABLE`, counter clears under traffic,
        `LINK_STATUS`. Path and logical addresses for three pairs of disabled ports from every enabled input, with
-       counters.
+       counters. Packets of a header and an end marker alone, which leave as a lone EOP or EEP when the header is
+       deleted, and one input granted two outputs in the same cycle with such a packet in its second request.
 
 Results
 -------
@@ -86,19 +92,71 @@ Results
 `link_mbps_min` 200.0 and `header_latency_max` 14. The partition is tested where it stands, through the top's
 testbench, with all four copies.
 
+Coverage
+--------
+
+The coverage check of `signoff` (`--only coverage`) measures line and branch coverage of the RTL over all runs of
+the testbench, counting the instances of a module as one. It requires 90% of each. CI runs it at both levels
+(`make bench`). The figures below come from `--only coverage` at both levels on the testbench of this commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+   * - `swr_top`
+     - 97.5% (866 of 888)
+     - 96.2% (353 of 367)
+   * - `swr_port_group`
+     - 96.9% (601 of 620)
+     - 95.4% (251 of 263)
+
+The items that the runs leave out are thought to be unreachable from the ports with `PLANES` = 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Reason
+   * - `swr_input_buffer`: the spare register, a fetch that waits for its read, a granted slot that waits for its
+       launch, and a drain that lasts more than one cycle
+     - With two request slots the slot that launches a header is the only other slot, and it did not read in the
+       cycle before. A character waiting in the data register therefore never meets a read in flight, the read
+       pipeline always has room, and two slots are never granted or draining behind each other. These paths serve
+       a third plane.
+   * - `swr_input_buffer`: the free list giving out its last segment, and a segment returned to an empty list
+     - The release rule reserves a segment for each of up to 16 queues on its first character. Every packet brings
+       at least two characters, so the credited characters open fewer segments than are reserved, and at least two
+       stay free.
+   * - `swr_input_buffer`: the default item of the slot state
+     - The state has seven values in three bits, and the eighth is never entered.
+   * - `swr_output_port`: the second slot of the elastic buffer
+     - With the stop level of 8 and the FIFO of 16 words the slot is never needed (Model checking of the flow
+       control, section Decisions).
+   * - `swr_registers`: the default item of the select for 0x010 to 0x0FC
+     - The bus side answers these addresses with ERROR and never passes them to the core. Only the power-up value of
+       the bridge registers, which have no reset, could select it.
+   * - `swr_registers`: setting `table_mismatch`
+     - Every table write is broadcast to all four tables and every reset clears all four, so the copies differ only
+       after an SRAM fault.
+
 Not covered
 -----------
 
 - Counters wrapping at 16 bits.
 - A counter clear and a count in exactly the same cycle. The testbench only checks that the result lies within the
   allowed bounds.
-- Setting `table_mismatch`, which cannot be caused from the ports.
+- Setting `table_mismatch`, which cannot be caused from the ports (see Coverage).
 - A table write landing in exactly the same cycle as a lookup, which cannot be seen from the ports. Forty offsets
   are swept instead.
 - The exact count of 31 lost decisions before a request is aged. Packets granted earlier can still leave from the
   output FIFO, so 30 to 34 packets are accepted.
-- A path-addressed packet of only a header and an EOP, which leaves as a lone EOP. The model never generates one.
-- Scan shift, which needs its own simulation of the scanned netlist. That simulation is not written yet.
+- Scan shift. It is simulated on the netlists instead (`make scan_shift_group scan_shift_top`,
+  scripts/scan_shift.py): every chain shifts 0011 with a latency equal to its flop count. `make xcheck_top
+  xcheck_group xcheck_top_netlist` (scripts/xcheck.py) runs a four-state reset in Icarus and fails on any unknown
+  control output.
 
 Mutants
 -------

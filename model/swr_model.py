@@ -159,6 +159,13 @@ class Case:
         self.queue(port, sequence, chars, flags)
         return sequence
 
+    def header_only(self, port, header, terminator=EOP):
+        """Queue a packet of a header and its end marker, which leaves as a lone end marker if the header is deleted."""
+        sequence = self.sequence[port]
+        self.sequence[port] += 1
+        self.queue(port, sequence, [header, self.marker(terminator == EEP)], 0)
+        return sequence
+
     def empty(self, port, terminator=EOP):
         sequence = self.sequence[port]
         self.sequence[port] += 1
@@ -174,7 +181,7 @@ class Case:
         if output is None:
             self.discarded.append((port, sequence))
             return
-        assert body[0] < 0x100, "a forwarded packet must start with a data character"
+        assert body[0] < 0x100 or len(body) == 1, "a forwarded packet must start with a data character"
         self.pending_outputs.add(output)
         if delete:
             flags |= FLAG_DELETED
@@ -740,6 +747,15 @@ def case_link():
     case.packet(7, 12, 40)
     case.idle()
 
+    # Output link stops while its codec holds off a character
+    case.stop("stall", 1 << 11)
+    case.packet(7, 12, 100)
+    case.delay(100)
+    case.stop("rx_drop_idle", 11, 200)
+    case.stop("stall", 0)
+    case.packet(7, 12, 40)
+    case.idle()
+
     # Every output link stops mid-packet while the rest still arrives, with the next packet right behind it
     for outputs in (range(8), range(8, 16)):
         for output in outputs:
@@ -851,17 +867,18 @@ def case_bus_reset():
         case.read(table_address(next_entry))
         case.read(ADDRESS_ID)
 
-    # Core reset during the data phase of a write
-    for wait in (0, 1, 3):
-        case.stop("core_reset_write", wait, ADDRESS_PORT_ENABLE if wait % 2 else table_address(80), 0x5A5A)
+    # Core reset during the data phase of a write, and around the end of a read that a write follows at once
+    for wait, lead in ((0, 0), (1, 0), (3, 0), (4, 1), (5, 1)):
+        case.stop("core_reset_write", wait, ADDRESS_PORT_ENABLE if wait % 2 else table_address(80), 0x5A5A, lead)
         case.core_reset()
         case.stop("wait_ready")
         case.read(ADDRESS_PORT_ENABLE)
         case.read(table_address(80))
         case.read(table_address(74))
-        mixed_traffic(case, range(0, PORTS, 3), list(range(1, 17)), 2)
-        case.idle()
-        case.counters()
+        if not lead:
+            mixed_traffic(case, range(0, PORTS, 3), list(range(1, 17)), 2)
+            case.idle()
+            case.counters()
     case.end()
     return case
 
@@ -974,6 +991,8 @@ def case_registers():
     for entry in range(90, 100):
         case.read(table_address(entry))
 
+    header_only_packets(case)
+
     # Output lock and link state in LINK_STATUS
     case.stop("stall", 1 << 4)
     case.packet(0, 5, 100)
@@ -986,6 +1005,25 @@ def case_registers():
     case.counters()
     case.end()
     return case
+
+
+# Packets of a header and an end marker alone. A deleted header leaves a lone EOP or EEP, which is forwarded and
+# counted. Inputs 1 and 5 then end packets on outputs 2 and 6 in the same cycle, so that input 9 is granted both
+# outputs at once and launches the lone EOP of its second request a cycle after the header of its first.
+def header_only_packets(case):
+    case.write(table_address(84), entry_value(1 << 12, False, True))
+    case.write(table_address(85), entry_value(1 << 13))
+    for port, header, terminator in ((3, 9, EOP), (10, 1, EEP), (14, 84, EOP), (7, 85, EEP)):
+        case.header_only(port, header, terminator)
+    case.idle()
+    for port, output in ((1, 2), (5, 6)):
+        case.packet(port, output + 1, 60)
+    case.stop("simultaneous", 2)
+    case.delay(40)
+    case.packet(9, 3, 4)
+    case.header_only(9, 7)
+    case.idle()
+    case.counters()
 
 
 CASES = [case_workload, case_latency, lambda: case_random(1), lambda: case_random(2), case_credit,

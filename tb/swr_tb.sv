@@ -175,6 +175,7 @@ module swr_tb;
   longint hcycle;
   realtime last_posedge_time;
   bit in_reset;
+  longint reset_assert_cycle;
   bit reset_event;
   bit release_event;
   realtime release_time;
@@ -645,13 +646,10 @@ module swr_tb;
     if (p == trace_port)
       note($sformatf("trace output %0d: transmitted %s", p, char_text(c)));
     last_progress = cycle;
-    if (assembly[p].size() == 0) begin
-      if (c[8]) begin
-        fail($sformatf("output %0d: %s transmitted where a packet must start with a header", p, char_text(c)));
-        return;
-      end
+    // A lone end marker is a packet only where the model expects one, from a header-only packet whose header is
+    // deleted, and the scoreboard rejects it anywhere else
+    if (assembly[p].size() == 0)
       assembly_start[p] = cycle;
-    end
     assembly[p].push_back(c);
     if (c[8]) begin
       if (c != 9'h100 && c != 9'h101) begin
@@ -811,6 +809,7 @@ module swr_tb;
 
   function automatic void core_reset_assert();
     rst_n = 1'b0;
+    reset_assert_cycle = cycle;
     in_reset = 1;
     reset_event = 1;
   endfunction
@@ -1543,7 +1542,7 @@ module swr_tb;
     else if (name == "hreset_clearing")
       step_hreset_clearing(int'(a), int'(b), int'(c), 32'(d));
     else if (name == "core_reset_write")
-      step_core_reset_write(int'(a), 12'(b), 32'(c));
+      step_core_reset_write(int'(a), 12'(b), 32'(c), d != 0);
     else if (name == "early")
       step_early();
     else if (name == "clear_race")
@@ -1748,13 +1747,17 @@ module swr_tb;
     fall = cycle;
     note($sformatf("rst_n asserted for %0d cycles", hold));
     if (hold >= 20) begin
-      tick(12);
+      // Access with test_mode raised, which bypasses the reset synchronisers and must still hold the core in reset
+      tick(2);
+      test_mode = 1'b1;
+      tick(10);
       ahb_transfer(ADDRESS_ID, 0, 0, error, data);
       if (!error)
         fail("AHB: read during core reset answered OKAY, expected ERROR");
       ahb_transfer(table_address_of(33), 1, 32'h1, error, data);
       if (!error)
         fail("AHB: write during core reset answered OKAY, expected ERROR");
+      test_mode = 1'b0;
     end
     while (cycle - fall < hold)
       tick(1);
@@ -1844,17 +1847,34 @@ module swr_tb;
                      request_rdata[second], ID_VALUE));
   endtask
 
-  task automatic step_core_reset_write(int wait_cycles, logic [11:0] address, logic [31:0] value);
+  // With a lead read of ID, the reset is timed from the read, so that it can fall in the read's last cycle and reach
+  // the bus side just after the write behind it has been accepted
+  task automatic step_core_reset_write(int wait_cycles, logic [11:0] address, logic [31:0] value, bit lead);
     int id;
+    int lead_id;
     longint fall;
     port_enable_unknown(address, value);
-    id = ahb_submit(REQUEST_TRANSFER, address, 1, value, 3'd2, 2'b10, 1, -1, wait_cycles);
+    if (lead) begin
+      lead_id = ahb_submit(REQUEST_TRANSFER, ADDRESS_ID, 0, 0, 3'd2, 2'b10, 1, -1, wait_cycles);
+      id = ahb_submit(REQUEST_TRANSFER, address, 1, value);
+    end else begin
+      id = ahb_submit(REQUEST_TRANSFER, address, 1, value, 3'd2, 2'b10, 1, -1, wait_cycles);
+    end
     while (!in_reset && !failed)
       tick(1);
     fall = cycle;
     ahb_wait(id);
-    note($sformatf("write with rst_n asserted %0d cycles into its data phase: %s", wait_cycles,
-                   request_error[id] ? "ERROR" : "OKAY"));
+    if (lead) begin
+      note($sformatf("read of ID with rst_n asserted %0d cycles after its address phase: %s, the write behind it: %s",
+                     wait_cycles, request_error[lead_id] ? "ERROR" : "OKAY", request_error[id] ? "ERROR" : "OKAY"));
+      if (!request_error[lead_id] && request_rdata[lead_id] != ID_VALUE)
+        fail($sformatf("AHB read of ID around a core reset returned %08h", request_rdata[lead_id]));
+      if (reset_assert_cycle < request_issue_cycle[id] && !request_error[id])
+        fail("AHB: write issued after rst_n fell answered OKAY, expected ERROR");
+    end else begin
+      note($sformatf("write with rst_n asserted %0d cycles into its data phase: %s", wait_cycles,
+                     request_error[id] ? "ERROR" : "OKAY"));
+    end
     while (cycle - fall < 30)
       tick(1);
     release_with_access(ADDRESS_PORT_ENABLE, 32'h0000_5A5A, 32'h0000_FFFF);
@@ -1964,6 +1984,7 @@ module swr_tb;
     hcycle = 0;
     last_posedge_time = 0;
     in_reset = 1;
+    reset_assert_cycle = 0;
     reset_event = 0;
     release_event = 0;
     release_time = 0;
