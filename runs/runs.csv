@@ -17,3 +17,6 @@ swr_port_group_route_1,swr_port_group,cts,-0.004,-0.004,0.051,,,,"placement para
 swr_port_group_route_2,swr_port_group,global route,-0.016,-0.028,0.052,0,,,"adjustments 0.65/0.5/0.15; slow -0.149 before repair; 10 antenna diodes; 62% utilization with macros; detailed routing started"
 swr_port_group_route_3,swr_port_group,final,-0.231,-2.755,0.019,0,0,658344,"extracted, slow alone -0.231 over 23 endpoints (queue offsets of g_port[0] input buffer); 8 router iterations and one antenna round, 73 min; 35,259 instances; GDS written"
 swr_port_group_route_4,swr_port_group,signoff,-0.719,-56.27,0.007,0,0,658344,"sign-off slow with max RC (1.12 x C): 336 setup endpoints, recovery -0.041, output -0.084, 23 slew, 1 SRAM cap, 4 chain ports unbuffered; stopped at the deadline before drc, ir, gatesim, rtl and mutants"
+swr_port_group_eco_1,swr_port_group,detail route,,,,,,,"repair on the routed database (-0.719 to +0.052 ns); detailed router stopped with DRT-1010 on 26 untouched nets with extended wire points"
+swr_port_group_eco_2,swr_port_group,detail route,,,,0,307931,,"same, 1,831 wires dropped; the router rerouted every net over the kept wires; stopped after its first iteration"
+swr_port_group_eco_3,swr_port_group,final,-0.396,-5.561,0.039,0,0,939693,"repair with route 3's parasitics on its global-route database, routed again (70 min); slow with 1.12 x C, fast hold from the fast view"

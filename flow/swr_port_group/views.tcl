@@ -12,7 +12,22 @@ foreach macro {RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} 
   read_liberty $srams/${macro}_$sram_suffix.lib
 }
 read_db $::env(VIEW_RESULTS)/6_final.odb
-read_spef $::env(VIEW_RESULTS)/6_final.spef
+
+# Scale the extracted capacitance to the corner's RC: maximum at slow, minimum at fast, as the sign-off timer does
+set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+set spef $::env(VIEW_DIR)/swr_port_group_$corner.spef
+set in [open $::env(VIEW_RESULTS)/6_final.spef]
+set out [open $spef w]
+while {[gets $in line] >= 0} {
+  if {[string match "*C_UNIT 1 PF" $line]} {
+    set line "*C_UNIT $scale PF"
+  }
+  puts $out $line
+}
+close $in
+close $out
+read_spef $spef
+file delete $spef
 
 # Time it with the built tree. The budgets then count from the mean clock arrival.
 set ::clock_tree_built 1
