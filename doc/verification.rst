@@ -53,7 +53,10 @@ Runs
        ports, table writes under traffic, counters
    * - `credit`
      - Outputs held for long stretches while 4- and 5-character packets go to 14 outputs (S3), seven tokens after
-       reset (R2)
+       reset (R2). Every input fills its buffer behind an output that another input holds and must stop accepting
+       within 216 characters. Two buffered packets of each input leave at one character a cycle when their outputs
+       take every character. A queued output is released at offsets that make the end of its packet meet the
+       other slot's header launch.
    * - `deadlock`
      - The crossed queues of R1, long packets ahead of and behind queued packets (S2), and one input against a
        stalled output, each within a bound. Complete packets queued behind an arriving packet that may not request
@@ -68,7 +71,7 @@ Runs
      - `link_running` falling mid-packet on an input (EEP) and on an output (rest dropped, next packet whole), and no
        credit while the link is down (S1). Every output link stops mid-packet with the next packet right behind. An
        output link stops while its codec holds off a character, and `tx_data` must return to the last character
-       transmitted.
+       transmitted. Every output link stops while its codec holds off the first character of a packet.
    * - `core_reset`
      - `rst_n` alone mid-traffic (R5): quiet outputs, ERROR during reset, an access in the first cycle after, and
        every table entry cleared in all partitions (S6). The accesses during the reset are made with `test_mode`
@@ -161,7 +164,47 @@ Not covered
 Mutants
 -------
 
-The mutant check of `signoff` (`--only mutants` on `swr_top`, about 18 minutes on 6 cores) catches 26 of 30
+The mutant check of `signoff` runs at both levels. At the partition (`signoff run signoff/swr_port_group.toml
+--only mutants`, about 10 minutes on 4 cores) it catches 28 of 30 mutants over all modules (26 required) and 20 of
+20 in control logic (14 required). Directed tests were added for each survivor that a port can show:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Mutant
+     - Test
+   * - Transmit register keeps the held character as the last one sent
+     - `link`: every output link stops while its codec holds off the first character of a packet
+   * - A read in flight on one request slot blocks the other
+     - `credit`: two buffered packets of every input leave through outputs that take a character every cycle,
+       each within 2n + 20 cycles
+   * - The end of a packet is not seen while a header launch keeps it in the data register
+     - `credit`: a queued output is released at offsets that bring its end marker to the data register in the
+       cycle of the other slot's launch, on either slot, with the next packet queued behind it
+   * - Control: the hold is suspended for a request slot that is not granted
+     - `credit`: every input fills its buffer behind an output that another input holds, and may accept at most
+       216 characters (the hold level, 56 of credit and the 32 characters of the packet that holds the other
+       output)
+
+The two partition survivors left are thought to be equivalent with `PLANES` = 2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Reason
+   * - `take_spare` stuck at 0, and a bit of `spare_char` stuck at 0
+     - The spare register is loaded only when a launch holds a character in the data register while a read is
+       in flight. The launching slot is the only other slot and did not read in the cycle before, so the spare
+       register is never loaded and `spare_char` reaches no output. The proof did not finish in its time limit.
+
+The release offsets of the end-marker test are tuned to the pipeline and the 7.5 ns rate pattern. A change of
+either needs new offsets, which the testbench does not detect by itself. The bench now takes about 51 s on a loaded
+machine, over the 40 s that sign-off recommends, which slows its gate-level and mutant checks.
+
+At the top (`--only mutants` on `swr_top`, about 18 minutes on 6 cores) the check catches 26 of 30
 mutants over all modules (26 required) and 17 of 20 in control logic (14 required). Directed tests were added for
 each earlier survivor that a port can show: the round robin after a plane-1 grant on every input and output, complete
 packets behind an arriving packet that may not request, and output links stopping mid-packet. The survivors left:

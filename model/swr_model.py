@@ -24,6 +24,16 @@ FLAG_SOLO = 0x2
 FLAG_DELETED = 0x4
 FLAG_ALT_SHIFT = 4
 
+# Characters an input may accept while held: the buffer up to the hold level of 32 segments, 56 of outstanding
+# credit, and the 32 characters of the packet that holds another output, which may have left the buffer
+HELD_LIMIT = 4 * 32 + 56 + 32
+FULL_RATE_LENGTH = 60
+
+# Release offsets, in cycles after the last character of the packet arrives, that bring its end into the data
+# register in the cycle of the other slot's launch, with the steps aligned to the rate pattern
+LAUNCH_OFFSETS = [45, 46, 47]
+LATE_LAUNCH_OFFSETS = [251, 252, 253]
+
 GENERATOR = "python3 model/swr_model.py generate tests/cases"
 
 
@@ -460,6 +470,9 @@ def case_credit():
     rng = case.rng
     case.stop("check_tokens")
     case.stop("wait_ready")
+    held_without_output(case)
+    two_paths_full_rate(case)
+    end_during_launch(case)
 
     for stalled in ((3, 12), (7, 8)):
         case.stop("stall", 1 << stalled[0] | 1 << stalled[1])
@@ -486,6 +499,84 @@ def case_credit():
     case.counters()
     case.end()
     return case
+
+
+def held_without_output(case):
+    """Every input fills its buffer for an output that another input holds, so its hold must stop the credit."""
+    case.stop("stall", 0xFFFF)
+    for port in range(PORTS):
+        case.packet(port, (port ^ 1) + 1, 30)
+    for port in range(PORTS):
+        case.packet(port, port + 1, 240)
+    case.stop("rx_limit", 0xFFFF, HELD_LIMIT, 1700)
+    case.stop("stall", 0)
+    case.idle()
+
+
+def two_paths_full_rate(case):
+    """Two buffered packets of one input leave together at one character a cycle when their outputs take every
+    character."""
+    for first in (0, 8):
+        case.stop("stall", 0xFFFF)
+        sent = []
+        for port in range(first, first + 8):
+            for output in (2 * (port % 8), 2 * (port % 8) + 1):
+                sent.append((port, case.packet(port, output + 1, FULL_RATE_LENGTH)))
+        for port, sequence in sent:
+            case.stop("received", port, sequence)
+        case.stop("fast", 0xFFFF)
+        case.stop("stall", 0)
+        for port, sequence in sent:
+            case.stop("deadline", port, sequence, 2 * (FULL_RATE_LENGTH + 2) + 20)
+        case.idle()
+        case.stop("fast", 0)
+
+
+def end_during_launch(case):
+    """Release a queued output at stepped offsets, so that the end of its packet meets the launch of another
+    header from the same input, with the next packet already queued behind the end. The late header is launched
+    by the other request slot, and then by the first one."""
+    for first in (0, 8):
+        inputs = range(first, first + 8)
+        mask = sum(1 << port for port in inputs)
+
+        # End on the first slot, launch on the second
+        for offset in LAUNCH_OFFSETS:
+            case.stop("stall", mask)
+            case.stop("align")
+            for port in inputs:
+                sequence = case.packet(port, port + 1, 30)
+                case.packet(port, port + 1, 10)
+                case.packet(port, (port ^ 8) + 1, 2)
+                if port == first:
+                    watched = sequence
+            case.stop("received", first, watched)
+            case.delay(offset)
+            case.stop("fast", mask)
+            case.stop("stall", 0)
+            case.idle()
+            case.stop("fast", 0)
+
+        # End on the second slot, while the first waits for an output that another input holds with a packet
+        # whose header is deleted, so that the first slot has nothing to read after its launch
+        for offset in LATE_LAUNCH_OFFSETS:
+            case.stop("stall", mask)
+            case.stop("align")
+            for port in inputs:
+                case.packet(port ^ 8, (port ^ 8) + 1, 80)
+            case.delay(30)
+            for port in inputs:
+                case.header_only(port, (port ^ 8) + 1)
+                sequence = case.packet(port, port + 1, 30)
+                case.packet(port, port + 1, 10)
+                if port == first:
+                    watched = sequence
+            case.stop("received", first, watched)
+            case.delay(offset)
+            case.stop("fast", mask)
+            case.stop("stall", 0)
+            case.idle()
+            case.stop("fast", 0)
 
 
 # Crossed queues and long packets
@@ -755,6 +846,19 @@ def case_link():
     case.stop("stall", 0)
     case.packet(7, 12, 40)
     case.idle()
+
+    # Every output link stops while its codec holds off the first character of a packet
+    for output in range(PORTS):
+        case.write(table_address(64 + output), entry_value(1 << output))
+    for outputs in (range(8), range(8, 16)):
+        mask = sum(1 << output for output in outputs)
+        case.stop("stall", mask)
+        for output in outputs:
+            case.packet((output + 8) % PORTS, 64 + output, 20)
+        case.delay(100)
+        case.stop("tx_drop_group", mask, 0, 200)
+        case.stop("stall", 0)
+        case.idle()
 
     # Every output link stops mid-packet while the rest still arrives, with the next packet right behind it
     for outputs in (range(8), range(8, 16)):

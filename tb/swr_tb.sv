@@ -204,6 +204,7 @@ module swr_tb;
   bit tx_avail [PORTS];
   bit tx_stall [PORTS];
   bit tx_always;
+  bit tx_fast [PORTS];
   bit random_stall;
   longint stall_until [PORTS];
   int unsigned random_state;
@@ -241,6 +242,7 @@ module swr_tb;
   int tx_window [PORTS];
   bit tx_taken [PORTS];
   int tx_total [PORTS];
+  int rx_total [PORTS];
   longint last_progress;
 
   // Latency
@@ -251,6 +253,8 @@ module swr_tb;
   // Deferred checks
   int bound_packet [$];
   longint bound_limit [$];
+  int deadline_packet [$];
+  longint deadline_cycle [$];
   int before_first [$];
   int before_second [$];
   int ageing_entry [$];
@@ -693,6 +697,7 @@ module swr_tb;
       return;
     end
     packet_accepted[id]++;
+    rx_total[p]++;
     last_progress = cycle;
     if (p == trace_port)
       note($sformatf("trace input %0d: received %s of sequence %0d, credit %0d", p,
@@ -962,6 +967,18 @@ module swr_tb;
         end
       end
     end
+    foreach (deadline_packet[i]) begin
+      id = deadline_packet[i];
+      if (cycle > deadline_cycle[i]) begin
+        for (int slot = 0; slot < 2; slot++) begin
+          int e;
+          e = expect_of[packet_port[id]][packet_sequence[id]][slot];
+          if (e >= 0 && expect_state[e] == PENDING)
+            fail($sformatf("packet of input %0d sequence %0d not delivered by its deadline", packet_port[id],
+                           packet_sequence[id]));
+        end
+      end
+    end
 
     // Line rate pacing
     pace += period_ns;
@@ -1012,8 +1029,8 @@ module swr_tb;
       rx_data[9 * p +: 9] = 9'h000;
       if (fifo_packet[p].size() > 0)
         rx_data[9 * p +: 9] = packet_char[packet_base[fifo_packet[p][0]] + fifo_index[p][0]];
-      tx_ready[p] = link_up[p] && cycle >= run_cycle[p] && !stalled && (tx_always || tx_avail[p]);
-      if (sampled_tx_valid[p] && tx_ready[p] && !tx_always)
+      tx_ready[p] = link_up[p] && cycle >= run_cycle[p] && !stalled && (tx_always || tx_fast[p] || tx_avail[p]);
+      if (sampled_tx_valid[p] && tx_ready[p] && !tx_always && !tx_fast[p])
         tx_avail[p] = 0;
     end
   endfunction
@@ -1331,6 +1348,8 @@ module swr_tb;
     ageing_high.delete();
     bound_packet.delete();
     bound_limit.delete();
+    deadline_packet.delete();
+    deadline_cycle.delete();
   endfunction
 
   task automatic wait_until_delivered(int id, longint limit);
@@ -1512,7 +1531,20 @@ module swr_tb;
     else if (name == "bound") begin
       bound_packet.push_back(packet_of[a][b]);
       bound_limit.push_back(longint'(c));
-    end else if (name == "delivered")
+    end else if (name == "deadline") begin
+      deadline_packet.push_back(packet_of[a][b]);
+      deadline_cycle.push_back(cycle + longint'(c));
+    end else if (name == "fast") begin
+      for (int p = 0; p < PORTS; p++)
+        tx_fast[p] = a[p];
+    end else if (name == "received")
+      wait_received(packet_of[a][b]);
+    else if (name == "align") begin
+      while (cycle % pattern_cycles != 0)
+        tick(1);
+    end else if (name == "rx_limit")
+      step_rx_limit(16'(a), int'(b), longint'(c));
+    else if (name == "delivered")
       wait_until_delivered(packet_of[a][b], longint'(c));
     else if (name == "before") begin
       before_first.push_back(expect_of[a][b][0]);
@@ -1638,6 +1670,34 @@ module swr_tb;
   task automatic step_table_write(int entry, logic [31:0] value, int offset);
     background_writes.push_back(ahb_submit(REQUEST_TRANSFER, ADDRESS_TABLE + 12'(4 * entry), 1, value));
     tick(offset);
+  endtask
+
+  task automatic wait_received(int id);
+    longint start;
+    start = cycle;
+    while (packet_accepted[id] < packet_length[id] && !failed) begin
+      tick(1);
+      if (cycle - start > IDLE_STALL_LIMIT)
+        fail($sformatf("packet of input %0d sequence %0d not received", packet_port[id], packet_sequence[id]));
+    end
+  endtask
+
+  // Count the characters that each input accepts over a number of cycles
+  task automatic step_rx_limit(logic [15:0] mask, int limit, longint cycles);
+    int start_count [PORTS];
+    int taken;
+    for (int p = 0; p < PORTS; p++)
+      start_count[p] = rx_total[p];
+    tick(cycles);
+    for (int p = 0; p < PORTS; p++) begin
+      if (!mask[p])
+        continue;
+      taken = rx_total[p] - start_count[p];
+      note($sformatf("input %0d accepted %0d characters in %0d cycles", p, taken, cycles));
+      if (taken > limit)
+        fail($sformatf("input %0d accepted %0d characters with its packets waiting, at most %0d allowed", p, taken,
+                       limit));
+    end
   endtask
 
   task automatic step_rx_drop(int p, int count, int down);
@@ -2075,6 +2135,8 @@ module swr_tb;
       tx_window[p] = 0;
       tx_taken[p] = 0;
       tx_total[p] = 0;
+      rx_total[p] = 0;
+      tx_fast[p] = 0;
     end
   endfunction
 
