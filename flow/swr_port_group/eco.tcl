@@ -9,6 +9,7 @@ set_propagated_clock [all_clocks]
 
 # Annotate the extracted wires at both corners. Nets that the repair changes fall back to placement estimates.
 source [file join [file dirname [info script]] eco_corners.tcl]
+scale_corner_rc
 estimate_parasitics -placement
 read_corner_parasitics $::env(OBJECTS_DIR)/eco_routed.spef
 puts "Slack before the repair"
@@ -32,7 +33,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # of the wires when the repaired cells are routed again.
 repair_design_helper
 set ::env(TNS_END_PERCENT) 100
-repair_timing_helper -setup -setup_margin 0.2
+repair_timing_helper -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
