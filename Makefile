@@ -54,3 +54,42 @@ selftest: checks_selftest sims_selftest
 ci:
 	$(MAKE) -j 2 --output-sync=target bench ci_flow
 
+# Sign-off of every level from a clean checkout: both levels to GDS, the sign-off command at each level, then the
+# project's own checks and simulations. Run it with -k, so that one miss doesn't hide the others.
+.PHONY: signoff signoff_group signoff_top
+signoff_group: port_group_final
+	signoff run signoff/swr_port_group.toml -j $(SIGNOFF_JOBS)
+
+signoff_top: top_final signoff_group
+	signoff run signoff/swr_top.toml -j $(SIGNOFF_JOBS)
+
+signoff: signoff_top
+	$(MAKE) checks sims handoff
+
+# Timing views and abstract of the routed top, one session a corner, with the partitions by their views
+TOP_FINAL = $(TOP_RESULTS)
+TOP_HANDOFF_VIEWS := build/swr_top/views
+$(TOP_HANDOFF_VIEWS)/swr_top.lef: $(TOP_STAMPS)/final.done $(PORT_GROUP_STAMPS)/views.done flow/handoff/top_views.tcl
+	@mkdir -p $(@D)
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(@D) VIEW_RESULTS=$(TOP_FINAL) VIEW_PARTITION=$(PORT_GROUP_VIEWS) \
+	  VIEW_SDC=constraints/swr_top.func.sdc openroad -no_init -exit -threads 4 flow/handoff/top_views.tcl || exit 1; \
+	done
+
+.PHONY: top_views
+top_views: $(TOP_HANDOFF_VIEWS)/swr_top.lef
+
+# Hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist, SPEF and the committed SDC of each mode
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff: port_group_views top_views
+	@mkdir -p $(HANDOFF)/swr_port_group $(HANDOFF)/swr_top
+	for level in swr_port_group swr_top; do \
+	  results=$$(if [ $$level = swr_top ]; then echo $(TOP_FINAL); else echo $(PORT_GROUP_FINAL); fi); \
+	  views=$$(if [ $$level = swr_top ]; then echo $(TOP_HANDOFF_VIEWS); else echo $(PORT_GROUP_VIEWS); fi); \
+	  for kind in gds v spef; do cp $$results/6_final.$$kind $(HANDOFF)/$$level/$$level.$$kind || exit 1; done; \
+	  cp $$views/$$level.lef $$views/$${level}_slow.lib $$views/$${level}_typ.lib $$views/$${level}_fast.lib \
+	    constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+	@echo "Hand-off views in $(HANDOFF)"

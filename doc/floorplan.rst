@@ -294,7 +294,7 @@ the net reaches all 458 clock gates. Global routing uses layer adjustments of 0.
 
    * - Target
      - Result
-   * - `port_group_cts`, `port_group_global_route`, `port_group_route`, `port_group_final`
+   * - `port_group_cts`, `port_group_global_route`, `port_group_route`, `port_group_eco`, `port_group_final`
      - The flow up to that stage, with the same stamps as above
    * - `port_group_views`
      - Abstract LEF and slow, typical and fast Liberty in `build/swr_port_group/views`
@@ -304,11 +304,52 @@ the net reaches all 458 clock gates. Global routing uses layer adjustments of 0.
 .. image:: images/swr_port_group_route.png
    :width: 400
 
-The routed partition (run `swr_port_group_route_3`) has no router violation and no antenna violation, and its cells
-fill 53.1% of the core. Sign-off times its slow corner with 1.12 times the extracted capacitance, which the flow's
-repairs did not see, so setup reads -0.231 ns in the flow and -0.719 ns in sign-off (run `swr_port_group_route_4`).
-The next pass scales the slow corner's wire capacitance in the tree and route hooks, keeps about 0.2 ns of setup
-margin at global route, and buffers the chain ports.
+The first routing (run `swr_port_group_route_3`) had no router violation, but sign-off times its slow corner with
+1.12 times the extracted capacitance, which the flow's repairs did not see, so setup read -0.231 ns in the flow
+and -0.719 ns in sign-off (run `swr_port_group_route_4`).
+
+Timing repair with extracted parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow therefore repairs the partition against the wires of its own routing, in rounds that each form a flow
+variant of their own (`eco`, then `eco2`):
+
+1. `eco_extract.tcl` extracts the routed database with the kit's OpenRCX rules.
+2. `eco.tcl` reads those parasitics onto the globally routed database of the same run, scaled to 1.12 times the
+   capacitance at slow and 0.88 times at fast, as the sign-off timer does. Nets that the repair changes are
+   estimated with the platform's wire capacitance scaled the same way. It buffers the chain ports, then repairs
+   slew, capacitance, setup (with a margin of 0.2 ns in the first round and 0.3 ns in the second) and hold.
+3. Global routing runs again with the scaled wire capacitance and 0.1 ns of setup margin in its own repair, and
+   detailed routing routes every net afresh.
+
+A repair on the routed database itself, with an incremental route of the changed nets, failed in the detailed
+router (runs `swr_port_group_eco_1` and `_2`). `make port_group_eco` runs both rounds and `make port_group_final`
+writes the GDS and the final netlist of the last one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routing
+     - Setup, slow, sign-off (ns)
+     - Endpoints missing
+     - Run
+   * - First routing
+     - -0.719
+     - 336
+     - `swr_port_group_route_4`
+   * - After the first round
+     - -0.396
+     - 48
+     - `swr_port_group_eco_3`
+   * - After the second round
+     - -0.074
+     - 8
+     - `swr_port_group_eco_4`
+
+Each round reroutes every net, so the worst paths move between rounds. After the second round the partition holds
+about 35,500 instances, its global route has no overflow, and detailed routing ends with no violation or antenna
+violation. Five slew and four capacitance pins remain over their limits, all on nets that reach the partition's edge
+or carry an antenna diode that the router added after the last repair.
 
 Top level
 ---------
@@ -647,9 +688,13 @@ Open points
 - The partition's link budget of 4.0 ns and the top's 3.75 ns leave 25 ps of the cycle for the edge strip after
   the 225 ps of uncertainty. Timed by budgets alone, the link paths fail by 0.1 to 0.4 ns. The partition's link
   budget needs about 4.25 ns on both sides.
-- Congestion in the spine is not judged yet. The router's estimate at placement overflowed a third of the tiles
-  with routability-driven placement, which is now off. A global route of the placed top at a layer adjustment of
-  0.3, run outside the flow, still had overflow after its main passes and was stopped after 21 of its 50 extra
-  passes (18 minutes).
-- Hold, the clock tree and routing have not been run. The placed figures rest on views of the placed partition
-  and are estimates.
+- Global routing of the top converges with no overflow once the clock nets may use TopMetal1 and TopMetal2 (run
+  `swr_top_route_3`). Setup then misses by 0.89 ns on requests that leave a partition and cross the spine to an
+  arbiter on its far side: about 2.2 ns inside the partition, 1.3 ns of spine and 4.4 ns of arbiter logic. The
+  spare cycle that the plan keeps for a spine register on these requests is the fix, and it is an RTL change.
+- pdngen keeps the top's TopMetal1 straps 3.28 um away from the partitions, so the Metal1 rail beside each
+  partition edge met no strap and was fed along more than a millimetre of Metal1 (about 20% of static drop at the
+  top). `channels.tcl` now removes those rows, and the row pieces that reach into a channel, after global
+  placement. The estimate on the clock-tree database is then 0.85% on VDD and 0.47% on VSS.
+- The partition still misses setup by 74 ps on 8 endpoints and has 5 slew and 4 capacitance pins over their
+  limits after two repair rounds (run `swr_port_group_eco_4`).

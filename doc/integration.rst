@@ -43,6 +43,25 @@ arrival at the registers. Every input is driven by the equivalent of `sg13g2_buf
 Hand-off views
 --------------
 
-The views of both levels (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and SDC) are built
-by the Makefile once the levels are routed. At present both levels are placed, not routed, so only the placed
-databases and the placed partition's timing views exist. See the README for what is closed.
+`make handoff` collects the views of both levels in `build/handoff/`, one folder a level, with a SHA-256 list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - `LEVEL.gds`
+     - Merged GDS, with the SRAMs and, at the top, the partitions
+   * - `LEVEL.lef`
+     - Abstract LEF, with the occupied layers blocked
+   * - `LEVEL_slow.lib`, `LEVEL_typ.lib`, `LEVEL_fast.lib`
+     - Timing views, each written in a session with one corner loaded and its parasitics scaled to that corner
+   * - `LEVEL.v`
+     - Final netlist without physical cells
+   * - `LEVEL.spef`
+     - Extracted parasitics at nominal RC
+   * - `LEVEL.func.sdc`, `LEVEL.shift.sdc`
+     - The committed constraints of each mode
+
+The partition's views come from its repaired routing (flow variant `eco2`). The top's views need its routed
+database, which is not finished, so `make handoff` cannot complete yet. See the README for what is closed.

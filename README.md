@@ -14,35 +14,44 @@ for the processor cluster at the top right.
 
 ## Status
 
-Both levels are placed at full size on their designed floorplans, with scan chains stitched. The partition has
-also been taken through its clock tree and routing to a GDS with no router violation (run `swr_port_group_route_3`),
-and a first sign-off run of it was stopped before its DRC, drop, gate-level, RTL-match and mutant checks had
-finished. It misses setup by 0.719 ns at the slow corner with sign-off's parasitics and has slew and capacitance
-misses (`signoff/pending`). The top has not been through its clock tree or routing. The design is **not signed
-off**. The RTL testbench passes all eleven runs at both levels.
+The design is **not signed off**, and RTL freeze is **not declared**: the top's routing asks for an RTL change.
+
+- Partition `swr_port_group`: clock tree, routing, two rounds of timing repair with extracted parasitics, fill and
+  GDS, and a whole `signoff run` at both corners in both modes (run `swr_port_group_eco_4`, commit 69b0aa8). Its
+  DRC, LVS, IR drop, gate-level, equivalence, crossings and coverage checks pass. Open: setup at the slow corner
+  misses by 74 ps on 8 endpoints, and 5 slew and 4 capacitance pins are over their limits (`signoff/pending`).
+- Top `swr_top`: built from synthesis on the partition's repaired views, with its own H-tree
+  (`flow/swr_top/htree.tcl`), through global routing (runs `swr_top_route_1` to `_3`). The clock targets are met
+  at placement parasitics. Setup misses by 0.89 ns at the slow corner on requests that cross the spine to a far
+  arbiter. The plan keeps a spare cycle for a spine register there, and that RTL change is the next work. Detailed
+  routing, GDS and the top's sign-off run are not finished.
+- Own scripts: scan shift through every chain and the four-state reset run pass on the partition's final netlist
+  and on the placed top. Flat timing, clock, area and IR checks have run only on the top's clock-tree database with
+  estimated parasitics; their real runs need the routed top.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, permutation traffic | 200 Mbit/s on every link | 200.0 Mbit/s (`link_mbps_min`) | bench `workload`, 1e67478 |
-| Header latency without contention | at most 15 cycles | 14 cycles (`header_latency_max`) | bench `latency`, 1e67478 |
-| Setup at 133.3 MHz, slow corner, 5% OCV, 225 ps | slack >= 0 after routing | partition routed -0.719 ns (sign-off parasitics); placed -0.184 ns (partition), -0.062 ns (top), estimates | `swr_port_group_route_4`, `swr_port_group_place_4` (9f03a29), `swr_top_place_7` |
-| Hold, fast corner, 50 ps | slack >= 0 | partition routed +0.007 ns (sign-off); top +0.083 ns placed with ideal clocks, estimate | `swr_port_group_route_4`, `swr_top_place_7` |
-| Clock insertion delay | at most 5.1 ns | not built | |
-| Clock skew across the hierarchy | at most 0.6 ns | not built | |
-| Partition taps at both corners | within 120 ps | not built | |
-| Hold buffers | at most 10% of cell area | not built | |
+| Throughput, permutation traffic | 200 Mbit/s on every link | 200.0 Mbit/s (`link_mbps_min`) | bench `workload`, 0ca723b |
+| Header latency without contention | at most 15 cycles | 14 cycles (`header_latency_max`) | bench `latency`, 0ca723b |
+| Setup at 133.3 MHz, slow corner, 5% OCV, 225 ps | slack >= 0 after routing | partition -0.074 ns (sign-off, 8 endpoints); top -0.890 ns at global route | `swr_port_group_eco_4` (69b0aa8), `swr_top_route_3` |
+| Hold, fast corner, 50 ps | slack >= 0 | partition met (sign-off); top +0.037 ns at global route | `swr_port_group_eco_4`, `swr_top_route_3` |
+| Clock insertion delay | at most 5.1 ns | 3.235 ns slow, 1.904 ns fast (placement parasitics) | `swr_top_route_3` |
+| Clock skew across the hierarchy | at most 0.6 ns | 0.451 ns slow, 0.410 ns fast (placement parasitics) | `swr_top_route_3` |
+| Partition taps at both corners | within 120 ps | 5 ps slow, 3 ps fast | `swr_top_route_3` |
+| Hold buffers | at most 10% of cell area | partition 0.87% (first routing); top not measured on its final database | `checks_area` on route 3 |
 | Partition utilization at the start | 52% | 52.3% | `swr_port_group_place_3` |
-| CI (`.ci/run` from a clean clone) | about 20 minutes | 14 min 40 s, exit 0 | b3d77bc |
-| Channels between partitions | at most 30 um | 29.76 um | `swr_top_place_7` |
-| Static IR drop | 1.5% a level, 3% in all | partition 6.0 mV on VSS (0.5%), the flow's own estimate; sign-off's check not finished | `swr_port_group_route_3` |
+| CI (`.ci/run` from a clean clone) | about 20 minutes | 14 min 40 s, exit 0, before coverage and the self-tests were added | b3d77bc |
+| Channels between partitions | at most 30 um | 29.76 um, no rows left in them | `swr_top_route_3` |
+| Static IR drop | 1.5% a level, 3% in all | partition: sign-off's `ir` passes; top: 0.85% VDD, 0.47% VSS on the clock-tree database, estimate | `swr_port_group_eco_4`; `checks_ir` on a copy |
 | Cells | about 74,000 (15,000 a partition, 14,000 top) | 137,000 logic cells (26,412 a partition, 31,352 top) | `runs/size_planes.rst` |
-| Mutants caught (sign-off) | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 control | `signoff --only mutants` in CI, 3dadaae |
-| Coverage | 90% of lines and branches | not run | |
+| Mutants caught (sign-off) | 26 of 30, 14 of 20 control | partition 28 of 30, 20 of 20; top 26 of 30, 17 of 20 | 0ca723b, 937877b |
+| Coverage (sign-off) | 90% of lines and branches | top 97.5% / 96.2%, partition 96.9% / 95.4% | 937877b |
+| Scan chains flushed with 0011 | every chain | 2 of 2 partition chains (routed netlist), 11 of 11 top chains (placed netlist) | `make scan_shift_group scan_shift_top` |
 
-The top's placed figures rest on views of the partition placed from the RTL before commit 1e67478, whose fix added
-one flop and a comparator to the input buffer. Open items are listed in the open points of doc/floorplan.rst and
-doc/verification.rst. The largest are the size of both levels against the plan, the link budgets of
-the two levels, which leave 25 ps for the top's edge strip, and everything from the clock tree on.
+Open items are listed in `signoff/pending`, the open points of doc/floorplan.rst, doc/verification.rst and the run
+records. The largest are the spine register on far requests (an RTL change), the top's detailed routing and
+sign-off, the partition's last 74 ps and its slew and capacitance pins, the size of both levels against the plan,
+and the link budgets of the two levels, which leave 25 ps for the top's edge strip.
 
 ## Tools
 
@@ -52,15 +61,17 @@ The project needs the tools of this machine kind, used where they lie:
   signed off.
 - OpenROAD-flow-scripts in `$FLOW_HOME`, with OpenROAD and Yosys (with `read_slang`), and the IHP SG13G2 kit in
   `$PDK_ROOT`.
-- Verilator 5, Icarus Verilog, KLayout and Python 3.
+- Verilator 5, Icarus Verilog, OpenSTA (`sta`), KLayout and Python 3.
 - Rumur (Debian package `rumur`) for `make model`.
 
 ## Use
 
 ```sh
-make ci          # the test command of CI: bench and mutants, partition flow, checks, early sign-off
+make ci          # the test command of CI: bench, coverage and mutants, partition flow, checks, self-tests
 make place       # both levels through detailed placement
-make bench       # testbench and mutants at both levels
+make bench       # testbench, coverage and mutants at both levels
+make -k signoff  # both levels to GDS, sign-off of each, own checks and simulations, hand-off views (hours)
+make handoff     # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff
 make model       # Murphi models of the flow control (outside CI)
 make cases       # regenerate tests/cases from the reference model
 ```
@@ -76,7 +87,7 @@ again when the content of one of its inputs changes.
 | `tb/`, `model/`, `tests/cases/` | Testbench, reference model and the cases it generates, Murphi models |
 | `constraints/` | SDC of each level in the modes `func` and `shift` |
 | `flow/` | ORFS settings and Tcl hooks, floorplan scripts in Python, scan swap and stitching |
-| `scripts/` | Floorplan, scan and flow-log checks |
+| `scripts/` | Floorplan, flow-log, flat timing, clock, area and IR checks, scan shift and four-state simulations |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `doc/` | Specification (`plan.rst`), interface, floorplan, verification, design review, integration notes |
 | `runs/` | Table of runs and the records of runs that decided something |
