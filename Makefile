@@ -37,7 +37,7 @@ early_group: port_group_place
 	signoff run signoff/swr_port_group.toml --early $(PORT_GROUP_RESULTS)/3_place.odb --out build/signoff/early_group -j 4
 
 early_top: top_synth top_partition_views
-	signoff run signoff/swr_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_top -j 4
+	signoff run signoff/swr_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D views=$(TOP_VIEWS) --out build/signoff/early_top -j 4
 
 # Both levels through detailed placement
 .PHONY: place
@@ -51,8 +51,9 @@ ci_flow: port_group_ci early selftest
 .PHONY: selftest
 selftest: checks_selftest sims_selftest
 
+# CI takes the partition through placement only, so the top is synthesized on views of the placed partition
 ci:
-	$(MAKE) -j 2 --output-sync=target bench ci_flow
+	$(MAKE) -j 2 --output-sync=target bench ci_flow TOP_VIEWS=build/swr_top/partition_views
 
 # Sign-off of every level from a clean checkout: both levels to GDS, the sign-off command at each level, then the
 # project's own checks and simulations. Run it with -k, so that one miss doesn't hide the others.

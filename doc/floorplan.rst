@@ -679,6 +679,85 @@ slack. The constraints of both modes pass `signoff run --early` on the placed da
 exceptions) once the sign-off configuration has the port entries named under Constraints. The runs are recorded in
 `runs/`.
 
+Clock tree
+~~~~~~~~~~
+
+`clk` enters on the notch edge at the middle of the spine. `flow/swr_top/htree.tcl` builds its tree in the clock
+tree step of every build. It finds the clock port, the four partitions' clock pins and the top's own sinks from the
+net of the clock's source, and places the tree's buffers (`sg13g2_buf_16`):
+
+- a root buffer at the clock pin, which drives the trunk along the spine's middle to its centre;
+- a centre buffer halfway between the columns of partition clock pins, which drives the H's bar to both columns;
+- a buffer at each end of the bar, which drives the legs up and down to the partition taps of its column;
+- a tap buffer at each partition's clock pin, one row inside the spine.
+
+The four partition taps sit at mirrored positions, each behind the same three buffers and the same lengths of wire,
+so their balance is built in and needs no trimming. Each leg also feeds the delay lines of the top's registers in
+the two quarters of the spine beside it, so that every leg carries the same load.
+
+The top's own registers are shared among the four quarters of the spine. A quarter's delay line of
+`sg13g2_buf_2` cells runs from its leg to a hub at the quarter's centre, and the hub drives one tap in each of six
+slices of equal width. The tree builder then makes the local trees below the 24 taps, and hclk's stock tree, with
+`clock_tree_synthesis -clk_nets` and the flow's own limits as flags (8 sinks a leaf, 60 um, a buffer every 100 um).
+The partitions' views carry their own tree from the clock pin to their registers (1.63 to 2.07 ns at slow, 0.77 to
+0.94 ns at fast), so `flow/swr_top/tap_delay.tcl` trims the lines once the local trees exist. A short line ahead of
+each early tap brings it to the latest tap of its quarter, and the quarter's line puts that tap on the middle of the
+partitions' registers at the slow corner.
+
+`flow/swr_top/report_clock.tcl` reports the figures at one corner in a session of its own, from the partition taps,
+the partitions' views and the top's registers of `clk`. The figures below are from run `swr_top_route_3` with
+placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Slow
+     - Fast
+   * - Spread of the four partition taps (ps)
+     - 120
+     - 5
+     - 3
+   * - Insertion delay to the last register of either level (ns)
+     - 5.1
+     - 3.235
+     - 1.904
+   * - Skew over the registers of both levels (ns)
+     - 0.6
+     - 0.451
+     - 0.410
+
+Routing
+~~~~~~~
+
+Before global routing, `flow/swr_top/global_route.tcl` puts a buffer beside every partition output on the spine
+edge, because those nets run up to 2.5 mm, and an `sg13g2_antennanp` beside every partition input and beside
+every gate that a partition drives, because the partition's abstract states no antenna area. The spine's signals
+route on Metal2 to Metal5. Metal2 keeps half its tracks for the cells' pins, Metal4 gives up a fifth of its tracks, and the horizontal
+layers keep nearly all of theirs (0.05 on Metal3, none on Metal5), because about 1,860 nets cross the spine's
+middle. Clock nets that drive no register may also use TopMetal1 and TopMetal2. After the global router's own
+repair and antenna repair, `flow/swr_top/post_global_route.tcl` repairs setup (with 0.3 ns of margin) and hold
+again, and `flow/swr_top/htree_route.tcl` replaces the guides of the H's eight nets by a TopMetal2 run along the
+driver's row and TopMetal1 columns to each pin, so that the detailed router puts the trunk, bar, legs and hub
+nets on the two top metals. The H has not yet been routed to the end, so this is not verified. The detailed router's range is raised to TopMetal2 for them
+(`flow/swr_top/detail_route.tcl`). Fill has no decap cells, and the GDS merges the partition's layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - `top_cts`, `top_global_route`, `top_route`, `top_final`
+     - The flow up to that stage, on six threads, with SHA-256 stamps as above
+   * - `top_clock_cts`, `top_clock_final`
+     - The clock figures at slow and fast, after the tree and on the final database
+   * - `top_route_image`
+     - The picture of the routed top, once it is routed
+
+`TOP_PARTITION_GDS` names the partition's layout for the merge, by default that of the partition's final flow
+variant.
+
 Open points
 ~~~~~~~~~~~
 
@@ -688,8 +767,11 @@ Open points
 - The partition's link budget of 4.0 ns and the top's 3.75 ns leave 25 ps of the cycle for the edge strip after
   the 225 ps of uncertainty. Timed by budgets alone, the link paths fail by 0.1 to 0.4 ns. The partition's link
   budget needs about 4.25 ns on both sides.
+- The spine grew from 302.40 um to 521.64 um, because about 1,860 nets cross its middle and the global router did
+  not converge at the smaller height (run `swr_top_route_1`). The die grows from 7.52 mm2 to 8.08 mm2 and the
+  notch's width to 972.00 um. doc/plan.rst still gives the first figures.
 - Global routing of the top converges with no overflow once the clock nets may use TopMetal1 and TopMetal2 (run
-  `swr_top_route_3`). Setup then misses by 0.89 ns on requests that leave a partition and cross the spine to an
+  `swr_top_route_3`). Detailed routing was started on it and stopped: its first pass would take about two hours. Setup then misses by 0.89 ns on requests that leave a partition and cross the spine to an
   arbiter on its far side: about 2.2 ns inside the partition, 1.3 ns of spine and 4.4 ns of arbiter logic. The
   spare cycle that the plan keeps for a spine register on these requests is the fix, and it is an RTL change.
 - pdngen keeps the top's TopMetal1 straps 3.28 um away from the partitions, so the Metal1 rail beside each

@@ -20,3 +20,10 @@ swr_port_group_route_4,swr_port_group,signoff,-0.719,-56.27,0.007,0,0,658344,"si
 swr_port_group_eco_1,swr_port_group,detail route,,,,,,,"repair on the routed database (-0.719 to +0.052 ns); detailed router stopped with DRT-1010 on 26 untouched nets with extended wire points"
 swr_port_group_eco_2,swr_port_group,detail route,,,,0,307931,,"same, 1,831 wires dropped; the router rerouted every net over the kept wires; stopped after its first iteration"
 swr_port_group_eco_3,swr_port_group,final,-0.396,-5.561,0.039,0,0,939693,"repair with route 3's parasitics on its global-route database, routed again (70 min); slow with 1.12 x C, fast hold from the fast view"
+swr_top_route_1,swr_top,cts,-0.203,-2.278,0.053,,,,"H-tree by htree.tcl on routed partition views; taps within 4 ps slow, skew 0.444 ns slow and 0.348 ns fast after six slices a quarter and trimmed lines (0.791 ns with four); placement parasitics"
+swr_top_route_1,swr_top,global route,,,,214440,,,"spine 302.40 um: 9,254 tiles overflowing after 25 extra passes, 1,862 nets across the spine's middle; stopped; spine resized to 521.64 um, die 8.08 mm2"
+swr_top_route_2,swr_top,cts,-0.036,-0.074,0.055,,,,"spine 521.64 um; taps within 6 ps slow and 4 ps fast, insertion 3.205 ns, skew 0.446 ns slow and 0.380 ns fast; placement parasitics"
+swr_top_route_2,swr_top,global route,-0.626,-8.85,0.050,0,,,"clock range Metal2-TopMetal2, 0.05 on Metal3 and none on Metal5; -0.042 before the antenna repair (2,300 diodes, 500 jumpers), -0.969 after it, -0.626 after a second repair; 560 partition output buffers; detailed route not run"
+swr_port_group_eco_4,swr_port_group,signoff,-0.074,-0.353,,0,0,,"second repair round with scaled estimates and 0.3 ns margin, routed again (81 min); sign-off: 8 setup endpoints, 5 slew and 4 capacitance pins"
+swr_top_route_3,swr_top,cts,-0.178,-11.781,0.065,,,,"final partition views; taps within 5 ps slow and 3 ps fast, insertion 3.235 ns slow and 1.904 ns fast, skew 0.451 ns slow and 0.410 ns fast; placement parasitics"
+swr_top_route_3,swr_top,global route,-0.890,-34.448,0.037,0,,,"repair -0.300, antenna repair 820 violations, 449 jumpers, about 3,500 diodes, second repair with 0.3 ns margin -0.097 in its view; worst paths request to far arbiter lock; detailed route not finished (first pass about 2 h on 6 threads)"

@@ -3,7 +3,8 @@ design = "design.json"
 patience = 4
 
 [vars]
-views = "build/swr_top/partition_views"
+views = "build/swr_port_group/views"
+partition = "build/swr_port_group/results/ihp-sg13g2/swr_port_group/eco2"
 
 [files]
 synth = "build/swr_top/results/ihp-sg13g2/swr_top/base/1_2_yosys.v"
@@ -21,7 +22,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "swr_port_group"
 lef = "$views/swr_port_group.lef"
-gds = "build/swr_port_group/results/ihp-sg13g2/swr_port_group/base/6_final.gds"
+gds = "$partition/6_final.gds"
 lib = { slow = "$views/swr_port_group_slow.lib", typical = "$views/swr_port_group_typ.lib", fast = "$views/swr_port_group_fast.lib" }
 
 [[mode]]

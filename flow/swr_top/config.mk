@@ -4,16 +4,20 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 export DESIGN_NAME = swr_top
 export DESIGN_NICKNAME = swr_top
-export NUM_CORES = 4
+export NUM_CORES = 6
 
 export TOP_FLOW := $(FLOW_ROOT)/swr_top
 SCAN_FLOW := $(FLOW_ROOT)/scan
 
 # Partition abstract: LEF and Liberty at both corners
-PARTITION_VIEWS ?= $(REPOSITORY)/build/swr_top/partition_views
+export PARTITION_VIEWS ?= $(REPOSITORY)/build/swr_port_group/views
 export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/swr_port_group.lef
 export ADDITIONAL_SLOW_LIBS += $(PARTITION_VIEWS)/swr_port_group_slow.lib
 export ADDITIONAL_FAST_LIBS += $(PARTITION_VIEWS)/swr_port_group_fast.lib
+
+# Partition layout for the merge. It already holds its SRAMs, so their own layouts are not merged again.
+PARTITION_GDS ?= $(REPOSITORY)/build/swr_port_group/results/ihp-sg13g2/swr_port_group/eco2/6_final.gds
+export ADDITIONAL_GDS = $(PARTITION_GDS)
 
 # Synthesis: the partition is a black box, and the top keeps its hierarchy so that the floorplan finds each output's
 # arbiter by name
@@ -57,3 +61,6 @@ export SCAN_CHAINS = clk 8 9 hclk 10
 export POST_RESIZE_TCL = $(TOP_FLOW)/repair_timing.tcl
 export TNS_END_PERCENT = 100
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/pre_detail_place.tcl
+
+# Clock tree to GDS
+include $(TOP_FLOW)/backend.mk

@@ -14,6 +14,13 @@ CHANNEL = 30.0
 STRIP = 20.0
 SPINE_MIN = 300.0
 SPINE_UTILISATION = 0.5
+
+# The crossbar's request, character and grant buses run the spine's full length, and about 1,860 nets cross its
+# middle. Only Metal3 and Metal5 run across, 4.76 tracks a micron, and the global router needs a quarter of them for
+# the local nets there, so the wiring sets the spine's height rather than the cell area.
+SPINE_CROSSING_NETS = 1860
+HORIZONTAL_TRACKS_PER_UM = 2 / 0.42
+SPINE_CROSSING_SHARE = 0.75
 FOOT = 300.0
 
 CORE_INSET = 1.0
@@ -76,11 +83,12 @@ def main():
     channel = round(right_column - width, 3)
     arm = round(right_column + width, 3)
 
-    # Size the spine for the top's own cells
-    spine = SPINE_MIN
+    # Size the spine for the buses across its middle and for the top's own cells
+    spine = max(SPINE_MIN, SPINE_CROSSING_NETS / (HORIZONTAL_TRACKS_PER_UM * SPINE_CROSSING_SHARE))
+    print(f"Spine of {spine:.0f} um for {SPINE_CROSSING_NETS} nets across its middle")
     if args.synth_stat:
         cell_area = read_cell_area(args.synth_stat)
-        spine = max(SPINE_MIN, cell_area / (SPINE_UTILISATION * arm))
+        spine = max(spine, cell_area / (SPINE_UTILISATION * arm))
         print(f"Top cell area {cell_area:.0f} um2, {100 * cell_area / (arm * spine):.1f}% of the spine")
     spine = snap_up(spine, ROW_HEIGHT)
 

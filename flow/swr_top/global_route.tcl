@@ -1,0 +1,96 @@
+# Before global routing
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source $::env(FLOORPLAN_DIR)/floorplan.tcl
+lassign $floorplan(spine) spine_x0 spine_y0 spine_x1 spine_y1
+
+proc pin_centre {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc place_cell {master name x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Buffer every partition output on the spine edge beside its pin. Its net runs up to 2.5 mm along the spine, which
+# the partition's own output cell drives slowly, and the buffer is then the only gate that the partition drives.
+set buffers 0
+foreach partition [$block getInsts] {
+  if {![[$partition getMaster] isBlock]} continue
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal] || [llength [$net getITerms]] < 2} continue
+    lassign [pin_centre $iterm] x y
+    if {$y < $spine_y0 - 1 || $y > $spine_y1 + 1} continue
+    set inner [odb::dbNet_create $block "partition_out_[incr buffers]"]
+    $iterm disconnect
+    $iterm connect $inner
+    set buffer [place_cell sg13g2_buf_8 "partition_out_buffer_$buffers" $x [expr {$y < ($spine_y0 + $spine_y1) / 2 ? $y + 0.5 : $y - 4.5}]]
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+  }
+}
+puts "Buffered $buffers partition outputs on the spine edge"
+
+# Put an antenna diode beside every partition input and beside every gate that a partition drives. The partition's
+# abstract states no antenna area, so the router's repair can't see the gates inside it, nor the long wires that
+# reach the top's gates from its pins.
+set ::partition_diodes 0
+proc add_diode {net x y} {
+  set inst [place_cell sg13g2_antennanp "partition_diode_[incr ::partition_diodes]" $x $y]
+  [$inst findITerm A] connect $net
+}
+
+foreach partition [$block getInsts] {
+  if {![[$partition getMaster] isBlock]} continue
+  set outline [$partition getBBox]
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    lassign [pin_centre $iterm] x y
+
+    # Place the diode of an input just outside the partition's edge, above or below the pin
+    if {[$iterm isInputSignal]} {
+      if {$y > ([$outline yMin] + [$outline yMax]) / 2.0 / $dbu} {
+        add_diode $net $x [expr {[$outline yMax] / double($dbu) + 0.5}]
+      } else {
+        add_diode $net $x [expr {[$outline yMin] / double($dbu) - 4.5}]
+      }
+      continue
+    }
+
+    # Place one diode beside each gate that an output drives
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+      lassign [[$load getInst] getLocation] load_x load_y
+      add_diode $net [expr {$load_x / double($dbu)}] [expr {$load_y / double($dbu)}]
+    }
+  }
+}
+global_connect
+detailed_placement
+check_placement -verbose
+puts "Placed $::partition_diodes antenna diodes at the partitions' edges"
+
+# Open TopMetal1 and TopMetal2 to the clock nets that drive no register, the H-tree and the upper levels of the local
+# trees. Restricted to TopMetal alone, the local trees found no way to their pins and overflowed by 300 tracks a tile,
+# and kept on Metal2 to Metal5 with the signals, they left the spine's middle overflowing after every pass. The H's
+# own routes are drawn on the top metals after global routing.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_ROUTING_LAYER)-TopMetal2
+
+# Leave room on Metal2, where the cells' pins crowd the detailed router. The request, character and grant buses run
+# the spine's full length, so the horizontal layers Metal3 and Metal5 keep most of their tracks.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.05
+set_global_routing_layer_adjustment Metal4 0.2
+set_global_routing_layer_adjustment Metal5 0.0
+
+# Repair every failing endpoint
+set ::env(TNS_END_PERCENT) 100
