@@ -9,7 +9,7 @@ input buffers of 16 virtual output queues. The design holds 20 SRAMs.
 
 <img src="doc/images/swr_top_place.png" width="360" alt="Placed top level: four partitions around the spine, notch at the top right">
 
-The placed top level (run `swr_top_place_7`): the four partitions in blue, the spine between them, and the notch
+The placed top level (run `swr_top_place_7`, before the spine grew): the four partitions in blue, the spine between them, and the notch
 for the processor cluster at the top right.
 
 ## Status
@@ -24,7 +24,8 @@ The design is **not signed off**, and RTL freeze is **not declared**: the top's 
   (`flow/swr_top/htree.tcl`), through global routing (runs `swr_top_route_1` to `_3`). The clock targets are met
   at placement parasitics. Setup misses by 0.89 ns at the slow corner on requests that cross the spine to a far
   arbiter. The plan keeps a spare cycle for a spine register there, and that RTL change is the next work. Detailed
-  routing, GDS and the top's sign-off run are not finished.
+  routing was stopped in its first pass, which takes about two hours, so the top has no GDS or sign-off run yet.
+  The spine grew to 521.64 um for the 1,860 nets across it, and the die to 8.08 mm2.
 - Own scripts: scan shift through every chain and the four-state reset run pass on the partition's final netlist
   and on the placed top. Flat timing, clock, area and IR checks have run only on the top's clock-tree database with
   estimated parasitics; their real runs need the routed top.
