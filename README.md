@@ -41,7 +41,7 @@ The design is **not signed off**, and RTL freeze is **not declared**: the top's 
 | Partition taps at both corners | within 120 ps | 5 ps slow, 3 ps fast | `swr_top_route_3` |
 | Hold buffers | at most 10% of cell area | partition 0.87% (first routing); top not measured on its final database | `checks_area` on route 3 |
 | Partition utilization at the start | 52% | 52.3% | `swr_port_group_place_3` |
-| CI (`.ci/run` from a clean clone) | about 20 minutes | 14 min 40 s, exit 0, before coverage and the self-tests were added | b3d77bc |
+| CI (`.ci/run` from a clean clone) | about 20 minutes | 16 min 44 s, exit 0, with coverage, mutants and the self-tests | c947f82 |
 | Channels between partitions | at most 30 um | 29.76 um, no rows left in them | `swr_top_route_3` |
 | Static IR drop | 1.5% a level, 3% in all | partition: sign-off's `ir` passes; top: 0.85% VDD, 0.47% VSS on the clock-tree database, estimate | `swr_port_group_eco_4`; `checks_ir` on a copy |
 | Cells | about 74,000 (15,000 a partition, 14,000 top) | 137,000 logic cells (26,412 a partition, 31,352 top) | `runs/size_planes.rst` |
