@@ -32,8 +32,8 @@ the model check (doc/model_check.rst), in which the rule is removed and the coun
      - Four logical headers on one group in one cycle wait for the shared table port, and the last reaches `tx`
        after 17 to 19 cycles.
      - high
-     - The path without table wait takes 11 cycles, lookups go ahead of broadcast writes, and the header is launched
-       at grant from a holding register.
+     - The path without table wait took 11 cycles, and 12 once the spine register on requests was added. Lookups go
+       ahead of broadcast writes, and the header is launched at grant from a holding register.
      - `latency` (FIGURE header_latency_max)
    * - R4
      - An SRAM read (5.24 ns at the slow corner) and the crossing to the spine edge shared one cycle.

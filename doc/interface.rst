@@ -216,8 +216,8 @@ Packets from one input to one output leave in the order in which they arrived. P
 output leave in an order that depends on arbitration, and the testbench must accept any such order. Packets from one
 input to different outputs can overtake each other.
 
-Each output has one arbiter. It grants the output to one waiting request when the output is free, and locks it until
-the EOP or EEP of that packet has passed. Requests are ranked:
+Each output has one arbiter. It grants the output to one waiting request when the output is free and its stop is
+released, and locks it until the EOP or EEP of that packet has passed. Requests are ranked:
 
 1. an aged request, which has lost 31 decisions of its output while waiting;
 2. a high-priority request;
@@ -228,8 +228,8 @@ plane 0, input 0 plane 1, input 1 plane 0 and so on. An input has at most `PLANE
 once, and never two to the same output.
 
 Latency. Without contention and with `tx_ready` high, a logically addressed header whose header is not deleted is
-transmitted 11 to 14 cycles after it was received, counted from the edge at which it is transferred at `rx` to the
-edge at which it is transferred at `tx`. It is 11 when the group's table port is free and at most 3 more when the
+transmitted 12 to 15 cycles after it was received, counted from the edge at which it is transferred at `rx` to the
+edge at which it is transferred at `tx`. It is 12 when the group's table port is free and at most 3 more when the
 group's other three ports look up in the same cycle. The limit of the specification is 15.
 
 Routing table access. A header lookup and a table write in the same cycle: the lookup takes the table first and sees
@@ -426,12 +426,13 @@ Crossbar timing across the boundary:
    * - Path
      - Register stages
    * - Request to grant
-     - `req_` register in the partition, arbiter decision register in the top, `grant_valid` register in the
-       partition
+     - `req_` register in the partition, spine register and arbiter decision register in the top, `grant_valid`
+       register in the partition
    * - Character from input to output
      - `fwd_` register in the partition, plane output register in the top, elastic buffer in the partition
    * - Stop from output to input
      - `out_stop` register in the partition, stop register in the top, `fwd_stop` register in the partition
 
 The output lock is released when the plane output register holds the EOP or EEP of the locked path. The arbiter can
-grant the output again in the next cycle.
+grant the output again in the next cycle, unless the output's stop, registered in the top beside the arbiter, is
+asserted. A stopped output is granted again once its stop is released.

@@ -97,32 +97,43 @@ transferred at `rx`.
      - Output chosen, header held, request at the spine edge
      - partition
    * - 5
-     - Arbiter decision, opposite the output's group
+     - Request in the spine register
      - top
    * - 6
+     - Arbiter decision, opposite the output's group
+     - top
+   * - 7
      - Grant at the input's group
      - partition
-   * - 7
+   * - 8
      - Header launched from its holding register
      - partition
-   * - 8
+   * - 9
      - Plane output register, opposite the output's group
      - top
-   * - 9
+   * - 10
      - Elastic buffer
      - partition
-   * - 10
+   * - 11
      - FIFO
      - partition
-   * - 11
+   * - 12
      - Link transmit register
      - partition
 
-The header is transferred at `tx` at edge 12, 11 cycles after it was received. The four decoders of a group share
+The header is transferred at `tx` at edge 13, 12 cycles after it was received. The four decoders of a group share
 one table port in a fixed rotation that starts at the port after the one served last, so a header waits at most three
-cycles, and the worst header takes 14 cycles against the limit of 15. Lookups take the table port ahead of broadcast
-writes, which wait in a one-entry register. A path-addressed header needs no lookup and is decoded in cycle 2. One
-cycle of margin is left for a spine register on the request to a far arbiter.
+cycles, and the worst header takes 15 cycles, which is the limit. Lookups take the table port ahead of broadcast
+writes, which wait in a one-entry register. A path-addressed header needs no lookup and is decoded in cycle 2.
+
+Every request passes a register in the spine before the arbiters. From the partition's request register, the
+request needs about 2.2 ns to leave the partition and 1.3 ns to cross the spine, and the arbiter's decision takes
+about 4.4 ns, so a request to an arbiter on the far side cannot be decided in the same cycle (run
+`swr_top_route_3`). The near arbiters read the same register, so that every output sees a request at the same edge
+and the round robin stays fair. The cycle that the first budget left as margin is used by this register. A request
+is held until its grant, so the spine register holds it one edge longer than the partition does. The last decision
+that sees this copy is made at the edge after the header launch. The output is locked by then, and its lock can end
+no earlier than the edge after that, when a packet that is only an end marker has passed the plane register.
 
 Header holding. The header of the packet at the head of each request is kept in a register of its request slot, so
 that it is sent at grant without a buffer read. When a packet arrives at an empty queue and a slot is free, the
@@ -202,8 +213,13 @@ scheduler (`out_stop`, the top's stop register, `fwd_stop`), and characters read
 the five-stage data pipeline, so at most 7 characters arrive after the FIFO reaches its stop level. At a lock
 handover the next packet's header is launched whatever `fwd_stop` says, which makes 8, and the 16 words cover them
 exactly. The elastic buffer's second slot is then never needed. Without the look-ahead, or with the stop level at 9,
-the FIFO overflows (doc/model_check.rst). The link takes a character at most every 6.67 cycles, and after a go a new character
-reaches the FIFO within 8 cycles, so 4 characters keep the link busy.
+the FIFO overflows (doc/model_check.rst). The link takes a character at most every 6.67 cycles, and after a go a
+new character reaches the FIFO within 8 cycles, so 4 characters keep the link busy.
+
+A packet whose path address was its only character before the EOP is launched as a lone end marker, and it frees
+the output two edges after its launch. Several of them in a row would each put a character into a stopped FIFO,
+so the arbiter makes no decision while the output's stop is asserted. The stop is registered again in the top beside
+the arbiter for this. Without contention the output is never stopped, so the rule adds no latency there.
 
 Arbitration. Each request carries an age count of the decisions of its output that it has lost while waiting. At 31
 the request is aged and ranks above high priority, so a low-priority request waits at most 32 decisions of its output.

@@ -12,6 +12,7 @@ module swr_output_arbiter
   input  logic [REQUESTERS-1:0]           request_priority,
   input  logic [REQUESTERS-1:0]           request_aged,
   input  logic                            path_end,
+  input  logic                            output_stopped,
   output logic                            decision,
   output logic                            lock_valid,
   output logic [REQUESTER_BITS-1:0]       lock_requester,
@@ -88,9 +89,11 @@ module swr_output_arbiter
   assign winner_index = (first >= SEARCH_BITS'(REQUESTERS)) ? REQUESTER_BITS'(first - SEARCH_BITS'(REQUESTERS))
                                                             : REQUESTER_BITS'(first);
 
-  // Decide when the output is free or frees in this cycle
+  // Decide when the output is free or frees in this cycle. No decision is made while the output is stopped,
+  // because a header is launched without waiting for the stop, and a packet that is only an end marker frees the
+  // output two edges later, so a string of them would overrun the output FIFO.
   assign free = !lock_valid || path_end;
-  assign decision = free && (|candidates);
+  assign decision = free && (|candidates) && !output_stopped;
 
   // Register the decision and hold the lock
   always_ff @(posedge clk or negedge rst_n) begin

@@ -40,6 +40,9 @@ module swr_top
   logic [REQUESTERS*PORT_BITS-1:0] req_output;
   logic [REQUESTERS-1:0]           req_priority;
   logic [REQUESTERS-1:0]           grant_valid;
+  logic [REQUESTERS-1:0]           spine_valid;
+  logic [REQUESTERS*PORT_BITS-1:0] spine_output;
+  logic [REQUESTERS-1:0]           spine_priority;
   logic [REQUESTERS-1:0]           request_aged;
   logic [PORTS*CHAR_BITS-1:0]      fwd_data;
   logic [PORTS-1:0]                fwd_valid;
@@ -48,6 +51,7 @@ module swr_top
   logic [PORTS*CHAR_BITS-1:0]      out_data;
   logic [PORTS-1:0]                out_valid;
   logic [PORTS-1:0]                out_stop;
+  logic [PORTS-1:0]                output_stopped;
   logic [PORTS-1:0]                path_end;
   logic [PORTS-1:0]                output_decision;
   logic [PORTS-1:0]                lock_valid;
@@ -256,6 +260,31 @@ module swr_top
   // Scan is stitched in layout for the top's own chains
   assign scan_out[TOP_CHAINS-1:GROUPS*GROUP_CHAINS] = '0;
 
+  // Register every request in the spine. A request crosses the spine to an arbiter on the far side, which takes
+  // more than the cycle that is left after the arbiter's logic. The near arbiters read the same register, so that
+  // every output sees a request at the same edge. A request is held until its grant, and the copy here lasts one
+  // edge longer while the output is locked, so it never wins a second decision.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      spine_valid <= '0;
+      spine_output <= '0;
+      spine_priority <= '0;
+    end else begin
+      spine_valid <= req_valid;
+      spine_output <= req_output;
+      spine_priority <= req_priority;
+    end
+  end
+
+  // Register each output's stop beside its arbiter
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      output_stopped <= '0;
+    end else begin
+      output_stopped <= out_stop;
+    end
+  end
+
   // Output arbiters
   for (genvar o = 0; o < PORTS; o++) begin : g_arbiter
     swr_output_arbiter #(
@@ -263,11 +292,12 @@ module swr_top
     ) u_arbiter (
       .clk              (clk),
       .rst_n            (core_rst_n),
-      .request_valid    (req_valid),
-      .request_output   (req_output),
-      .request_priority (req_priority),
+      .request_valid    (spine_valid),
+      .request_output   (spine_output),
+      .request_priority (spine_priority),
       .request_aged     (request_aged),
       .path_end         (path_end[o]),
+      .output_stopped   (output_stopped[o]),
       .decision         (output_decision[o]),
       .lock_valid       (lock_valid[o]),
       .lock_requester   (lock_requester[o*REQUESTER_BITS +: REQUESTER_BITS]),
@@ -280,8 +310,8 @@ module swr_top
     swr_request_age u_age (
       .clk             (clk),
       .rst_n           (core_rst_n),
-      .request_valid   (req_valid[r]),
-      .request_output  (req_output[r*PORT_BITS +: PORT_BITS]),
+      .request_valid   (spine_valid[r]),
+      .request_output  (spine_output[r*PORT_BITS +: PORT_BITS]),
       .output_decision (output_decision),
       .granted         (grant_valid[r]),
       .aged            (request_aged[r])

@@ -65,3 +65,39 @@ name = ["h*"]
 modes = ["shift"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
+
+# Bus bridge between hclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.bridge_request_n", "u_registers.bridge_acknowledge_n"]
+reason = "request and acknowledge levels of the bus bridge, each through a two-flop swr_synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.bridge_index", "u_ahb_slave.bridge_wdata", "u_ahb_slave.bridge_write"]
+reason = "held on the hclk side from the request until the acknowledge, and read by the core side only once the synchronised request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.bridge_rdata"]
+reason = "held on the core side from the acknowledge until the next request, and read by the hclk side only once the synchronised acknowledge has risen"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+modes = ["func"]
+reason = "rst_n is released through the core reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_bus_reset.second_stage", "u_core_reset.second_stage"]
+modes = ["func"]
+reason = "each side of the bridge is cleared by the other side's synchronised reset, through a synchroniser of its own"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+modes = ["func"]
+reason = "AHB-Lite releases HRESETn on an HCLK edge, so it resets the hclk side of the bridge directly and its release is timed as a bus input at 8 ns; only its synchronised copy reaches the clk side"

@@ -634,12 +634,12 @@ module swr_tb;
       if (latency > 15)
         fail($sformatf("R3: header from input %0d to output %0d took %0d cycles, the limit is 15", expect_port[e], p,
                        latency));
-      else if (latency < 11 || latency > 14)
-        fail($sformatf("header from input %0d to output %0d took %0d cycles, the specification gives 11 to 14",
+      else if (latency < 12 || latency > 15)
+        fail($sformatf("header from input %0d to output %0d took %0d cycles, the specification gives 12 to 15",
                        expect_port[e], p, latency));
-      else if ((expect_flags[e] & FLAG_SOLO) && latency != 11)
+      else if ((expect_flags[e] & FLAG_SOLO) && latency != 12)
         fail($sformatf("single header from input %0d to output %0d took %0d cycles with the table port free, %s",
-                       expect_port[e], p, latency, "the specification gives 11"));
+                       expect_port[e], p, latency, "the specification gives 12"));
     end
   endfunction
 

@@ -140,7 +140,8 @@ foreach group {0 1 2 3} {
     set fraction [expr {double($stage) / ($stages + 1)}]
     set x [expr {$start_x + $fraction * ($hub_x - $start_x)}]
     set y [expr {$start_y + $fraction * ($hub_y - $start_y)}]
-    set output [odb::dbNet_create $block clk_delay_group${group}_$stage]
+    # A net named like an instance makes SPEF readers take its nodes (NAME:1) for that instance's pins
+    set output [odb::dbNet_create $block clk_delay_group${group}_${stage}_net]
     tree_buffer clk_delay_group${group}_$stage sg13g2_buf_2 $x $y $input $output
     set input $output
   }

@@ -48,7 +48,7 @@ proc add_stage {prefix delayed} {
   set last [lindex [line_stages $prefix] end]
   set number [expr {$last eq "" ? 1 : [lindex [split [$last getName] _] end] + 1}]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${prefix}_$number]
-  set net [odb::dbNet_create $block ${prefix}_$number]
+  set net [odb::dbNet_create $block ${prefix}_${number}_net]
   lassign [$delayed getLocation] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
