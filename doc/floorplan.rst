@@ -769,7 +769,7 @@ Open points
   budget needs about 4.25 ns on both sides.
 - The spine grew from 302.40 um to 521.64 um, because about 1,860 nets cross its middle and the global router did
   not converge at the smaller height (run `swr_top_route_1`). The die grows from 7.52 mm2 to 8.08 mm2 and the
-  notch's width to 972.00 um. doc/plan.rst still gives the first figures.
+  notch's width to 972.00 um.
 - Global routing of the top converges with no overflow once the clock nets may use TopMetal1 and TopMetal2 (run
   `swr_top_route_3`). Detailed routing was started on it and stopped: its first pass would take about two hours. Setup then misses by 0.89 ns on requests that leave a partition and cross the spine to an
   arbiter on its far side: about 2.2 ns inside the partition, 1.3 ns of spine and 4.4 ns of arbiter logic. The

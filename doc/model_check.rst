@@ -15,8 +15,8 @@ Running the checks
 
 .. code-block:: sh
 
-   make -C model                   # the three runs that must hold, about 5 minutes
-   make -C model counterexamples   # each rule removed in turn, about 4 minutes
+   make -C model                   # the four runs that must hold, about 7 minutes
+   make -C model counterexamples   # each rule removed in turn, about 5 minutes
 
 Each run in the tables below is also a target of its own, and `make -C model flow_control` runs the two sizes of
 the message model. Each run generates the verifier, compiles it with `cc -std=c11 -O2 -mcx16` and runs it on two
@@ -99,10 +99,21 @@ Pipeline model
 The stop unit has one output with the full FIFO (16 words, stop at 8, go below 4) and two inputs that send to it.
 Input 0 also reads for a path to another output whenever that path is ready. A read at edge r is in the SRAM stage,
 the data register at r+1, the `fwd_` register at r+2, the plane register at r+3 and the elastic buffer at r+4, and is
-written into the FIFO at r+5. A request passes the `req_` register, the arbiter decision register and the grant
-register, and the header is launched at the next edge. The lock is released when the plane register holds the EOP,
-and the arbiter can decide again at the next edge. The stop passes `out_stop`, the top's stop register and
-`fwd_stop`. The link takes a FIFO character at any edge, or never.
+written into the FIFO at r+5. A request passes the `req_` register, the spine register, the arbiter decision register
+and the grant register, and the header is launched at the next edge. The lock is released when the plane register
+holds the EOP, and the arbiter can decide again at the next edge, provided that the top's stop register shows go. The
+stop passes `out_stop`, the top's stop register and `fwd_stop`, and the arbiter reads the same top register as the
+path (constant ARBITER_WAITS_FOR_GO). The link takes a FIFO character at any edge, or never.
+
+The partition's request is set from the edge at which it is raised to the edge at which its header is launched. The
+spine register copies it at every edge, and the arbiter decides on the copy alone, so the copy is still set in the
+cycle after the launch, when the output is already locked. The decision at the edge after the launch is the last one
+that sees this stale copy. The earliest end of a lock is one edge later, for a packet that header deletion has left
+with nothing but its EOP or EEP (a path-addressed packet without data, for example). That end marker is launched as
+the header, reaches the plane register at the next edge and releases the lock at the edge after. The copy therefore
+cannot be held any longer, and the lock cannot end any earlier, than the design does. When every packet has a
+character after its header, the lock ends five edges after the launch at the earliest, and the copy could be held
+three edges longer.
 
 The credit unit has one input at the two-input run's buffer size with the stage counts of the design. A character
 transferred at edge 0 is written at edge 5. A header whose queue is empty goes into a free slot's holding register at
@@ -113,12 +124,41 @@ decisions and reads happen at any edge, one read an edge.
 
 The stop unit checks that the FIFO is never written while full, that the header launch and the data path never meet
 at the `fwd_` register, that read data always finds a register and that only the locked input reaches the plane
-register. The credit unit checks that O never exceeds the limit and that every write finds a segment. The two units
+register. It also checks that the arbiter never grants an input whose spine copy is set but which no longer waits for
+a grant. The credit unit checks that O never exceeds the limit and that every write finds a segment. The two units
 share no register, so each of the model's two start states runs one of them and their state counts add.
+
+Packets that header deletion reduces to their end marker are added in run `lone_end_markers` (constant
+LONE_END_MARKER). Their end marker is launched whatever `fwd_stop` says, as every header is, and it releases the
+lock two edges later. If the arbiter decided whenever the output was free, each such packet would put one more
+character behind the stop, and the header of the next packet would follow it unstopped. The counterexample
+`lone_end_marker_without_wait` shows this: input 1 streams a 15-character packet into an output whose link has
+stopped taking characters, then sends a lone EOP, and the header of input 0's packet is the 17th character.
+
+The arbiter therefore makes no decision while the top's stop register holds the output's stop. A header is then
+launched only on a decision taken at go. Both runs that must hold pass with this rule. The model lets lone end
+markers from both inputs follow each other in any order, and a cover shows that the stop can rise between a
+decision and its launch. The FIFO now reaches 15 words, and a cover of a full FIFO was not hit in a complete run of
+`lone_end_markers`, so one word is spare. Single runs without the look-ahead, and with a stop level of 9, each found
+no overflow, so either could be given up for the spare word, but not both (`stop_level_9_without_look_ahead`). A stop
+level of 10 overflows (`stop_level_10`).
+
+A header that waits for go loses no time at the link. `out_stop` falls at the edge at which the FIFO level after the
+write drops below 4. The arbiter sees go two edges later, and the header is written into the FIFO 7 edges after
+the fall, one edge ahead of the first character that a stopped path reads after the same go. The 3 characters left
+in the FIFO take at least 8 cycles at 200 Mbit/s even when they are all end markers. An output that is not stopped
+decides as before, so the header latency without contention is unchanged.
+
+The counterexample `spine_held_longer` holds the spine copy one edge longer (SPINE_HOLD_EXTRA=1) and keeps lone end
+markers, so it fails at the margin of the design. With whole packets alone, the copy can be held three edges longer
+before a stale request wins, which would hide how small the margin is.
 
 The model leaves out the three-cycle wait of a header for the shared table port (with the `rx_ready` dip that goes
 with it), the reads that fetch a waiting header back from the buffer, and the header launches of input 0's second
-path. It does not check that 4 characters keep the link busy after a go, because the link is not paced.
+path. It does not check that 4 characters keep the link busy after a go, because the link is not paced, so the
+timing after a go above is counted from the model's stages and not checked. The request
+age counters are left out as well. They read the same spine copy, and a stale copy changes no count, because its
+output is locked and takes no decision while the copy lasts.
 
 Results
 -------
@@ -144,9 +184,13 @@ parallel.
      - 53 s
      - no error
    * - `pipeline`
-     - 544,492 states
-     - 54 s
-     - no error, the FIFO reaches 16
+     - 575,344 states
+     - 76 s
+     - no error, the FIFO reaches 15
+   * - `lone_end_markers`
+     - 576,250 states
+     - 76 s
+     - no error, the FIFO reaches 15
    * - `no_hold_suspension`
      - 30 steps
      - 6 s
@@ -164,25 +208,36 @@ parallel.
      - 0 s
      - credit above the limit
    * - `header_meets_data`
-     - 5 steps
+     - 6 steps
      - 0 s
      - header launch and data register meet
-   * - `stop_without_look_ahead`
-     - 29 steps
-     - 16 s
+   * - `stop_level_9_without_look_ahead`
+     - 27 steps
+     - 36 s
      - output FIFO overflow
-   * - `stop_level_9`
-     - 29 steps
-     - 17 s
+   * - `stop_level_10`
+     - 27 steps
+     - 33 s
      - output FIFO overflow
    * - `rx_pipeline_uncounted`
-     - 48 steps
-     - 28 s
+     - 65 steps
+     - 78 s
      - buffer write finds no free segment
+   * - `spine_held_longer`
+     - 8 steps
+     - 0 s
+     - stale request wins a decision
+   * - `lone_end_marker_without_wait`
+     - 33 steps
+     - 32 s
+     - output FIFO overflow
 
 Every cover of the runs that must hold is reached: both inputs held while their arriving packets hold outputs, a
-token released under the hold suspension, a full FIFO, read data waiting in the spare register, every segment used,
-credit at the limit and a header taken straight into a slot.
+token released under the hold suspension, a FIFO one word short of full, a free output that is stopped while a
+request waits, a granted header about to launch after the stop has risen, read data waiting in the spare register, a
+spine copy still set after its request has ended, every segment used, credit at the limit and a header taken straight
+into a slot. The message model's runs were not repeated after the arbiter rule was added, because they do not model
+the stop levels, and their figures are from the earlier run.
 
 Counterexamples as testbench cases
 ----------------------------------
@@ -226,12 +281,29 @@ Each counterexample below is written as a case for the testbench at full size.
      - Stream a long packet from input 0 to one output while a second packet from input 0 is granted another output,
        at each phase of the read alternation. Both packets must arrive whole and the header latency must stay within
        the limit.
-   * - `stop_without_look_ahead`, `stop_level_9`
-     - A packet streams into an output whose link has stopped taking characters, and its EOP is the last character
-       read before the stop reaches the read scheduler. The FIFO then holds 16 words. The lock is released, the next
-       packet is granted and its header, launched at grant, is the 17th character.
+   * - `stop_level_9_without_look_ahead`, `stop_level_10`
+     - A packet streams into an output whose link has stopped taking characters, and the stop reaches the read
+       scheduler too late for the one spare word. A second packet for the output waits for go.
      - Hold `tx_ready` low and send a packet whose EOP is read in the last cycle before `fwd_stop` rises, with a
-       second packet for the same output waiting, from the same input and from another. No character may be lost.
+       second packet for the same output waiting, from the same input and from another. No character may be lost,
+       and the second header must not enter the FIFO before the FIFO has dropped below 4.
+   * - `lone_end_marker_without_wait`
+     - A packet streams into an output whose link has stopped, and its EOP is the 15th character, the last read
+       before the stop. The same input's next packet for that output is a lone EOP, decided while the output is
+       stopped, launched and released two edges later. The header of another input's packet is the 17th
+       character.
+     - Hold `tx_ready` of output X low throughout. Keep X locked by a packet from input C while input A receives two
+       packets for X: a path-addressed packet that leaves 15 characters at X (14 data and the EOP after the deleted address) and a
+       path-addressed packet whose only character after the address is its EOP. End C's packet with its FIFO
+       nearly empty, so that A's first packet is read in one run. Input B sends a path-addressed packet to X so that
+       it requests after A's second packet, at each offset from 0 to 16 cycles after A's first EOP is read, and the
+       length of A's first packet is swept from 12 to 16 characters. No character may be lost.
+   * - `spine_held_longer`
+     - With the spine copy held one edge longer, input 1 is granted and launches a lone EOP, which releases the lock
+       two edges after the launch. The copy is still set, and input 1 wins the output again without a request.
+     - Send a path-addressed packet without data to an idle output, and a packet from a second input to the same
+       output at each offset from 0 to 8 cycles later. The second packet must be granted, and no input may be
+       granted an output that it does not request.
    * - `rx_pipeline_uncounted`
      - Back-to-back 2-character packets at one character a cycle keep five characters between `rx` and the buffer
        write. A token released on O alone lets their writes open more segments than are free.
@@ -254,14 +326,15 @@ the settlement given here, and the specification should say the same.
   character in the data register then waits, the read behind it goes to a spare register, and a read starts only
   when its data will find a register. A character read at edge r therefore reaches the `fwd_` register at r+2 or
   later. Without the wait the header and the data meet (`header_meets_data`).
-- The header is launched whatever `fwd_stop` says. At a lock handover it can therefore follow the characters read
-  before the stop was seen.
+- The header is launched whatever `fwd_stop` says, and the arbiter decides only while the output's stop, as the
+  top's stop register holds it, is released. A lone end marker or header can therefore follow the characters read
+  before the stop was seen only when it was decided before the stop reached the top. Without the wait, lone end
+  markers overflow the FIFO (`lone_end_marker_without_wait`).
 - `out_stop` is registered from the FIFO level after the write of its cycle, without the read of that cycle, so it
   is high in the first cycle in which the FIFO holds 8. At most 7 characters read before the stop reaches the read
-  scheduler then follow, and the header of the next packet at a handover makes 8. The 16 words hold them with no
-  word to spare. Registered from the level before the write, the stop comes a cycle late and the FIFO overflows
-  (`stop_without_look_ahead`), and so it does with a stop level of 9 (`stop_level_9`). The elastic buffer's second
-  slot is never needed.
+  scheduler then follow, and the FIFO reaches 15 words, which leaves one word spare. Registered from the level before
+  the write and with a stop level of 9, the FIFO overflows (`stop_level_9_without_look_ahead`), and so it does with
+  a stop level of 10 (`stop_level_10`). The elastic buffer's second slot is never needed.
 - A write into a full FIFO is an overflow even when the link takes a character at the same edge.
 - A segment freed by a read can be taken from the next edge.
 - The models keep the header word of a packet that waits behind others in the buffer until the header is launched.

@@ -210,16 +210,19 @@ Output FIFO. Each output has a two-slot elastic buffer followed by a FIFO of 16 
 while the FIFO holds 8 or more characters and released when it holds fewer than 4. It is registered from the FIFO
 level after this cycle's write, so it looks one cycle ahead. The stop takes three register stages to reach the read
 scheduler (`out_stop`, the top's stop register, `fwd_stop`), and characters read before it takes effect are still in
-the five-stage data pipeline, so at most 7 characters arrive after the FIFO reaches its stop level. At a lock
-handover the next packet's header is launched whatever `fwd_stop` says, which makes 8, and the 16 words cover them
-exactly. The elastic buffer's second slot is then never needed. Without the look-ahead, or with the stop level at 9,
-the FIFO overflows (doc/model_check.rst). The link takes a character at most every 6.67 cycles, and after a go a
-new character reaches the FIFO within 8 cycles, so 4 characters keep the link busy.
+the five-stage data pipeline, so at most 7 characters arrive after the FIFO reaches its stop level. The link takes a
+character at most every 6.67 cycles, and after a go a new character reaches the FIFO within 8 cycles, so 4
+characters keep the link busy.
 
-A packet whose path address was its only character before the EOP is launched as a lone end marker, and it frees
-the output two edges after its launch. Several of them in a row would each put a character into a stopped FIFO,
-so the arbiter makes no decision while the output's stop is asserted. The stop is registered again in the top beside
-the arbiter for this. Without contention the output is never stopped, so the rule adds no latency there.
+A header is launched at the edge after its grant without waiting for `fwd_stop`. A packet whose path address was its
+only character before the EOP is launched as a lone end marker, and it frees the output two edges after its launch,
+so a string of such packets could queue characters behind a stop. An output's arbiter therefore makes no decision
+while the output's stop is asserted, as a register in the top beside the arbiter holds it. A header is then launched
+only on a decision taken at go, and the FIFO holds at most 15 characters, one word below its size. The elastic
+buffer's second slot is never needed. With the stop level at 10, or at 9 without the look-ahead, the FIFO overflows
+(doc/model_check.rst). After a go the waiting header reaches the FIFO 7 cycles after `out_stop` falls, one cycle
+before the first character of a stopped path, so the link does not wait for it. An output that is not stopped
+decides as before, so the rule adds no latency without contention.
 
 Arbitration. Each request carries an age count of the decisions of its output that it has lost while waiting. At 31
 the request is aged and ranks above high priority, so a low-priority request waits at most 32 decisions of its output.
@@ -301,22 +304,23 @@ AHB-Lite, clocks, resets and test ports enter on the notch's inner edge at the s
      - 29.76 um
      - At most 30 um, plain
    * - Spine height
-     - 302.40 um
-     - The top's cells at about 50% utilization
+     - 521.64 um
+     - Room for the 1,860 nets across its middle (run `swr_top_route_1`). The 36,018 placed cells of the top fill 30%
+       of it (run `swr_top_route_5`)
    * - Edge strips
      - 20 um
      - The top's port buffers
    * - Left arm a x height H
-     - 2532.48 x 2852.32 um
+     - 2535.36 x 3071.56 um
      - Two partitions and a channel wide, two partitions, the spine and two strips high
    * - Foot height f
      - 300 um
      - Grid and fill only
    * - Notch width u
-     - 982.08 um
+     - 972.00 um
      - u = aH / (3H - 4f), so that the notch is a quarter of W x H
    * - Die area
-     - 7.52 mm2
+     - 8.08 mm2
      - WH - u(H - f)
 
 doc/floorplan.rst derives each figure, places the macros, pins and regions of both levels, and gives the port

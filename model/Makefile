@@ -7,15 +7,18 @@ THREADS = 2
 SECONDS = 300
 BUILD = $(abspath $(CURDIR)/../build/model)
 
-MODELS = two_inputs one_input pipeline
+MODELS = two_inputs one_input pipeline lone_end_markers
 COUNTEREXAMPLES = no_hold_suspension no_request_condition space_in_characters \
-	no_credit_bound header_meets_data stop_without_look_ahead rx_pipeline_uncounted stop_level_9
+	no_credit_bound header_meets_data stop_level_9_without_look_ahead rx_pipeline_uncounted stop_level_10 \
+	spine_held_longer lone_end_marker_without_wait
 
 # Model file and the constants that each run changes
 two_inputs_MODEL = flow_control.m
 one_input_MODEL = flow_control.m
 one_input_SET = ONE_INPUT=true
 pipeline_MODEL = pipeline.m
+lone_end_markers_MODEL = pipeline.m
+lone_end_markers_SET = LONE_END_MARKER=true
 
 no_hold_suspension_MODEL = flow_control.m
 no_hold_suspension_SET = HOLD_SUSPENSION=false
@@ -37,17 +40,25 @@ header_meets_data_MODEL = pipeline.m
 header_meets_data_SET = DATA_WAITS_FOR_HEADER=false
 header_meets_data_EXPECT = header launch and data register meet at the fwd_ register
 
-stop_without_look_ahead_MODEL = pipeline.m
-stop_without_look_ahead_SET = STOP_LOOK_AHEAD=false
-stop_without_look_ahead_EXPECT = output FIFO overflow
+stop_level_9_without_look_ahead_MODEL = pipeline.m
+stop_level_9_without_look_ahead_SET = STOP_LOOK_AHEAD=false FIFO_STOP=9
+stop_level_9_without_look_ahead_EXPECT = output FIFO overflow
 
 rx_pipeline_uncounted_MODEL = pipeline.m
 rx_pipeline_uncounted_SET = COUNT_RX_PIPELINE=false
 rx_pipeline_uncounted_EXPECT = buffer write finds no free segment
 
-stop_level_9_MODEL = pipeline.m
-stop_level_9_SET = FIFO_STOP=9
-stop_level_9_EXPECT = output FIFO overflow
+stop_level_10_MODEL = pipeline.m
+stop_level_10_SET = FIFO_STOP=10
+stop_level_10_EXPECT = output FIFO overflow
+
+spine_held_longer_MODEL = pipeline.m
+spine_held_longer_SET = SPINE_HOLD_EXTRA=1 LONE_END_MARKER=true
+spine_held_longer_EXPECT = stale request wins a decision
+
+lone_end_marker_without_wait_MODEL = pipeline.m
+lone_end_marker_without_wait_SET = ARBITER_WAITS_FOR_GO=false LONE_END_MARKER=true
+lone_end_marker_without_wait_EXPECT = output FIFO overflow
 
 # Copy the model with its constants set, generate the verifier and build it
 define build_verifier

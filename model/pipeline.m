@@ -17,7 +17,16 @@ const
   HOLD_LOW: 1;
   RX_STAGES: 5;
 
+  -- Spine register
+  SPINE_HOLD_EXTRA: 0;
+
+  -- Launch the end marker as the header when header deletion leaves nothing
+  -- else. Run pipeline leaves such packets out and run lone_end_markers keeps
+  -- them.
+  LONE_END_MARKER: false;
+
   -- Rules under check, each as the specification states it
+  ARBITER_WAITS_FOR_GO: true;
   STOP_LOOK_AHEAD: true;
   DATA_WAITS_FOR_HEADER: true;
   COUNT_RX_PIPELINE: true;
@@ -40,6 +49,7 @@ type
 
   input_pipe_t: record
     path: path_t;
+    spine: array[0..SPINE_HOLD_EXTRA] of boolean;
     sram: stage_t;
     data: stage_t;
     spare: stage_t;
@@ -116,6 +126,22 @@ var
 -- set, and the character in the data register then waits, with a spare
 -- register for the read behind it. The stop passes out_stop, the top's stop
 -- register and fwd_stop. The link takes a FIFO character at any edge.
+--
+-- The partition's request is set from the request edge to the launch edge,
+-- and the arbiter decides on its copy in the spine register, which follows
+-- it by one edge, and only while the top's stop register shows go. When
+-- header deletion leaves a packet with nothing but its end marker, that
+-- marker is launched as the header and the path is freed at the launch.
+
+function partition_request(i: input_t): boolean;
+begin
+  return input[i].path = REQUESTING | input[i].path = DECIDED | input[i].path = WAITING;
+end;
+
+function spine_request(i: input_t): boolean;
+begin
+  return exists k: 0..SPINE_HOLD_EXTRA do input[i].spine[k] endexists;
+end;
 
 function stage_count(i: input_t): 0..3;
 begin
@@ -142,7 +168,7 @@ begin
 end;
 
 ruleset pop: boolean; next0: kind_t; next1: kind_t; other_ready: boolean;
-        request0: boolean; request1: boolean; pick: input_t do
+        request0: boolean; request1: boolean; pick: input_t; lone: boolean do
   rule "clock edge, stop round trip"
     unit = STOP
     & (pop -> output.fifo > 0)
@@ -151,7 +177,8 @@ ruleset pop: boolean; next0: kind_t; next1: kind_t; other_ready: boolean;
     & (input[1].path != OPEN -> next1 = NONE)
     & (request0 -> input[0].path = IDLE)
     & (request1 -> input[1].path = IDLE)
-    & (pick = 1 -> (input[0].path = REQUESTING & input[1].path = REQUESTING))
+    & (pick = 1 -> (spine_request(0) & spine_request(1)))
+    & (lone -> (LONE_END_MARKER & exists i: input_t do input[i].path = WAITING endexists))
   ==>
   var next_input: array[input_t] of input_pipe_t;
       next_output: output_pipe_t;
@@ -162,6 +189,7 @@ ruleset pop: boolean; next0: kind_t; next1: kind_t; other_ready: boolean;
       launch: boolean;
       take: boolean;
       data_stays: boolean;
+      header: kind_t;
   begin
     next_input := input;
     next_output := output;
@@ -200,18 +228,36 @@ ruleset pop: boolean; next0: kind_t; next1: kind_t; other_ready: boolean;
       next_input[i].fwd_stop := !isundefined(output.owner) & output.owner = i & output.top_stop;
     endfor;
 
-    -- Release the lock on EOP in the plane register, and decide
-    if isundefined(output.owner) | output.plane = LAST then
-      undefine next_output.owner;
-      if input[0].path = REQUESTING & input[1].path = REQUESTING then
+    -- Release the lock on EOP in the plane register
+    if output.plane = LAST then undefine next_output.owner; endif;
+
+    -- Decide on the spine copies while the top's stop register shows go.
+    -- A header is launched whatever fwd_stop says, so a decision taken on a
+    -- stopped output would put one more character behind the stop each time.
+    if (isundefined(output.owner) | output.plane = LAST) & !(ARBITER_WAITS_FOR_GO & output.top_stop) then
+      if spine_request(0) & spine_request(1) then
         next_output.owner := pick;
-      elsif input[0].path = REQUESTING then
+      elsif spine_request(0) then
         next_output.owner := 0;
-      elsif input[1].path = REQUESTING then
+      elsif spine_request(1) then
         next_output.owner := 1;
       endif;
-      if !isundefined(next_output.owner) then next_input[next_output.owner].path := DECIDED; endif;
+      if !isundefined(next_output.owner) then
+        if input[next_output.owner].path != REQUESTING then error "stale request wins a decision"; endif;
+        next_input[next_output.owner].path := DECIDED;
+      endif;
     endif;
+
+    -- Copy the partition requests into the spine register
+    for i: input_t do
+      for k: 0..SPINE_HOLD_EXTRA do
+        if k = 0 then
+          next_input[i].spine[k] := partition_request(i);
+        else
+          next_input[i].spine[k] := input[i].spine[k - 1];
+        endif;
+      endfor;
+    endfor;
 
     for i: input_t do
 
@@ -221,10 +267,11 @@ ruleset pop: boolean; next0: kind_t; next1: kind_t; other_ready: boolean;
 
       -- Load the fwd_ register with a launched header or the oldest character
       launch := input[i].path = WAITING;
+      header := lone ? LAST : HEAD;
       if DATA_WAITS_FOR_HEADER then
         take := !launch & (input[i].spare.kind != NONE | input[i].data.kind != NONE);
         if launch then
-          next_input[i].fwd.kind := HEAD;
+          next_input[i].fwd.kind := header;
           next_input[i].fwd.other := false;
         elsif input[i].spare.kind != NONE then
           next_input[i].fwd := input[i].spare;
@@ -251,14 +298,14 @@ ruleset pop: boolean; next0: kind_t; next1: kind_t; other_ready: boolean;
           error "header launch and data register meet at the fwd_ register";
         endif;
         if launch then
-          next_input[i].fwd.kind := HEAD;
+          next_input[i].fwd.kind := header;
           next_input[i].fwd.other := false;
         else
           next_input[i].fwd := input[i].data;
         endif;
         next_input[i].data := input[i].sram;
       endif;
-      if launch then next_input[i].path := OPEN; endif;
+      if launch then next_input[i].path := (lone ? IDLE : OPEN); endif;
 
       -- Read the buffer for one path
       if i = 0 then
@@ -550,6 +597,7 @@ begin
   unit := STOP;
   for i: input_t do
     input[i].path := IDLE;
+    for k: 0..SPINE_HOLD_EXTRA do input[i].spine[k] := false; endfor;
     input[i].sram.kind := NONE;
     input[i].sram.other := false;
     input[i].data := input[i].sram;
@@ -597,11 +645,21 @@ end;
 
 -- Scenarios that must be reached
 
-cover "FIFO full"
-  unit = STOP & output.fifo = FIFO_DEPTH;
+cover "FIFO one word short of full"
+  unit = STOP & output.fifo = FIFO_DEPTH - 1;
+
+cover "free output stopped with a request waiting"
+  unit = STOP & output.top_stop & (isundefined(output.owner) | output.plane = LAST)
+  & (spine_request(0) | spine_request(1));
+
+cover "header about to launch onto a stopped output"
+  unit = STOP & output.top_stop & exists i: input_t do input[i].path = WAITING endexists;
 
 cover "read data waits in the spare register"
   unit = STOP & (input[0].spare.kind != NONE | input[1].spare.kind != NONE);
+
+cover "spine copy set after its request has ended"
+  unit = STOP & exists i: input_t do spine_request(i) & !partition_request(i) endexists;
 
 cover "every segment used"
   unit = CREDIT & buffer.used = SEGMENTS;

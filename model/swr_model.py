@@ -29,6 +29,10 @@ FLAG_ALT_SHIFT = 4
 HELD_LIMIT = 4 * 32 + 56 + 32
 FULL_RATE_LENGTH = 60
 
+# Lone end markers to an output whose codec takes nothing. Before the arbiters waited for go, the 19th overran the
+# output FIFO.
+HELD_MARKERS = 24
+
 # Release offsets, in cycles after the last character of the packet arrives, that bring its end into the data
 # register in the cycle of the other slot's launch, with the steps aligned to the rate pattern
 LAUNCH_OFFSETS = [45, 46, 47]
@@ -868,9 +872,27 @@ def case_link():
             case.packet(port, output + 1, 20)
         case.stop("tx_drop_group", sum(1 << output for output in outputs), 30, 150)
         case.idle()
+    held_markers(case)
     case.counters()
     case.end()
     return case
+
+
+def held_markers(case):
+    """Every output's codec holds off while one input sends it packets of a path header and an EOP alone. Each leaves
+    as a lone EOP, which is launched at grant whatever the stop says, so the output stores them all until its codec
+    takes them again."""
+    case.stop("stall", 0xFFFF)
+    last = {}
+    for output in range(PORTS):
+        port = (output + 8) % PORTS
+        for _ in range(HELD_MARKERS):
+            last[port] = case.header_only(port, output + 1)
+    for port, sequence in last.items():
+        case.stop("received", port, sequence)
+    case.delay(300)
+    case.stop("stall", 0)
+    case.idle()
 
 
 def mixed_traffic(case, ports, headers, count, lengths=(10, 80)):
