@@ -4,8 +4,8 @@ patience = 2
 
 [files]
 synth = "build/swr_port_group/results/ihp-sg13g2/swr_port_group/base/1_2_yosys.v"
-odb = "build/swr_port_group/results/ihp-sg13g2/swr_port_group/eco2/6_final.odb"
-gds = "build/swr_port_group/results/ihp-sg13g2/swr_port_group/eco2/6_final.gds"
+odb = "build/swr_port_group/results/ihp-sg13g2/swr_port_group/eco3/6_final.odb"
+gds = "build/swr_port_group/results/ihp-sg13g2/swr_port_group/eco3/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"

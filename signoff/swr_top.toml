@@ -4,7 +4,7 @@ patience = 4
 
 [vars]
 views = "build/swr_port_group/views"
-partition = "build/swr_port_group/results/ihp-sg13g2/swr_port_group/eco2"
+partition = "build/swr_port_group/results/ihp-sg13g2/swr_port_group/eco3"
 
 [files]
 synth = "build/swr_top/results/ihp-sg13g2/swr_top/base/1_2_yosys.v"

@@ -16,7 +16,7 @@ export ADDITIONAL_SLOW_LIBS += $(PARTITION_VIEWS)/swr_port_group_slow.lib
 export ADDITIONAL_FAST_LIBS += $(PARTITION_VIEWS)/swr_port_group_fast.lib
 
 # Partition layout for the merge. It already holds its SRAMs, so their own layouts are not merged again.
-PARTITION_GDS ?= $(REPOSITORY)/build/swr_port_group/results/ihp-sg13g2/swr_port_group/eco2/6_final.gds
+PARTITION_GDS ?= $(REPOSITORY)/build/swr_port_group/results/ihp-sg13g2/swr_port_group/eco3/6_final.gds
 export ADDITIONAL_GDS = $(PARTITION_GDS)
 
 # Synthesis: the partition is a black box, and the top keeps its hierarchy so that the floorplan finds each output's

@@ -1,0 +1,91 @@
+# Timing repair on the routed partition
+
+# Start from the detailed route of the last round, which still holds every net's global route
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco_routed.odb 5_eco_routed.sdc
+set ::clock_tree_built 1
+read_sdc $::env(PORT_GROUP_SDC)
+set_propagated_clock [all_clocks]
+
+# Annotate the extracted wires at both corners. Nets that the repair changes fall back to placement estimates.
+source [file join [file dirname [info script]] eco_corners.tcl]
+scale_corner_rc
+estimate_parasitics -placement
+read_corner_parasitics $::env(OBJECTS_DIR)/eco_routed.spef
+puts "Slack before the repair"
+source [file join [file dirname [info script]] report_corners.tcl]
+
+# Note the master and place of every cell
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# Repair slew and capacitance, then setup and hold, with the global routes of the other nets kept
+source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] global_route.tcl]
+global_route -start_incremental
+repair_design_helper
+set ::env(TNS_END_PERCENT) 100
+repair_timing_helper -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing_helper -hold
+
+# Lock the cells that kept their master, so that legalisation moves only new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    continue
+  }
+  lassign [dict get $before $name] master location status
+  if {$master eq [[$inst getMaster] getName] && $status eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# List the cells that are new, resized or moved
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr changed
+    continue
+  }
+  lassign [dict get $before $name] master location status
+  if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
+    incr changed
+  }
+}
+puts "Cells new, resized or moved: $changed"
+
+# Route the changed nets globally
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+puts "Slack after the repair"
+source [file join [file dirname [info script]] report_corners.tcl]
+
+# Drop every wire. The detailed router then routes all nets again along their kept global routes, which it cannot do
+# over wires that it wrote itself with extended end points (DRT-1010).
+set dropped 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr dropped
+  }
+}
+puts "Wires dropped: $dropped"
+
+# Hand the repaired database to detailed routing
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc
