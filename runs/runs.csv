@@ -27,3 +27,6 @@ swr_top_route_2,swr_top,global route,-0.626,-8.85,0.050,0,,,"clock range Metal2-
 swr_port_group_eco_4,swr_port_group,signoff,-0.074,-0.353,,0,0,,"second repair round with scaled estimates and 0.3 ns margin, routed again (81 min); sign-off: 8 setup endpoints, 5 slew and 4 capacitance pins"
 swr_top_route_3,swr_top,cts,-0.178,-11.781,0.065,,,,"final partition views; taps within 5 ps slow and 3 ps fast, insertion 3.235 ns slow and 1.904 ns fast, skew 0.451 ns slow and 0.410 ns fast; placement parasitics"
 swr_top_route_3,swr_top,global route,-0.890,-34.448,0.037,0,,,"repair -0.300, antenna repair 820 violations, 449 jumpers, about 3,500 diodes, second repair with 0.3 ns margin -0.097 in its view; worst paths request to far arbiter lock; detailed route not finished (first pass about 2 h on 6 threads)"
+swr_top_route_4,swr_top,cts,-0.048,,0.050,,,,"spine register on requests; placement parasitics; stopped before global route for the arbiter's wait on a stopped output"
+swr_top_route_5,swr_top,global route,,,,0,,,"spine register and the wait for go; placement repair to 0.000 ns, 36,018 cells fill 30% of the spine; global route converged after three rounds of 30 extra passes, each of which dropped the spacing rule of one clk_spine net; the machine stopped in the repair after global route, no reports kept"
+swr_port_group_eco_5,swr_port_group,signoff,0.059,0,0.044,0,0,665515,"whole flow from a clean build on eight threads, third round repairs the routed database (6 cells) and routes again along the kept global routes; sign-off: 26 checks pass, 3 slew and 1 capacitance pins open"

@@ -1,17 +1,17 @@
 name,figure,value
-swr_port_group,bench_header_latency_max,14
+swr_port_group,bench_header_latency_max,15
 swr_port_group,bench_link_mbps_min,200
 swr_port_group,bench_workload_end_ns,26100
 swr_port_group,bench_workload_start_ns,6000
-swr_port_group,cell_area_um2,662519
+swr_port_group,cell_area_um2,665515
 swr_port_group,core_area_um2,1.51896e+06
 swr_port_group,die_area_um2,1.57221e+06
 swr_port_group,excepted_endpoints,0
 swr_port_group,exceptions,4
-swr_port_group,hold_slack_ns,0.043064
+swr_port_group,hold_slack_ns,0.043966
 swr_port_group,period_ns,7.5
-swr_port_group,power_mw,32.2205
-swr_port_group,setup_slack_ns,-0.073809
+swr_port_group,power_mw,32.234
+swr_port_group,setup_slack_ns,0.05888
 swr_port_group,synth_cells,29563
 swr_port_group,timed_endpoints,31270
-swr_port_group,wire_length_um,2.02139e+06
+swr_port_group,wire_length_um,2.02618e+06
