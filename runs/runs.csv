@@ -30,3 +30,4 @@ swr_top_route_3,swr_top,global route,-0.890,-34.448,0.037,0,,,"repair -0.300, an
 swr_top_route_4,swr_top,cts,-0.048,,0.050,,,,"spine register on requests; placement parasitics; stopped before global route for the arbiter's wait on a stopped output"
 swr_top_route_5,swr_top,global route,,,,0,,,"spine register and the wait for go; placement repair to 0.000 ns, 36,018 cells fill 30% of the spine; global route converged after three rounds of 30 extra passes, each of which dropped the spacing rule of one clk_spine net; the machine stopped in the repair after global route, no reports kept"
 swr_port_group_eco_5,swr_port_group,signoff,0.059,0,0.044,0,0,665515,"whole flow from a clean build on eight threads, third round repairs the routed database (6 cells) and routes again along the kept global routes; sign-off: 26 checks pass, 3 slew and 1 capacitance pins open"
+swr_top_route_6,swr_top,global route,,,-3.080,0,,,"views of the partition clock-tree database; 30 passes left 4 tiles overflowing, 100 allowed and converged at 31; hold -3.08 ns from 161 clock buffers 100 to 300 um from their loads; stopped in the antenna repair"

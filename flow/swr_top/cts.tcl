@@ -1,5 +1,41 @@
 # After the clock tree
 
+# Move each buffer of the local trees to the centre of its loads, in passes that let the upper levels follow the
+# leaves, and legalise them. The tree builder left 161 of 365 buffers 100 to 300 um from their loads, most of them
+# at the spine's middle, where their nets overflowed the global router and one leaf net came to 3.6 ns at the fast
+# corner (run swr_top_route_6).
+set block [ord::get_db_block]
+set tree_buffers [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] clkbuf_*]
+set moved 0
+for {set level 0} {$level < 8} {incr level} {
+  foreach name $tree_buffers {
+    set inst [$block findInst $name]
+    set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set iterm
+    }]
+    if {[llength $loads] == 0} continue
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set master [$inst getMaster]
+    set x [expr {round($sum_x / [llength $loads] - [$master getWidth] / 2)}]
+    set y [expr {round($sum_y / [llength $loads] - [$master getHeight] / 2)}]
+    lassign [$inst getLocation] old_x old_y
+    if {abs($x - $old_x) + abs($y - $old_y) > 20 * [$block getDbUnitsPerMicron]} {
+      $inst setPlacementStatus PLACED
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+}
+detailed_placement
+puts "Moved local tree buffers $moved times towards their loads"
+
 # Trim the top taps' delay lines to the partitions' tree
 source $::env(TOP_FLOW)/tap_delay.tcl
 detailed_placement
