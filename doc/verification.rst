@@ -204,10 +204,14 @@ The release offsets of the end-marker test are tuned to the pipeline and the 7.5
 either needs new offsets, which the testbench does not detect by itself. The bench now takes about 51 s on a loaded
 machine, over the 40 s that sign-off recommends, which slows its gate-level and mutant checks.
 
-At the top (`--only mutants` on `swr_top`, about 18 minutes on 6 cores) the check catches 26 of 30
-mutants over all modules (26 required) and 17 of 20 in control logic (14 required). Directed tests were added for
-each earlier survivor that a port can show: the round robin after a plane-1 grant on every input and output, complete
-packets behind an arriving packet that may not request, and output links stopping mid-packet. The survivors left:
+At the top (`make bench_top`, which runs `--only lock,design,bench,coverage,mutants` on `swr_top`, 11 minutes on
+8 cores for the mutants) the check catches 25 of 30 mutants over all modules, one short of the 26 required, and 17
+of 20 in control logic (14 required). The top's check therefore fails and stands in signoff/pending. The mutants are
+drawn from the RTL, so the draw changed with the spine register and the arbiter's wait for go. Directed tests were
+added for each earlier survivor that a port can show: the round robin after a plane-1 grant on every input and
+output, complete packets behind an arriving packet that may not request, output links stopping mid-packet, and
+lone end markers held behind a stopped output. No test is known that can reach the survivors left, and none of
+them was proved equivalent:
 
 .. list-table::
    :header-rows: 1
@@ -220,11 +224,19 @@ packets behind an arriving packet that may not request, and output links stoppin
    * - Lock release on an end marker without valid, output 7
      - The plane output data is zero whenever its valid bit is low, so the fault is thought to be unobservable. The
        proof did not finish.
+   * - The spare register of an input buffer never loaded
+     - As at the partition, the spare register is never loaded with two planes.
    * - Second slot of the elastic buffer, output 10
-     - By the stop level of 8 and the FIFO of 16 the slot is never used (doc/model_check.rst).
+     - An arbiter makes no decision while its output is stopped, so the FIFO holds at most 15 characters, takes
+       every arriving character, and the second slot is never loaded (doc/model_check.rst).
    * - Control: the clear of an age counter when its request drops
      - The grant clears the count a cycle before the request drops, and requests are never withdrawn, so no port
        event is known to reach it.
    * - Control: the clock gate of the highest segment link, and the free-list push at a free count of zero
      - Free segments are handed out lowest first and the credit rule keeps segments free, so the highest segment
        never gets a successor and the free list is never empty.
+
+Two of these point at logic that serves no function at the chosen sizes: the spare register of each input buffer
+and the second slot of each elastic buffer. The argument for the spare register rests on two planes, and with a third plane, which the
+specification accepts, it no longer holds. The second slot would take a character only if the stop level or the
+FIFO changed. Both are listed as a weakness of the design. They were not removed to raise the mutant figure.
