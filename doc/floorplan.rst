@@ -771,12 +771,15 @@ Open points
   not converge at the smaller height (run `swr_top_route_1`). The die grows from 7.52 mm2 to 8.08 mm2 and the
   notch's width to 972.00 um.
 - Global routing of the top converges with no overflow once the clock nets may use TopMetal1 and TopMetal2 (run
-  `swr_top_route_3`). Detailed routing was started on it and stopped: its first pass would take about two hours. Setup then misses by 0.89 ns on requests that leave a partition and cross the spine to an
-  arbiter on its far side: about 2.2 ns inside the partition, 1.3 ns of spine and 4.4 ns of arbiter logic. The
-  spare cycle that the plan keeps for a spine register on these requests is the fix, and it is an RTL change.
+  `swr_top_route_3`) and the local clock trees' buffers sit beside their loads (run `swr_top_route_6`). The
+  detailed router does not converge on it: its first pass leaves about 184,000 violations, most of them shorts on
+  Metal2 and Metal3 in the spine, and its second pass does not reduce them (run `swr_top_route_7`). The global
+  router's estimate of 37% on Metal3 does not show this congestion. The requests, characters and grants of 16
+  ports and two planes cross the spine's middle on about 1,860 nets, and only Metal3 and Metal5 run along the
+  spine for signals. Signals on TopMetal2, a taller spine or fewer wires across the middle are the candidates.
 - pdngen keeps the top's TopMetal1 straps 3.28 um away from the partitions, so the Metal1 rail beside each
   partition edge met no strap and was fed along more than a millimetre of Metal1 (about 20% of static drop at the
   top). `channels.tcl` now removes those rows, and the row pieces that reach into a channel, after global
   placement. The estimate on the clock-tree database is then 0.85% on VDD and 0.47% on VSS.
-- The partition still misses setup by 74 ps on 8 endpoints and has 5 slew and 4 capacitance pins over their
-  limits after two repair rounds (run `swr_port_group_eco_4`).
+- The partition meets setup and hold at sign-off after three repair rounds (run `swr_port_group_eco_5`). Three
+  pins are 22 ps over the slew limit and one net is 19 fF over the capacitance limit.

@@ -342,5 +342,14 @@ Clock tree
 the spine's centre, then an H to one tap at each partition's clock pin, at the middle of its spine edge. The four
 taps sit at mirrored positions and share the trunk, so their wires match. Further taps drive the top's own sinks,
 delayed to match the partitions' internal insertion delay. The tree builder then builds the local trees below the
-taps. The limits are 5.1 ns of insertion delay, 0.6 ns of skew across the hierarchy and 120 ps between the four
-taps at both corners.
+taps, and each of their buffers is moved to the centre of its loads before the delay lines are trimmed. The limits
+are 5.1 ns of insertion delay, 0.6 ns of skew across the hierarchy and 120 ps between the four taps at both
+corners.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 913a5b5, which added the spine register on requests and the arbiter's wait for go on a
+stopped output. Its tests and models followed in commit ec1a9d7. Both levels have been routed, written to GDS and
+run through `signoff` on this RTL. From here on, an RTL change needs a reason from a report, a review or a failing
+test, and the run record or commit that makes it names that reason.
