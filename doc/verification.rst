@@ -205,8 +205,9 @@ either needs new offsets, which the testbench does not detect by itself. The ben
 machine, over the 40 s that sign-off recommends, which slows its gate-level and mutant checks.
 
 At the top (`make bench_top`, which runs `--only lock,design,bench,coverage,mutants` on `swr_top`, 11 minutes on
-8 cores for the mutants) the check catches 25 of 30 mutants over all modules, one short of the 26 required, and 17
-of 20 in control logic (14 required). The top's check therefore fails and stands in signoff/pending. The mutants are
+8 cores for the mutants) the check catches 25 of 30 mutants over all modules, one short of the 26 required, and 16
+of 20 in control logic (14 required). One control mutant, `take_spare` stuck at 0, was set aside by rule in one run
+and counted as a survivor in the next. The top's check therefore fails and stands in signoff/pending. The mutants are
 drawn from the RTL, so the draw changed with the spine register and the arbiter's wait for go. Directed tests were
 added for each earlier survivor that a port can show: the round robin after a plane-1 grant on every input and
 output, complete packets behind an arriving packet that may not request, output links stopping mid-packet, and
@@ -224,7 +225,7 @@ them was proved equivalent:
    * - Lock release on an end marker without valid, output 7
      - The plane output data is zero whenever its valid bit is low, so the fault is thought to be unobservable. The
        proof did not finish.
-   * - The spare register of an input buffer never loaded
+   * - The spare register of an input buffer never loaded, and control: `take_spare` stuck at 0
      - As at the partition, the spare register is never loaded with two planes.
    * - Second slot of the elastic buffer, output 10
      - An arbiter makes no decision while its output is stopped, so the FIFO holds at most 15 characters, takes
