@@ -31,3 +31,6 @@ swr_top_route_4,swr_top,cts,-0.048,,0.050,,,,"spine register on requests; placem
 swr_top_route_5,swr_top,global route,,,,0,,,"spine register and the wait for go; placement repair to 0.000 ns, 36,018 cells fill 30% of the spine; global route converged after three rounds of 30 extra passes, each of which dropped the spacing rule of one clk_spine net; the machine stopped in the repair after global route, no reports kept"
 swr_port_group_eco_5,swr_port_group,signoff,0.059,0,0.044,0,0,665515,"whole flow from a clean build on eight threads, third round repairs the routed database (6 cells) and routes again along the kept global routes; sign-off: 26 checks pass, 3 slew and 1 capacitance pins open"
 swr_top_route_6,swr_top,global route,,,-3.080,0,,,"views of the partition clock-tree database; 30 passes left 4 tiles overflowing, 100 allowed and converged at 31; hold -3.08 ns from 161 clock buffers 100 to 300 um from their loads; stopped in the antenna repair"
+swr_top_route_7,swr_top,cts,-0.030,,0.051,,,,"final partition views; tree buffers moved to their loads; taps 7 ps slow and 4 ps fast, insertion 3.226 and 1.680 ns, skew 0.436 and 0.200 ns; placement parasitics"
+swr_top_route_7,swr_top,global route,-0.258,,0.089,0,,,"converged in 12 passes; flow's repair ended at -4.79 ns after legalisation, grt_repair.tcl brought it to -0.258 ns"
+swr_top_route_7,swr_top,signoff,-3.231,-772,0.047,0,186668,467290,"detailed router stopped after two passes (183,582 then 186,668 violations); GDS; sign-off 21 checks pass, DRC 24,991 markers, LVS 609 shorts, 348 antenna nets; flat func slow -3.186 ns"

@@ -53,3 +53,48 @@ The run was stopped there. The global router's estimate is 24% of all tracks and
 see the congestion that the detailed router meets. The flow now stops the detailed router after its pass
 `TOP_ROUTE_LAST_PASS` (1, the second pass), without the antenna rounds, so that fill, GDS and sign-off run on a
 routed top whose violations stay open.
+
+Fill, GDS and sign-off
+----------------------
+
+The flow's final report stopped at the obstructions that hold the L outline, which OpenROAD marks as its own:
+
+.. code-block:: text
+
+   [ERROR ODB-1111] You cannot delete a system created obstruction (isSystemReserved).
+
+`pre_final_report.tcl` marks them as ordinary obstructions before the report deletes every obstruction for the
+final DEF, and the top then went through extraction and GDS. The clock on the final database with its extracted
+parasitics (`make top_clock_final`):
+
+.. code-block:: text
+
+   figure slow tap_spread_ps 34 (limit 120)
+   figure slow insertion_ns 2.954 (limit 5.1)
+   figure slow skew_ns 0.463 (limit 0.6)
+   figure fast tap_spread_ps 27 (limit 120)
+   figure fast insertion_ns 1.417 (limit 5.1)
+   figure fast skew_ns 0.262 (limit 0.6)
+
+`signoff run signoff/swr_top.toml --record -j 10` took 21 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL swr_top (not signed off): 21 passed; failed: structure, antenna, drc, lvs, electrical, levels;
+   open: mutants, routing, slack
+   fail setup/func/slow_1p08V_125C: -3.2313 ns (at least 0), u_group0/fwd_data[19] to
+        g_plane[0].u_plane/out_data[1]$_DFF_PN0_/D; 647 of 3779 endpoints miss, by 772 ns in all
+
+Hold is met at both corners (+0.047 ns at fast), and the IR drop, gate-level simulation, equivalence, crossings,
+clocks and coverage pass. DRC finds 24,991 markers, most of them Metal2 to Metal5 spacing, and LVS 609 shorts,
+both from the unfinished route. 348 nets break the antenna rule, since the antenna rounds after detailed routing
+are skipped. `structure` flagged the unread `htrans[0]`, which an AHB-Lite slave needs no more than `htrans[1]`
+to tell a transfer, and the configuration now lists it with that reason. `levels` failed because the partition's
+report still held its stale setup row at the time.
+
+Own checks on these results: flat timing of both levels with the sign-off parasitics reads -3.186 ns of setup at
+slow in the functional mode (TNS -798 ns) and meets every other mode and corner. Its first attempt read none of
+the top's parasitics, because the top's SPEF divides names by `|` and the flat netlist's names hold `/`, and
+`flat_timing.tcl` now escapes those before reading. The flat clock check passes (insertion 3.025 and 1.397 ns,
+skew 0.468 and 0.281 ns, taps within 37.2 and 24.2 ps). IR drop is 0.648% on VDD and 1.117% on VSS at the top,
+0.813% and 1.479% across both levels. Scan shift passes through the top's 11 chains on its final netlist.

@@ -28,9 +28,18 @@ progress "linked [llength [get_cells -hierarchical *]] instances"
 
 # Read the parasitics of the top, then of each partition instance
 proc read_level {file args} {
-  sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
+  set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
+
+  # A flat netlist whose names hold a slash comes with a SPEF that divides by another character. Escape the slashes
+  # and make the divider a slash, so that the names meet the netlist's escaped names.
+  if {$divider ne "/"} {
+    set converted $::out/[file rootname [file tail $file]]_slash.spef
+    if {![file exists $converted]} {
+      exec sed -e {1,/^\*NAME_MAP/{s|^\*DIVIDER .*|*DIVIDER /|;b}} -e {s|/|\\/|g} -e "s#\[$divider\]#/#g" $file > $converted
+    }
+    set file $converted
+  }
   read_spef {*}$args $file
-  sta::set_path_divider /
 }
 read_level $::env(FLAT_TOP_SPEF)
 foreach instance $instances {

@@ -101,3 +101,10 @@ scheme = "other"
 from = ["hresetn"]
 modes = ["func"]
 reason = "AHB-Lite releases HRESETn on an HCLK edge, so it resets the hclk side of the bridge directly and its release is timed as a bus input at 8 ns; only its synchronised copy reaches the clk side"
+
+# An AHB-Lite slave tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY) by htrans[1] alone, and this one treats
+# SEQ as NONSEQ (doc/interface.rst)
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "htrans[1] alone separates NONSEQ and SEQ from IDLE and BUSY, and SEQ is served as NONSEQ"

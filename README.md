@@ -7,52 +7,63 @@ planes, sixteen wormhole arbiters and an AHB-Lite register slave in a horizontal
 hardened port-group partition, `swr_port_group`, each serving four links with its own routing table and four
 input buffers of 16 virtual output queues. The design holds 20 SRAMs.
 
-<img src="doc/images/swr_top_place.png" width="360" alt="Placed top level: four partitions around the spine, notch at the top right">
+<img src="doc/images/swr_top_route.png" width="400" alt="Routed top level from its GDS: four partitions around the spine, notch at the top right">
 
-The placed top level (run `swr_top_place_7`, before the spine grew): the four partitions in blue, the spine between them, and the notch
-for the processor cluster at the top right.
+The top level from its GDS (run `swr_top_route_7`): the four partitions, the spine between them and the notch for
+the processor cluster at the top right. The routed partition is in `doc/images/swr_port_group_route.png`.
 
 ## Status
 
-The design is **not signed off**, and RTL freeze is **not declared**: the top's routing asks for an RTL change.
+The design is **not signed off**. RTL freeze is declared at commit 913a5b5 (doc/plan.rst, RTL freeze). The figures
+below come from the runs named in the table, made from an empty build folder. The partition was built by the
+scripts of b95db16 and the top by those of dafee42. Later commits change the documents, the pending list, the
+sign-off configuration and the flat timing script's reading of the top's SPEF.
 
-- Partition `swr_port_group`: clock tree, routing, two rounds of timing repair with extracted parasitics, fill and
-  GDS, and a whole `signoff run` at both corners in both modes (run `swr_port_group_eco_4`, commit 69b0aa8). Its
-  DRC, LVS, IR drop, gate-level, equivalence, crossings and coverage checks pass. Open: setup at the slow corner
-  misses by 74 ps on 8 endpoints, and 5 slew and 4 capacitance pins are over their limits (`signoff/pending`).
-- Top `swr_top`: built from synthesis on the partition's repaired views, with its own H-tree
-  (`flow/swr_top/htree.tcl`), through global routing (runs `swr_top_route_1` to `_3`). The clock targets are met
-  at placement parasitics. Setup misses by 0.89 ns at the slow corner on requests that cross the spine to a far
-  arbiter. The plan keeps a spare cycle for a spine register there, and that RTL change is the next work. Detailed
-  routing was stopped in its first pass, which takes about two hours, so the top has no GDS or sign-off run yet.
-  The spine grew to 521.64 um for the 1,860 nets across it, and the die to 8.08 mm2.
-- Own scripts: scan shift through every chain and the four-state reset run pass on the partition's final netlist
-  and on the placed top. Flat timing, clock, area and IR checks have run only on the top's clock-tree database with
-  estimated parasitics; their real runs need the routed top.
+- Partition `swr_port_group`: clock tree, three rounds of timing repair with extracted parasitics, routing, fill,
+  GDS and a whole `signoff run` in both modes at every corner (run `swr_port_group_eco_5`). 26 checks pass,
+  setup and hold among them (+0.059 ns at slow, +0.044 ns at fast). Open: 3 pins 22 ps over the slew limit and one
+  net 19 fF over the capacitance limit (`electrical`).
+- Top `swr_top`: synthesis on the partition's final views, the H-tree of `flow/swr_top/htree.tcl`, placement,
+  clock tree, global routing, two passes of detailed routing, fill, GDS and a whole `signoff run` (run
+  `swr_top_route_7`). The clock targets are met on the final database, and the checks of design,
+  size, placement, grid, crossings, equivalence, parasitics, corners, bench, gate-level simulation, coverage, power
+  and IR drop pass. The detailed router does not converge on the spine: the flow stops it after two passes with
+  186,668 violations, so routing, LVS, antennas, electrical limits and setup (-3.231 ns at slow) stay open, as do
+  the top's mutants (25 of 30, one short of the bar). Hold is met. The run's verdict is SIGNOFF FAIL with 21
+  checks passed. Two of its failures are not design faults: `structure` flagged the unread `htrans[0]`, which
+  signoff/swr_top.toml now lists with its reason, and `levels` read the partition's report while that still held
+  a stale pending row.
+- Own scripts: scan shift through every chain (2 partition chains, 11 top chains) and the four-state reset
+  runs pass on the final netlists. The hold-buffer, utilization, channel and IR checks pass. Flat timing across
+  both levels with the extracted parasitics of both: setup at slow in the functional mode misses by 3.186 ns, and
+  every other mode and corner passes.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, permutation traffic | 200 Mbit/s on every link | 200.0 Mbit/s (`link_mbps_min`) | bench `workload`, 0ca723b |
-| Header latency without contention | at most 15 cycles | 14 cycles (`header_latency_max`) | bench `latency`, 0ca723b |
-| Setup at 133.3 MHz, slow corner, 5% OCV, 225 ps | slack >= 0 after routing | partition -0.074 ns (sign-off, 8 endpoints); top -0.890 ns at global route | `swr_port_group_eco_4` (69b0aa8), `swr_top_route_3` |
-| Hold, fast corner, 50 ps | slack >= 0 | partition met (sign-off); top +0.037 ns at global route | `swr_port_group_eco_4`, `swr_top_route_3` |
-| Clock insertion delay | at most 5.1 ns | 3.235 ns slow, 1.904 ns fast (placement parasitics) | `swr_top_route_3` |
-| Clock skew across the hierarchy | at most 0.6 ns | 0.451 ns slow, 0.410 ns fast (placement parasitics) | `swr_top_route_3` |
-| Partition taps at both corners | within 120 ps | 5 ps slow, 3 ps fast | `swr_top_route_3` |
-| Hold buffers | at most 10% of cell area | partition 0.87% (first routing); top not measured on its final database | `checks_area` on route 3 |
-| Partition utilization at the start | 52% | 52.3% | `swr_port_group_place_3` |
-| CI (`.ci/run` from a clean clone) | about 20 minutes | 16 min 44 s, exit 0, with coverage, mutants and the self-tests | c947f82 |
-| Channels between partitions | at most 30 um | 29.76 um, no rows left in them | `swr_top_route_3` |
-| Static IR drop | 1.5% a level, 3% in all | partition: sign-off's `ir` passes; top: 0.85% VDD, 0.47% VSS on the clock-tree database, estimate | `swr_port_group_eco_4`; `checks_ir` on a copy |
-| Cells | about 74,000 (15,000 a partition, 14,000 top) | 137,000 logic cells (26,412 a partition, 31,352 top) | `runs/size_planes.rst` |
-| Mutants caught (sign-off) | 26 of 30, 14 of 20 control | partition 28 of 30, 20 of 20; top 26 of 30, 17 of 20 | 0ca723b, 937877b |
-| Coverage (sign-off) | 90% of lines and branches | top 97.5% / 96.2%, partition 96.9% / 95.4% | 937877b |
-| Scan chains flushed with 0011 | every chain | 2 of 2 partition chains (routed netlist), 11 of 11 top chains (placed netlist) | `make scan_shift_group scan_shift_top` |
+| Throughput, permutation traffic | 200 Mbit/s on every link | 200.0 Mbit/s (`link_mbps_min`) | `make bench_top`, ec1a9d7 |
+| Header latency without contention | at most 15 cycles | 15 cycles (`header_latency_max`) | `make bench_top`, ec1a9d7 |
+| Setup at 133.3 MHz, slow corner, 5% OCV, 225 ps | slack >= 0 | partition +0.059 ns (sign-off); top -3.231 ns on 647 endpoints (sign-off, unfinished route) | `swr_port_group_eco_5` (b95db16), `swr_top_route_7` (dafee42) |
+| Hold, fast corner, 50 ps | slack >= 0 | partition +0.044 ns, top +0.047 ns (sign-off) | `swr_port_group_eco_5`, `swr_top_route_7` |
+| Flat timing across both levels, extracted | slack >= 0 in each mode and corner | func slow -3.186 ns setup; hold +0.044 ns at fast; shift mode met | `make checks_flat` on `swr_top_route_7` |
+| Clock insertion delay | at most 5.1 ns | 2.954 ns slow, 1.417 ns fast (final database, extracted) | `make top_clock_final`, `swr_top_route_7` |
+| Clock skew across the hierarchy | at most 0.6 ns | 0.463 ns slow, 0.262 ns fast | `make top_clock_final`, `swr_top_route_7` |
+| Partition taps at both corners | within 120 ps | 34 ps slow, 27 ps fast | `make top_clock_final`, `swr_top_route_7` |
+| Hold buffers | at most 10% of cell area | partition 1.43%, top 0.09% | `make checks_area` on the final databases |
+| Partition utilization at the start | 52% | 52.33% | `make checks_area` |
+| Channels between partitions | at most 30 um | 29.76 um, no cells inside | `make checks_area` |
+| Static IR drop | 1.5% a level, 3% in all | partition 0.165% VDD, 0.362% VSS; top 0.648% VDD, 1.117% VSS; total 0.813% and 1.479% | `make checks_ir` on the sign-off parasitics |
+| DRC and LVS | clean | partition clean (sign-off); top: 609 shorts in LVS, DRC 24,991 markers over 17 rules | `swr_port_group_eco_5`, `swr_top_route_7` |
+| Cells | about 74,000 (15,000 a partition, 14,000 top) | 29,563 a partition and 33,439 top at synthesis | sign-off `synth_cells` |
+| Mutants caught (sign-off) | 85% of all, 70% of control | partition 29 of 30, 20 of 20; top 25 of 30, 16 of 20 | `swr_port_group_eco_5`, `make bench_top` |
+| Coverage (sign-off) | 90% of lines and branches | top 97.6% / 96.2%, partition 96.9% / 95.4% | `make bench_top`, `swr_port_group_eco_5` |
+| Scan chains flushed with 0011 | every chain | 2 of 2 partition chains, 11 of 11 top chains (final netlists) | `make sims` |
+| CI (`.ci/run` from a clean clone) | about 20 minutes | 31 min, exit 0, beside a 14-thread routing run | 555b3dd |
 
 Open items are listed in `signoff/pending`, the open points of doc/floorplan.rst, doc/verification.rst and the run
-records. The largest are the spine register on far requests (an RTL change), the top's detailed routing and
-sign-off, the partition's last 74 ps and its slew and capacitance pins, the size of both levels against the plan,
-and the link budgets of the two levels, which leave 25 ps for the top's edge strip.
+records. The largest is the top's detailed routing: the request, character and grant buses cross the spine on
+about 1,860 nets, and the router does not converge there (doc/floorplan.rst, open points). The top's setup, LVS,
+DRC, antenna and electrical misses follow from it. Then come the top's mutant figure, one short of its bar, and
+four electrical pins of the partition.
 
 ## Tools
 
@@ -78,7 +89,9 @@ make cases       # regenerate tests/cases from the reference model
 ```
 
 `.ci/run` installs what it uses and calls `make ci`. Build results go to `build/`, and each stage of the flows runs
-again when the content of one of its inputs changes.
+again when the content of one of its inputs changes. The figures above come from the stages of `make -k signoff`
+run one after another from an empty build folder, about 1 h 45 min for the partition and 2 h 50 min for the top on
+15 cores. The command has not yet been run as one piece from a clean checkout.
 
 ## Contents
 
