@@ -57,3 +57,9 @@ signoff/pending still held the setup row, which was then removed:
 
 The slew pins share a net with an antenna diode that the router adds after the last repair, and `port_enable[0]`
 drives a net that reaches several port units. Neither was repaired in this run.
+
+The sign-off was run again with the setup row removed from signoff/pending:
+
+.. code-block:: text
+
+   SIGNOFF OPEN swr_port_group (not signed off): 27 passed; open: electrical

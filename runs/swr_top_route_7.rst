@@ -98,3 +98,8 @@ the top's parasitics, because the top's SPEF divides names by `|` and the flat n
 `flat_timing.tcl` now escapes those before reading. The flat clock check passes (insertion 3.025 and 1.397 ns,
 skew 0.468 and 0.281 ns, taps within 37.2 and 24.2 ps). IR drop is 0.648% on VDD and 1.117% on VSS at the top,
 0.813% and 1.479% across both levels. Scan shift passes through the top's 11 chains on its final netlist.
+
+After the configuration listed `htrans[0]` and the partition's sign-off was run again, `signoff run
+signoff/swr_top.toml --only structure,levels --out build/signoff/top_structure` read `structure` as passed and
+`levels` as open on the partition's electrical pins. `make handoff` then wrote the GDS, LEF, Liberty at three
+corners, netlist, SPEF and SDC of both levels.

@@ -20,8 +20,8 @@ scripts of b95db16 and the top by those of dafee42. Later commits change the doc
 sign-off configuration and the flat timing script's reading of the top's SPEF.
 
 - Partition `swr_port_group`: clock tree, three rounds of timing repair with extracted parasitics, routing, fill,
-  GDS and a whole `signoff run` in both modes at every corner (run `swr_port_group_eco_5`). 26 checks pass,
-  setup and hold among them (+0.059 ns at slow, +0.044 ns at fast). Open: 3 pins 22 ps over the slew limit and one
+  GDS and a whole `signoff run` in both modes at every corner (run `swr_port_group_eco_5`), whose verdict is
+  SIGNOFF OPEN: 27 checks pass, setup and hold among them (+0.059 ns at slow, +0.044 ns at fast). Open: 3 pins 22 ps over the slew limit and one
   net 19 fF over the capacitance limit (`electrical`).
 - Top `swr_top`: synthesis on the partition's final views, the H-tree of `flow/swr_top/htree.tcl`, placement,
   clock tree, global routing, two passes of detailed routing, fill, GDS and a whole `signoff run` (run
@@ -30,9 +30,10 @@ sign-off configuration and the flat timing script's reading of the top's SPEF.
   and IR drop pass. The detailed router does not converge on the spine: the flow stops it after two passes with
   186,668 violations, so routing, LVS, antennas, electrical limits and setup (-3.231 ns at slow) stay open, as do
   the top's mutants (25 of 30, one short of the bar). Hold is met. The run's verdict is SIGNOFF FAIL with 21
-  checks passed. Two of its failures are not design faults: `structure` flagged the unread `htrans[0]`, which
+  checks passed. Two of its failures were not design faults: `structure` flagged the unread `htrans[0]`, which
   signoff/swr_top.toml now lists with its reason, and `levels` read the partition's report while that still held
-  a stale pending row.
+  a stale pending row. Run again alone (`--only structure,levels`), `structure` passes and `levels` is open on the
+  partition's electrical pins.
 - Own scripts: scan shift through every chain (2 partition chains, 11 top chains) and the four-state reset
   runs pass on the final netlists. The hold-buffer, utilization, channel and IR checks pass. Flat timing across
   both levels with the extracted parasitics of both: setup at slow in the functional mode misses by 3.186 ns, and
