@@ -378,9 +378,10 @@ and the foot's height f, so that the notch is a quarter of the bounding box:
 
    u = aH / (3H - 4f)
 
-The spine is 300 um high, or taller if the top's cells would fill more than half of it. The table gives the
-figures for the partition abstract of 1251.36 x 1254.96 um. The plan's first estimate assumed a partition of
-1.14 mm, which gives 6.3 mm2.
+The spine is at least 300 um high, tall enough for the 1,860 nets that cross its middle on Metal3 and Metal5 with a
+quarter of those tracks left to local nets, and taller still if the top's cells would fill more than half of it.
+The table gives the figures of `floorplan.py` for the partition abstract of 1252.80 x 1254.96 um (run
+`swr_top_route_8`). The plan's first estimate assumed a partition of 1.14 mm, which gives 6.3 mm2.
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +390,7 @@ figures for the partition abstract of 1251.36 x 1254.96 um. The plan's first est
      - Value
      - Rule
    * - Partition outline
-     - 1251.36 x 1254.96 um
+     - 1252.80 x 1254.96 um
      - From the partition's LEF
    * - Channel between the partitions
      - 29.76 um
@@ -399,22 +400,23 @@ figures for the partition abstract of 1251.36 x 1254.96 um. The plan's first est
      - 20 um
      - The top's port buffers along the top and bottom edges
    * - Spine
-     - 302.40 um
-     - 300 um, up to whole rows. The top's 337,574 um2 of synthesized cells fill 44%
+     - 521.64 um
+     - 1,860 crossing nets on 4.76 horizontal tracks a micron, at 75% of them, up to whole rows. The top's
+       347,779 um2 of synthesized cells fill 26%
    * - Left arm a x height H
-     - 2532.48 x 2852.32 um
-     - a = 2 x 1251.36 + 29.76, H = 2 x 1254.96 + 302.40 + 2 x 20
+     - 2535.36 x 3071.56 um
+     - a = 2 x 1252.80 + 29.76, H = 2 x 1254.96 + 521.64 + 2 x 20
    * - Foot f
      - 300 um
      - Grid only
    * - Notch u
-     - 982.08 um
-     - u = aH / (3H - 4f), rounded up to the site, 25.00% of the bounding box
+     - 972.00 um
+     - u = aH / (3H - 4f), rounded up to the site, 25.01% of the bounding box
    * - Bounding box W x H
-     - 3514.56 x 2852.32 um
+     - 3507.36 x 3071.56 um
      -
    * - Die area
-     - 7.52 mm2
+     - 8.08 mm2
      - WH - u(H - f)
 
 Die and core
@@ -441,13 +443,13 @@ Partitions, channels and strips
      - 0, 20
      - N
    * - `u_group1`
-     - 1281.12, 20
+     - 1282.56, 20
      - N
    * - `u_group2`
-     - 0, 1577.36
+     - 0, 1796.60
      - FS
    * - `u_group3`
-     - 1281.12, 1577.36
+     - 1282.56, 1796.60
      - FS
 
 The rows under the partitions are cut in the tapcell step. The channel rows stay through global placement and are
@@ -491,8 +493,9 @@ Each output's arbiter and plane multiplexers are placed on the spine opposite th
 `flow/swr_top/regions.tcl` claims for group g the arbiters `g_arbiter[o].u_arbiter` of outputs 4g to 4g+3, the
 plane output registers `out_data` and `out_valid` of those outputs in both planes with their combinational fan-in,
 and the fan-in of the partition's `out_` pins. A cell claimed by two groups stays free. Each group's cells form a
-placement region, a band along the partition's spine edge that is as high as the cells need at 55% density. The
-rest of the spine is left to the registers, the request ages, the bus bridge and the shared plane logic.
+placement region, a band along the partition's spine edge that is as high as the cells need at 32% density
+(`SPINE_REGION_DENSITY`). The rest of the spine is left to the registers, the request ages, the bus bridge and the
+shared plane logic. The figures are those of run `swr_top_route_8`.
 
 .. list-table::
    :header-rows: 1
@@ -501,21 +504,28 @@ rest of the spine is left to the registers, the request ages, the bus bridge and
      - Band (um)
      - Cells
    * - `spine_group0`
-     - 0 to 1251.36 across, 1274.96 to 1350.56 up
-     - 5,450
+     - 0 to 1252.80 across, 1274.96 to 1403.48 up
+     - 5,490
    * - `spine_group1`
-     - 1281.12 to 2532.48 across, 1274.96 to 1350.56 up
-     - 5,450
+     - 1282.56 to 2535.36 across, 1274.96 to 1403.48 up
+     - 5,471
    * - `spine_group2`
-     - 0 to 1251.36 across, 1501.76 to 1577.36 up
-     - 5,486
+     - 0 to 1252.80 across, 1668.08 to 1796.60 up
+     - 5,468
    * - `spine_group3`
-     - 1281.12 to 2532.48 across, 1501.76 to 1577.36 up
-     - 5,498
+     - 1282.56 to 2535.36 across, 1664.30 to 1796.60 up
+     - 5,508
 
-628 cells serve several groups and are free. The regions are dropped before detailed placement, because this
+633 cells serve several groups and are free. The regions are dropped before detailed placement, because this
 OpenROAD's placement check and detailed improvement fail on a design with regions. Global placement has put the
 cells in their bands by then, and legalisation moves them only locally.
+
+The bands were first sized at 55% density, 76 um high, and global placement ran at a target density of 0.72. The
+placed cells then filled the bands to 60% to 84% of their area with 35 to 44 cell pins per 100 um2, while the
+middle of the spine stayed below 40% full, and the detailed router's violations lay in those bands, 20 to 75 um
+from the partitions' edges (run `swr_top_route_7`, `flow/swr_top/drc_map.py`). At 32% and a target density of
+0.45 the bands are 128 um high and no 10 um strip of them is more than 50% full or holds more than 25 pins per
+100 um2 (`make top_density`, `flow/swr_top/report_density.tcl`).
 
 Layers and grid
 ~~~~~~~~~~~~~~~
@@ -560,10 +570,10 @@ second stage.
 Placement
 ~~~~~~~~~
 
-Global placement follows wire length at a density of 0.72, because the top's cells fill about 60% of the spine and
-strips with the placer's padding. Routability-driven placement is off: the router's estimate overflows in the
-spine, where every request bus, character bus and lock runs its full length, and the routability loop then
-inflated the arbiter regions until the placer diverged. After global placement the chains are stitched and the
+Global placement follows wire length at a density of 0.45, which spreads the arbiter bands as above.
+Routability-driven placement is off: the router's estimate overflowed in the spine of runs before
+`swr_top_route_8`, where every request bus, character bus and lock runs its full length, and the routability loop
+then inflated the arbiter regions until the placer diverged. After global placement the chains are stitched and the
 channel rows removed. `repair_design` and setup repair follow, at both corners. Setup repair can string 20 to 40
 single-load `rebuffer` cells in a row on a path, which then fails by up to 1 ns after legalisation, so
 `flow/swr_top/rebuffer_chains.tcl` takes every such string out and the repair runs again without inserting
@@ -771,12 +781,14 @@ Open points
   not converge at the smaller height (run `swr_top_route_1`). The die grows from 7.52 mm2 to 8.08 mm2 and the
   notch's width to 972.00 um.
 - Global routing of the top converges with no overflow once the clock nets may use TopMetal1 and TopMetal2 (run
-  `swr_top_route_3`) and the local clock trees' buffers sit beside their loads (run `swr_top_route_6`). The
-  detailed router does not converge on it: its first pass leaves about 184,000 violations, most of them shorts on
-  Metal2 and Metal3 in the spine, and its second pass does not reduce them (run `swr_top_route_7`). The global
-  router's estimate of 37% on Metal3 does not show this congestion. The requests, characters and grants of 16
-  ports and two planes cross the spine's middle on about 1,860 nets, and only Metal3 and Metal5 run along the
-  spine for signals. Signals on TopMetal2, a taller spine or fewer wires across the middle are the candidates.
+  `swr_top_route_3`) and the local clock trees' buffers sit beside their loads (run `swr_top_route_6`). With the
+  arbiter bands at 55% and a placement density of 0.72, the detailed router left 183,582 violations after its first
+  pass and did not reduce them in its second (run `swr_top_route_7`). Its markers lay in the arbiter and plane bands,
+  20 to 75 um from the partitions' edges, where the cells filled 60-84% of the rows with 35-44 pins per 100 um2;
+  the spine's middle was 7-40% full. With the bands at 32% and a placement density of 0.45 (run
+  `swr_top_route_8`), global routing takes 6 minutes instead of 31 and the first pass leaves 56,484 violations,
+  the second 34,189 and the third 33,416. Where these lie is not yet mapped; the router stops after
+  `TOP_ROUTE_LAST_PASS` so that a whole build ends, and its violations stay open.
 - pdngen keeps the top's TopMetal1 straps 3.28 um away from the partitions, so the Metal1 rail beside each
   partition edge met no strap and was fed along more than a millimetre of Metal1 (about 20% of static drop at the
   top). `channels.tcl` now removes those rows, and the row pieces that reach into a channel, after global

@@ -35,18 +35,23 @@ export FOOTPRINT_TCL = $(TOP_FLOW)/footprint.tcl
 export MAKE_TRACKS = $(TOP_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 
-# Floorplan: scan flops before the grid, then the arbiter regions, sized for this density
+# Floorplan: scan flops before the grid, then the arbiter regions, sized for this density. At 0.55 the bands were
+# 76 um high and the placed cells filled them to 60-84% with 35-44 pins per 100 um2; the detailed router's
+# violations lay in those bands, 20 to 75 um from the partitions' edges (run swr_top_route_7). At 0.32 the bands are
+# 128 um high and the cells fill them to at most 50% (run swr_top_route_8).
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
 export SCAN_SWAP_TCL = $(SCAN_FLOW)/scan_swap.tcl
-export SPINE_REGION_DENSITY = 0.55
+export SPINE_REGION_DENSITY = 0.32
 
 # Floorplan: rows cut under the partitions, grid of the top joined to the partitions' pins
 export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/post_pdn.tcl
 
-# Placement: the spine holds the top's cells near half its area, and with the placer's padding near 0.6
-export PLACE_DENSITY = 0.72
+# Placement: the spine's middle stays below 40% full, so a low target density costs no room. At 0.72 the placer
+# packed the arbiter bands beyond what the detailed router could route; 0.45 spreads them, with the same slack
+# after the tree (run swr_top_route_8).
+export PLACE_DENSITY = 0.45
 
 # The global router's estimate overflows in the spine, where every request and character bus runs its full length,
 # and the routability mode then inflates the arbiter regions until the placer diverges. Placement follows wire

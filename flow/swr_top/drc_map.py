@@ -1,0 +1,70 @@
+#!/usr/bin/env python3
+"""Where the detailed router's violations lie on the top level.
+
+Reads the router's report (5_route_drc.rpt) and the floorplan's positions (floorplan.tcl), and prints the count of
+violations by area of the die, by layer, and in the spine by bands of 5 um counted from the nearer partition edge.
+Every entry must parse. An empty report reads as no violation, since the router writes nothing then; text that holds no
+entry, an unparsed entry or a missing file stops it with an error.
+"""
+import argparse
+import collections
+import re
+import sys
+
+ENTRY = re.compile(r"violation type: (?P<type>[^\n]+)\n\s*srcs:(?P<srcs>[^\n]*)\n\s*bbox = \((?P<x0>[-\d.]+), "
+                   r"(?P<y0>[-\d.]+)\) - \((?P<x1>[-\d.]+), (?P<y1>[-\d.]+)\) on Layer (?P<layer>\S+)")
+
+
+def floorplan(path):
+    values = {}
+    for line in open(path):
+        m = re.match(r"set floorplan\((\w+)\) (.*)", line.strip())
+        if m:
+            values[m.group(1)] = m.group(2).strip("{}")
+    spine = [float(v) for v in values["spine"].split()]
+    channel = [float(v) for v in values["channels"].split("}")[0].strip("{ ").split()]
+    return spine, channel
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--floorplan", required=True)
+    args = parser.parse_args()
+    spine, channel = floorplan(args.floorplan)
+    text = open(args.report).read()
+    chunks = text.split("violation type: ")[1:]
+    if not chunks and text.strip():
+        sys.exit(f"drc_map.py: text without a violation entry in {args.report}")
+    areas, layers, bands, kinds = (collections.Counter() for _ in range(4))
+    for chunk in chunks:
+        m = ENTRY.match("violation type: " + chunk)
+        if not m:
+            sys.exit("drc_map.py: unparsed entry: " + chunk.splitlines()[0])
+        x = (float(m["x0"]) + float(m["x1"])) / 2
+        y = (float(m["y0"]) + float(m["y1"])) / 2
+        if spine[1] <= y <= spine[3]:
+            area = "spine"
+            bands[int(min(y - spine[1], spine[3] - y) // 5) * 5] += 1
+            kinds[(m["type"], m["layer"])] += 1
+        elif channel[0] <= x <= channel[2]:
+            area = "channel"
+        elif x > spine[2]:
+            area = "notch edge and foot"
+        else:
+            area = "partitions and edge strips"
+        areas[area] += 1
+        layers[m["layer"]] += 1
+    print(f"violations {len(chunks)}")
+    for area, count in areas.most_common():
+        print(f"area {area}: {count}")
+    for layer, count in layers.most_common():
+        print(f"layer {layer}: {count}")
+    for (kind, layer), count in kinds.most_common(8):
+        print(f"spine {kind} on {layer}: {count}")
+    for band in sorted(bands):
+        print(f"spine band {band:4d}-{band + 5:<4d} um from the edge: {bands[band]}")
+
+
+if __name__ == "__main__":
+    main()
