@@ -125,4 +125,8 @@ checks_selftest:
 	  --partition-sdc $(CHECKS_CASES)/ir.sdc --partition-spef placement --partition-activity default \
 	  --top-odb $(CHECKS_CASES)/ir.def --top-sdc $(CHECKS_CASES)/ir.sdc --top-spef placement --top-activity default \
 	  --threads 1 --out $(CHECKS_SELFTEST)/ir,has no supply pin on TopMetal1)
+	$(call checks_expect_failure,drc_map,python3 flow/swr_top/drc_map.py --report $(CHECKS_CASES)/drc_bad.rpt \
+	  --floorplan $(CHECKS_CASES)/drc_floorplan.tcl,unparsed entry: Metal Spacing)
+	$(call checks_expect_failure,report_density,DENSITY_ODB=$(CHECKS_CASES)/missing.odb FLOORPLAN_DIR=$(CHECKS_CASES) \
+	  openroad -no_init -exit -threads 1 flow/swr_top/report_density.tcl,no database)
 	@echo "checks_selftest: PASS"

@@ -34,3 +34,6 @@ swr_top_route_6,swr_top,global route,,,-3.080,0,,,"views of the partition clock-
 swr_top_route_7,swr_top,cts,-0.030,,0.051,,,,"final partition views; tree buffers moved to their loads; taps 7 ps slow and 4 ps fast, insertion 3.226 and 1.680 ns, skew 0.436 and 0.200 ns; placement parasitics"
 swr_top_route_7,swr_top,global route,-0.258,,0.089,0,,,"converged in 12 passes; flow's repair ended at -4.79 ns after legalisation, grt_repair.tcl brought it to -0.258 ns"
 swr_top_route_7,swr_top,signoff,-3.231,-772,0.047,0,186668,467290,"detailed router stopped after two passes (183,582 then 186,668 violations); GDS; sign-off 21 checks pass, DRC 24,991 markers, LVS 609 shorts, 348 antenna nets; flat func slow -3.186 ns"
+swr_top_route_8,swr_top,cts,0.001,,,,,,"build A: arbiter bands at 0.40 and placement density 0.55; peak band utilization 61%, about 29 pins per 100 um2; scripts of 422e9dc"
+swr_top_route_8,swr_top,cts,0.003,,,,,,"build B: bands at 0.32 and placement density 0.45; peak band utilization 50%, at most 25 pins per 100 um2; hold met"
+swr_top_route_8,swr_top,detailed route,0.202,,0.079,0,33416,,"build B: global route 6 min with no overflow; slack and hold after grt_repair.tcl; detailed router 56,484, 34,189 and 33,416 violations after passes 0 to 2; machine stopped in pass 3; taken in 7007d8d"
