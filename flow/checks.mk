@@ -129,4 +129,6 @@ checks_selftest:
 	  --floorplan $(CHECKS_CASES)/drc_floorplan.tcl,unparsed entry: Metal Spacing)
 	$(call checks_expect_failure,report_density,DENSITY_ODB=$(CHECKS_CASES)/missing.odb FLOORPLAN_DIR=$(CHECKS_CASES) \
 	  openroad -no_init -exit -threads 1 flow/swr_top/report_density.tcl,no database)
+	$(call checks_expect_failure,report_crossings,CROSSINGS_ODB=$(CHECKS_CASES)/missing.odb \
+	  FLOORPLAN_DIR=$(CHECKS_CASES) openroad -no_init -exit -threads 1 flow/swr_top/report_crossings.tcl,no database)
 	@echo "checks_selftest: PASS"

@@ -45,6 +45,13 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
+# Let each buffer and inverter tree that the placement's repair and the tree built cross the spine's middle once,
+# before the repair. Split after the repair, the trees left 324 endpoints failing by up to 0.66 ns, which sizing
+# did not recover (run swr_top_route_10).
+source $::env(TOP_FLOW)/split_crossings.tcl
+split_crossings
+estimate_parasitics -placement
+
 # Repair setup on every failing endpoint at both corners
 set ::env(TNS_END_PERCENT) 100
 repair_timing_helper -setup

@@ -1,4 +1,4 @@
-# Arbiter regions
+# Arbiter regions and crossings of the spine
 
 # Drop the arbiter regions before legalisation. Global placement has put their cells in the bands, and this
 # OpenROAD's placement check and detailed improvement both fail on a design that still has regions.
@@ -15,3 +15,7 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 puts "Dropped the arbiter regions of $dropped cells before legalisation"
+
+# Let each buffer and inverter tree cross the spine's middle once. Legalisation follows.
+source $::env(TOP_FLOW)/split_crossings.tcl
+split_crossings
