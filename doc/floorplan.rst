@@ -787,8 +787,16 @@ Open points
   20 to 75 um from the partitions' edges, where the cells filled 60-84% of the rows with 35-44 pins per 100 um2;
   the spine's middle was 7-40% full. With the bands at 32% and a placement density of 0.45 (run
   `swr_top_route_8`), global routing takes 6 minutes instead of 31 and the first pass leaves 56,484 violations,
-  the second 34,189 and the third 33,416. Where these lie is not yet mapped; the router stops after
-  `TOP_ROUTE_LAST_PASS` so that a whole build ends, and its violations stay open.
+  the second 34,189 and the third 33,416.
+- About 2,100 nets then crossed the spine's middle on Metal3 and Metal5, 85% of their 2,484 tracks there, and the
+  supply's via stacks at each pair of TopMetal1 straps take about a quarter of those tracks (run
+  `swr_top_route_9`). Most of the crossing nets belonged to the planes' buffer and inverter trees, each of which
+  crossed up to five times. `split_crossings.tcl` now copies each buffer or inverter whose net has loads on both
+  sides to the far side, so that each tree crosses once: 727 nets cross on Metal3 and 758 on Metal5, with the same
+  slack, and the detailed router's three passes leave 41,933, 22,666 and 22,785 violations (run
+  `swr_top_route_10`). Of these, 60% are on Metal2, spread over the spine, with a gathering just inside the
+  arbiter bands' inner edges; the router stops after `TOP_ROUTE_LAST_PASS` so that a whole build ends, and its
+  violations stay open.
 - pdngen keeps the top's TopMetal1 straps 3.28 um away from the partitions, so the Metal1 rail beside each
   partition edge met no strap and was fed along more than a millimetre of Metal1 (about 20% of static drop at the
   top). `channels.tcl` now removes those rows, and the row pieces that reach into a channel, after global

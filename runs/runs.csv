@@ -37,3 +37,8 @@ swr_top_route_7,swr_top,signoff,-3.231,-772,0.047,0,186668,467290,"detailed rout
 swr_top_route_8,swr_top,cts,0.001,,,,,,"build A: arbiter bands at 0.40 and placement density 0.55; peak band utilization 61%, about 29 pins per 100 um2; scripts of 422e9dc"
 swr_top_route_8,swr_top,cts,0.003,,,,,,"build B: bands at 0.32 and placement density 0.45; peak band utilization 50%, at most 25 pins per 100 um2; hold met"
 swr_top_route_8,swr_top,detailed route,0.202,,0.079,0,33416,,"build B: global route 6 min with no overflow; slack and hold after grt_repair.tcl; detailed router 56,484, 34,189 and 33,416 violations after passes 0 to 2; machine stopped in pass 3; taken in 7007d8d"
+swr_top_route_9,swr_top,global route,-0.334,,,0,,,"7007d8d on views of the placed partition; 1,072 nets across the spine's middle on Metal3 and 1,044 on Metal5 of 1,242 tracks each"
+swr_top_route_9,swr_top,detailed route,,,,0,54793,,"first pass only, 30 min on six threads; stopped in the second pass"
+swr_top_route_10,swr_top,cts,-0.307,,,,,,"split_crossings.tcl after placement (1,842 to 1,180 nets across the middle) and before the tree's repair; earlier attempts stopped on a reused net name, a split after the repair (-0.651 ns) and EST-0104 after global routing"
+swr_top_route_10,swr_top,global route,-0.302,,,0,,,"727 nets across the middle on Metal3 and 758 on Metal5"
+swr_top_route_10,swr_top,detailed route,,,,0,22785,,"three passes on seven threads (41,933, 22,666, 22,785); Metal2 9,046 of 15,030 report entries; taken in c7c80db"
