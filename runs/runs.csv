@@ -42,3 +42,4 @@ swr_top_route_9,swr_top,detailed route,,,,0,54793,,"first pass only, 30 min on s
 swr_top_route_10,swr_top,cts,-0.307,,,,,,"split_crossings.tcl after placement (1,842 to 1,180 nets across the middle) and before the tree's repair; earlier attempts stopped on a reused net name, a split after the repair (-0.651 ns) and EST-0104 after global routing"
 swr_top_route_10,swr_top,global route,-0.302,,,0,,,"727 nets across the middle on Metal3 and 758 on Metal5"
 swr_top_route_10,swr_top,detailed route,,,,0,22785,,"three passes on seven threads (41,933, 22,666, 22,785); Metal2 9,046 of 15,030 report entries; taken in c7c80db"
+swr_port_group_eco_6,swr_port_group,signoff,0.059,0,0.044,0,0,,"make -k signoff from a clean checkout of 7007d8d, stopped once by a stray kill and started again; same figures as swr_port_group_eco_5; sign-off run by hand after the command was stopped in the top's clock tree"
