@@ -21,8 +21,12 @@ which made run `swr_port_group_eco_5`.
 pins (2.529 ns against 2.507 at `g_port[0].u_rx.lookup_path_output[1]` and its antenna diode, 319.1 fF against
 300 on `port_enable[0]`).
 
+The run took 32 minutes 46 seconds:
+
 .. code-block:: text
 
+   SIGNOFF OPEN swr_port_group (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt,
+   levels, goals, faults
    OPEN  electrical   15 of 19 items passed, 151 s
    PASS  slack        42 of 42 items passed, 152 s
    PASS  routing      6 of 6 items passed, 466 s

@@ -22,7 +22,8 @@ sign-off figures come from the scripts of dafee42 (run `swr_top_route_7`); the t
 7007d8d and c7c80db, and has not been through sign-off again.
 
 - Partition `swr_port_group`: clock tree, three rounds of timing repair with extracted parasitics, routing, fill,
-  GDS and a whole `signoff run` in both modes at every corner, whose verdict is SIGNOFF OPEN: setup and hold pass
+  GDS and a whole `signoff run` in both modes at every corner, whose verdict is SIGNOFF OPEN with 28 checks passed
+  (run `swr_port_group_eco_6`): setup and hold pass
   (+0.059 ns at slow, +0.044 ns at fast). Open: 3 pins 22 ps over the slew limit and one net 19 fF over the
   capacitance limit (`electrical`).
 - Top `swr_top`: synthesis on the partition's final views, the H-tree of `flow/swr_top/htree.tcl`, placement,
