@@ -6,14 +6,14 @@ experiments of runs `swr_top_route_9` and `swr_top_route_10`. The partition's fl
 which made run `swr_port_group_eco_5`.
 
 - 20:25 to 21:56: synthesis to the first detailed route (done 21:34) and the first repair round's global route. A
-  command of this session that meant to stop an experiment's router (`pkill -f "openroad.*5_2_route"`) stopped
+  command run beside the build to stop an experiment's router (`pkill -f "openroad.*5_2_route"`) stopped
   the partition's router too. `make -k` then gave up the top's targets, so the command was stopped and started
   again, the same command in the same checkout. It took up at the first repair round, since the content stamps
   of the earlier stages held.
 - 21:58 to 01:14: the three repair rounds, fill, GDS (01:13) and the views for the top (01:14). Each detailed
   route took about 50 minutes on eight threads (the run records of b95db16 give about 20 minutes).
 - 01:14 to 01:24: the top's synthesis, floorplan and placement. The command was stopped in the top's clock tree,
-  since the top's routing, GDS and sign-off could not end within the session.
+  since the top's routing, GDS and sign-off could not end in the time the machine had left.
 
 `make` builds `signoff_top`'s prerequisites first, so the partition's `signoff run signoff/swr_port_group.toml -j
 8` had not yet started; it was run by hand in the same checkout. Its figures repeat those of run

@@ -47,7 +47,7 @@ sign-off figures come from the scripts of dafee42 (run `swr_top_route_7`); the t
   functional mode misses by 3.186 ns, and every other mode and corner passes.
 - `make -k signoff` from a clean checkout (7007d8d) took the partition from synthesis to GDS and its views in
   4 h 49 min on 8 threads, beside the top's experiments, and reached the top's clock tree; it was stopped there,
-  since the top's routing and sign-off could not end within the session. The partition's `signoff run` was then
+  since the top's routing and sign-off could not end in the time the machine had left. The partition's `signoff run` was then
   run by hand in the same checkout. The command has not yet run to its end as one piece.
 
 | Target | Specification | Measured | Run, commit |
