@@ -56,7 +56,9 @@ Runs
        reset (R2). Every input fills its buffer behind an output that another input holds and must stop accepting
        within 216 characters. Two buffered packets of each input leave at one character a cycle when their outputs
        take every character. A queued output is released at offsets that make the end of its packet meet the
-       other slot's header launch.
+       other slot's header launch. Last, input 0 fills its buffer behind held outputs and is disabled and enabled
+       again around each of 60 single headers, so that every header is ended by an EEP while the codec keeps its
+       credit. Every packet must leave whole once the outputs run again. This last part fails (see Design fault).
    * - `deadlock`
      - The crossed queues of R1, long packets ahead of and behind queued packets (S2), and one input against a
        stalled output, each within a bound. Complete packets queued behind an arriving packet that may not request
@@ -91,9 +93,36 @@ Runs
 Results
 -------
 
-`signoff run signoff/swr_top.toml --only lock,design,bench` passes all eleven runs (commit 1e67478 and later), with
-`link_mbps_min` 200.0 and `header_latency_max` 14. The partition is tested where it stands, through the top's
-testbench, with all four copies.
+`signoff run signoff/swr_top.toml --only lock,design,bench` passed all eleven runs from commit 1e67478, with
+`link_mbps_min` 200.0 and `header_latency_max` 14 (15 in the last run before the cut sequence). Since the cut
+sequence was added to `credit`, that run fails and the other ten pass. The partition is tested where it stands,
+through the top's testbench, with all four copies.
+
+Design fault
+------------
+
+Disabling a port keeps its outstanding credit O (Huahine-SWR interface, section Registers) and ends the packet
+being received with an EEP. That EEP is a character that no token has covered. The release rule reserves space for
+one such EEP, R(O + 8 + 1) (Huahine-SWR specification, section Flow control), which is enough for a stopped link,
+because a falling `link_running` clears O. A port that is disabled and enabled again around single characters, while
+its codec still holds credit and the buffer is held, stores two characters (the header and the EEP) for each
+credited one, and the reserve does not cover that. In the cut sequence of `credit` the free list of input 0 runs
+empty, the next write takes a segment that is in use, and a buffered packet for output 2 leaves with 12 of its 41
+characters. A simulation that also watched the free count of input 0 saw it fall from 34 segments at the disable to
+0 at cycle 34843, and a segment taken with none free at cycle 34941. The testbench reports:
+
+.. code-block:: text
+
+   [32208] credit: input 0 disabled with 49 characters of credit outstanding
+   [35227] credit: input 0 enabled again with 53 characters of credit outstanding
+   [35321] ERROR credit: output 2: unexpected packet (lost, duplicated, corrupted or reordered): 042 000 066 0ff 0f8 098 ... EEP (12 characters)
+       next expected from input 0 sequence 102 (41 characters: 042 000 066 0ff 0f8 098)
+
+The codec never exceeds its credit, and the interface puts no limit on when `PORT_ENABLE` is written, so the fault
+lies in the release rule and the RTL that follows it, not in the test. The model checks leave out a disabled port
+(Model checking of the flow control, section Message model). The RTL is frozen, so the fault stands. A fix must
+either reserve an EEP for every credited character while the port can be disabled, or keep a disable from storing
+more EEPs than the reserve holds.
 
 Coverage
 --------
@@ -212,7 +241,11 @@ drawn from the RTL, so the draw changed with the spine register and the arbiter'
 added for each earlier survivor that a port can show: the round robin after a plane-1 grant on every input and
 output, complete packets behind an arriving packet that may not request, output links stopping mid-packet, and
 lone end markers held behind a stopped output. No test is known that can reach the survivors left, and none of
-them was proved equivalent:
+them was proved equivalent. The figures above come from the run before the cut sequence was added to `credit`
+(50 minutes on 2 cores). With that sequence in, `credit` fails without a mutant, so the check judges no mutant and
+reports an error, and the bench and coverage checks fail as well, until the design fault above is fixed. The
+top's eleven runs took 66 s in all before the cut sequence and take 71 s with it. The survivors of the last
+complete run are these:
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +254,9 @@ them was proved equivalent:
    * - Mutant
      - Status
    * - `port_enable` of a partition and `step_queue` of an input buffer without reset
-     - Both reload every cycle during reset, so they are thought to be unobservable.
+     - `port_enable` is read only together with the link state register `running`, and `step_queue` only while
+       `step_pending` is set. Both of those are reset and are loaded at the same edge as the mutated register, so
+       the faults are thought to be unobservable.
    * - Lock release on an end marker without valid, output 7
      - The plane output data is zero whenever its valid bit is low, so the fault is thought to be unobservable. The
        proof did not finish.
@@ -232,10 +267,14 @@ them was proved equivalent:
        every arriving character, and the second slot is never loaded (doc/model_check.rst).
    * - Control: the clear of an age counter when its request drops
      - The grant clears the count a cycle before the request drops, and requests are never withdrawn, so no port
-       event is known to reach it.
-   * - Control: the clock gate of the highest segment link, and the free-list push at a free count of zero
-     - Free segments are handed out lowest first and the credit rule keeps segments free, so the highest segment
-       never gets a successor and the free list is never empty.
+       event is known to reach it. Disabling an input does not withdraw them either, because the request slots do
+       not read the port enable. A simulation that disabled input 0 for 300 cycles while its request for a locked
+       output waited showed the request held throughout and granted after the enable.
+   * - Control: the clock gate of the link of segment 62, and the free-list push at a free count of zero
+     - Free segments are handed out lowest first and in normal traffic the credit rule keeps segments free, so the
+       last segments never get a successor and the free list is never empty. The cut sequence of `credit` does
+       empty the free list (see Design fault), but the write that follows corrupts a packet and fails the run, so
+       these mutants can be judged only once the fault is fixed.
 
 Two of these point at logic that serves no function at the chosen sizes: the spare register of each input buffer
 and the second slot of each elastic buffer. The argument for the spare register rests on two planes, and with a third plane, which the

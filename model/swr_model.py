@@ -38,6 +38,12 @@ HELD_MARKERS = 24
 LAUNCH_OFFSETS = [45, 46, 47]
 LATE_LAUNCH_OFFSETS = [251, 252, 253]
 
+# Cut sequence: the first of its table entries, which name one output each, the packets that fill whole segments
+# before the cuts, and the number of cuts, more than the 56 characters of credit that a codec can hold
+CUT_ENTRY = 64
+CUT_FILL_PACKETS = 14
+CUT_COUNT = 60
+
 GENERATOR = "python3 model/swr_model.py generate tests/cases"
 
 
@@ -178,6 +184,19 @@ class Case:
         sequence = self.sequence[port]
         self.sequence[port] += 1
         self.queue(port, sequence, [header, self.marker(terminator == EEP)], 0)
+        return sequence
+
+    def cut_header(self, port, header):
+        """Queue a header alone, which the switch must end with an EEP when the port is disabled after it."""
+        sequence = self.sequence[port]
+        self.sequence[port] += 1
+        output, delete, body = self.switch.receive(port, [header])
+        assert output is not None and not delete
+        self.stim.append(f"P {port:x} {sequence:x} " + encode([header]))
+        self.at_idle = False
+        self.pending_entries.add(header)
+        self.pending_outputs.add(output)
+        self.expect.append((output, port, sequence, 0, body + [EEP]))
         return sequence
 
     def empty(self, port, terminator=EOP):
@@ -501,8 +520,39 @@ def case_credit():
     case.stop("stall", 0)
     case.idle()
     case.counters()
+
+    cut_by_disable(case)
     case.end()
     return case
+
+
+def cut_by_disable(case):
+    """Disable an input after each of many single headers while its buffer is held. The credit stays with the codec,
+    and every header and its EEP go to the buffer, two characters for each credited one."""
+    port = 0
+
+    # Leave out output 0, which the disable of port 0 stops as well
+    outputs = list(range(3, PORTS)) + [1, 2]
+    for output in range(PORTS):
+        case.write(table_address(CUT_ENTRY + output), entry_value(1 << output))
+    case.stop("stall", 0xFFFF)
+
+    # Hold both request slots with long packets, then fill whole segments of another queue
+    for output in (1, 2):
+        case.packet(port, CUT_ENTRY + output, 39)
+    for _ in range(CUT_FILL_PACKETS):
+        case.packet(port, CUT_ENTRY + 3, 2)
+
+    # Three cuts for every queue, then pairs of cuts, each pair opening one more segment
+    case.stop("cut_start", port)
+    order = [output for output in outputs for _ in range(3)]
+    order += [output for output in outputs for _ in range(2)]
+    for output in order[:CUT_COUNT]:
+        case.stop("cut", port, case.cut_header(port, CUT_ENTRY + output))
+    case.stop("cut_end", port)
+    case.stop("stall", 0)
+    case.idle()
+    case.counters()
 
 
 def held_without_output(case):

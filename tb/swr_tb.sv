@@ -1583,6 +1583,12 @@ module swr_tb;
       step_locked(int'(a));
     else if (name == "link_status_down")
       step_link_status_down(int'(a));
+    else if (name == "cut_start")
+      step_cut_start(int'(a));
+    else if (name == "cut")
+      step_cut(int'(a), packet_of[a][b]);
+    else if (name == "cut_end")
+      step_cut_end(int'(a));
     else
       fail({"unknown step ", name});
   endtask
@@ -1681,6 +1687,59 @@ module swr_tb;
         fail($sformatf("packet of input %0d sequence %0d not received", packet_port[id], packet_sequence[id]));
     end
   endtask
+
+  // Disable an input once its codec has nothing left to send, keeping its credit
+  task automatic step_cut_start(int p);
+    longint start;
+    start = cycle;
+    while ((send_queue[p].size() > 0 || far_packet[p] >= 0 || fifo_packet[p].size() > 0) && !failed) begin
+      tick(1);
+      if (cycle - start > IDLE_STALL_LIMIT)
+        fail($sformatf("cut: input %0d did not become idle", p));
+    end
+    tick(20);
+    note($sformatf("input %0d disabled with %0d characters of credit outstanding", p, credit[p]));
+    port_enable_write(port_enable_value() & ~(32'(1) << p));
+  endtask
+
+  // Enable the input for exactly one character, then disable it again, so that the switch ends that packet with
+  // an EEP. The outputs are released if the codec has run out of credit, because nothing else frees the buffer.
+  task automatic step_cut(int p, int id);
+    longint start;
+    start = cycle;
+    while (fifo_packet[p].size() == 0 && !failed) begin
+      tick(1);
+      if (cycle - start == 400) begin
+        note($sformatf("cut: input %0d has no credit left, outputs released", p));
+        for (int o = 0; o < PORTS; o++)
+          tx_stall[o] = 0;
+      end
+      if (cycle - start > IDLE_STALL_LIMIT)
+        fail($sformatf("cut: character of input %0d never reached its codec", p));
+    end
+    port_enable_write(port_enable_value() | (32'(1) << p));
+    start = cycle;
+    while (packet_accepted[id] == 0 && !failed) begin
+      tick(1);
+      if (cycle - start > 200)
+        fail($sformatf("cut: input %0d did not accept a character within 200 cycles of its enable", p));
+    end
+    port_enable_write(port_enable_value() & ~(32'(1) << p));
+    tick(8);
+  endtask
+
+  task automatic step_cut_end(int p);
+    note($sformatf("input %0d enabled again with %0d characters of credit outstanding", p, credit[p]));
+    port_enable_write(port_enable_value() | (32'(1) << p));
+  endtask
+
+  function automatic logic [31:0] port_enable_value();
+    logic [31:0] value;
+    value = '0;
+    for (int p = 0; p < PORTS; p++)
+      value[p] = enable_state[p];
+    return value;
+  endfunction
 
   // Count the characters that each input accepts over a number of cycles
   task automatic step_rx_limit(logic [15:0] mask, int limit, longint cycles);
