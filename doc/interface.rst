@@ -104,9 +104,10 @@ A character is transferred at a rising edge of `clk` at which `rx_valid` and `rx
 accept one character every cycle. `rx_ready` is low while the core is in reset, while the routing tables are being
 cleared after reset (256 cycles), while `link_running` of the port is low, and while the port is disabled in
 `PORT_ENABLE`. It also falls for a few cycles when headers arrive on the group's ports faster than the shared
-routing table serves them, because the decoder holds at most four characters behind a lookup. It is high
-otherwise. The codec must not drop `rx_valid` or change `rx_data` while `rx_valid` is high
-and `rx_ready` is low.
+routing table serves them, because the decoder holds at most four characters behind a lookup. After a disable has
+cut a packet (see Registers), it stays low, also once the port is enabled again, until the input buffer passes the
+free-space test of the release rule below. It is high otherwise. The codec must not drop `rx_valid` or change
+`rx_data` while `rx_valid` is high and `rx_ready` is low.
 
 Credit. `rx_credit` is a one-cycle pulse. Each pulse allows the codec to send one flow-control token (FCT) to the far
 end, which may then send 8 more characters. The switch counts its outstanding credit O in characters: O rises by 8 at
@@ -314,6 +315,12 @@ Registers are 32 bits wide at word addresses. Only word transfers (`hsize` = 2) 
 Writes to `ID` and `LINK_STATUS` are ignored and answered OKAY. A write to `PORT_ENABLE` takes effect for headers that
 arrive after it completes. Disabling a port acts on its input and output as a falling `link_running` does, except
 that the outstanding credit O is kept, because the codec still holds it. Only a falling `link_running` clears O.
+
+The EEP with which a disable ends a packet is not covered by credit. After such a cut the input keeps `rx_ready`
+low until its buffer has room for every credited character and a further token, even if the port is enabled again
+in the meantime. A buffer that holds only complete packets for outputs that are held can therefore keep a
+re-enabled port waiting with credit outstanding, until those outputs take characters. The wait ends at once when
+`link_running` falls. You can disable and enable a port at any time, and no buffered packet is lost by it.
 
 A write to `PACKETS[p]` or `DISCARDS[p]` clears the counter whatever the data. When the core counts an event in the
 same cycle as the write, the write wins and the event is not counted. When a table read sets `table_mismatch` in

@@ -170,7 +170,7 @@ segments that c characters can open is
    R(c) = min(16, c) + floor((c - min(16, c)) / 4)
 
 because each queue that receives characters may need a new segment for its first one, and one more for every 4 after
-it. A character also must fit for the EEP that ends a packet cut by a stopped link.
+it. A character also must fit for the EEP that ends a packet cut by a stopped link or a disable.
 
 Release rule. With O the outstanding credit and F the free segments, a token is released when
 
@@ -198,6 +198,18 @@ yet been written into the buffer), tokens follow the free-space rule alone. The 
 after the table lookup, so "arriving" ends when the end marker is written, not when it is received at `rx`. Without this, two inputs deadlock: each holds an output
 that the other's queued packets wait for, each packet still needs characters from its link, and both buffers are
 held above L.
+
+Cut by a disable. A stopped link clears O, so the EEP of its cut always finds the character reserved for it. A
+disable keeps O, and a port that is disabled and enabled again around single characters would store a header and
+an EEP for each credited character, which exhausts the free list. After a cut by a disable, the receive port
+therefore keeps `rx_ready` low, even once the port is enabled again, until the registered free-space test of the
+release rule, F >= R(O + 8 + 1), holds with the EEP counted among the accepted characters. Another cut needs a
+character from the link first, so every cut EEP has its reserve. The test may pass once in the cycle after the cut,
+before it counts the EEP, and its token margin of 8 characters covers that EEP. The wait cannot deadlock. The input's
+packets are complete after the cut, so it holds no output for a packet still arriving, and its buffered packets
+leave through their outputs without its link. An empty buffer passes the test, because O is at most 56 and at most 8
+characters are in the decoder, so the test asks for R(73) = 30 segments at most. A falling `link_running` ends the
+wait, because it clears O and the first token after the restart needs the same test.
 
 Request condition. A packet that is still arriving may request an output only while F >= R(O + 8 + 1), where O
 includes a token released in the previous cycle that the registered free-space test has not yet counted. Once raised, a

@@ -11,7 +11,9 @@ module swr_rx_port
   input  logic                 rx_valid,
   output logic                 rx_ready,
   input  logic                 link_up,
+  input  logic                 link_running,
   input  logic                 table_ready,
+  input  logic                 space_ok,
   input  logic [PORTS-1:0]     output_enable,
 
   // Table lookup
@@ -128,6 +130,23 @@ module swr_rx_port
     end
   end
 
+  // Hold the link after a cut by a disable until the buffer again passes its free-space test. The EEP of the cut
+  // was never credited and takes the buffer's reserve for one EEP, so the next cut must wait for that reserve.
+  // A stopped link clears the wait, because it clears the credit and the next token needs the same test.
+  logic cut_wait;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_wait <= 1'b0;
+    end else if (!link_running) begin
+      cut_wait <= 1'b0;
+    end else if (inject) begin
+      cut_wait <= 1'b1;
+    end else if (space_ok) begin
+      cut_wait <= 1'b0;
+    end
+  end
+
   // Accept a character only when it fits even if the next one arrives as well
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -135,6 +154,7 @@ module swr_rx_port
     end else begin
       rx_ready <= link_up
                && table_ready
+               && !cut_wait
                && wait_count_next + (POINTER_BITS + 1)'(rx_ready) <= (POINTER_BITS + 1)'(DEPTH - 1);
     end
   end

@@ -221,6 +221,10 @@ module swr_tb;
   bit enable_unknown [PORTS];
   longint enable_change [PORTS];
 
+  // Inputs that may hold rx_ready low after a cut by a disable
+  bit cut_wait [PORTS];
+  int cut_holds [PORTS];
+
   // Samples of the design outputs
   logic [15:0] sampled_rx_ready;
   logic [15:0] sampled_rx_credit;
@@ -763,6 +767,7 @@ module swr_tb;
 
   function automatic void link_fall(int p, bit cut = 1);
     link_up[p] = 0;
+    cut_wait[p] = 0;
     link_change[p] = cycle;
     link_up_at[p] = -1;
     tx_avail[p] = 0;
@@ -840,7 +845,16 @@ module swr_tb;
   function automatic bit must_be_ready(int p);
     return !in_reset && cycle >= rise_cycle + CLEAR_CYCLES + READY_MARGIN && link_up[p]
            && cycle - link_change[p] >= LINK_MARGIN && enable_state[p] && !enable_unknown[p]
-           && cycle - enable_change[p] >= LINK_MARGIN;
+           && cycle - enable_change[p] >= LINK_MARGIN && !cut_wait[p];
+  endfunction
+
+  // A packet of input p has been received and has not yet left, so it may still take space in the input's buffer
+  function automatic bit input_holds_packet(int p);
+    for (int o = 0; o < PORTS; o++)
+      foreach (scoreboard[o][p][k])
+        if (expect_state[scoreboard[o][p][k]] == PENDING && expect_started[scoreboard[o][p][k]])
+          return 1;
+    return 0;
   endfunction
 
   function automatic bit credit_void(int p);
@@ -930,6 +944,8 @@ module swr_tb;
       end
       if (sampled_rx_ready[p] || !must_be_ready(p))
         ready_low[p] = 0;
+      if (cut_wait[p] && (sampled_rx_ready[p] || !input_holds_packet(p)))
+        cut_wait[p] = 0;
       if (hold_pending[p] && link_up[p] && !in_reset && enable_state[p] && !enable_unknown[p]) begin
         if (!sampled_tx_valid[p])
           fail($sformatf("output %0d: tx_valid fell before tx_ready took the character", p));
@@ -1703,33 +1719,55 @@ module swr_tb;
   endtask
 
   // Enable the input for exactly one character, then disable it again, so that the switch ends that packet with
-  // an EEP. The outputs are released if the codec has run out of credit, because nothing else frees the buffer.
+  // an EEP. If the codec has run out of credit, the outputs are released and the input is enabled first, because
+  // a disabled input releases no token and nothing else frees the buffer.
+  // After a cut the input may hold rx_ready low until its buffer has room for another cut EEP. The outputs then run
+  // only until the character is accepted, and are held again to keep the buffer at that limit.
   task automatic step_cut(int p, int id);
     longint start;
+    bit stall_saved [PORTS];
     start = cycle;
-    while (fifo_packet[p].size() == 0 && !failed) begin
+    while (fifo_packet[p].size() == 0 && packet_accepted[id] == 0 && !failed) begin
       tick(1);
       if (cycle - start == 400) begin
-        note($sformatf("cut: input %0d has no credit left, outputs released", p));
+        note($sformatf("cut: input %0d has no credit left, outputs released and input enabled", p));
         for (int o = 0; o < PORTS; o++)
           tx_stall[o] = 0;
+        port_enable_write(port_enable_value() | (32'(1) << p));
       end
       if (cycle - start > IDLE_STALL_LIMIT)
         fail($sformatf("cut: character of input %0d never reached its codec", p));
     end
-    port_enable_write(port_enable_value() | (32'(1) << p));
+    if (!enable_state[p])
+      port_enable_write(port_enable_value() | (32'(1) << p));
     start = cycle;
     while (packet_accepted[id] == 0 && !failed) begin
       tick(1);
-      if (cycle - start > 200)
+      if (cycle - start == 200 && cut_wait[p]) begin
+        cut_holds[p]++;
+        note($sformatf("cut: input %0d holds off its codec with %0d characters of credit, outputs released", p,
+                       credit[p]));
+        stall_saved = tx_stall;
+        for (int o = 0; o < PORTS; o++)
+          tx_stall[o] = 0;
+        while (packet_accepted[id] == 0 && !failed) begin
+          tick(1);
+          if (cycle - start > IDLE_STALL_LIMIT)
+            fail($sformatf("cut: input %0d did not accept a character after its outputs were released", p));
+        end
+        tx_stall = stall_saved;
+      end else if (cycle - start > 200) begin
         fail($sformatf("cut: input %0d did not accept a character within 200 cycles of its enable", p));
+      end
     end
     port_enable_write(port_enable_value() & ~(32'(1) << p));
+    cut_wait[p] = 1;
     tick(8);
   endtask
 
   task automatic step_cut_end(int p);
-    note($sformatf("input %0d enabled again with %0d characters of credit outstanding", p, credit[p]));
+    note($sformatf("input %0d enabled again with %0d characters of credit outstanding, held off after %0d of its cuts",
+                   p, credit[p], cut_holds[p]));
     port_enable_write(port_enable_value() | (32'(1) << p));
   endtask
 
@@ -2184,6 +2222,8 @@ module swr_tb;
       enable_state[p] = 1;
       enable_unknown[p] = 0;
       enable_change[p] = 0;
+      cut_wait[p] = 0;
+      cut_holds[p] = 0;
       sampled_tx_data[p] = 9'h000;
       sampled_credit_counts[p] = 0;
       ready_low[p] = 0;
