@@ -25,7 +25,8 @@ Checks in every cycle
 ---------------------
 
 - `rx_ready`, `rx_credit` and `tx_valid` are low during reset, table clearing, a stopped link and a disabled port.
-- `rx_ready` is high otherwise, apart from dips of at most 4 cycles while headers wait for the table.
+- `rx_ready` is high otherwise, apart from dips of at most 4 cycles while headers wait for the table. After a cut
+  by a disable it may stay low until it rises or until every packet received on that input has left.
 - `tx_data` and `tx_valid` hold until taken, and `tx_data` holds the last transmitted character while `tx_valid`
   is low.
 - Every packet at `tx` starts with a data character and ends with EOP (9'h100) or EEP (9'h101). A lone EOP or EEP
@@ -58,7 +59,10 @@ Runs
        take every character. A queued output is released at offsets that make the end of its packet meet the
        other slot's header launch. Last, input 0 fills its buffer behind held outputs and is disabled and enabled
        again around each of 60 single headers, so that every header is ended by an EEP while the codec keeps its
-       credit. Every packet must leave whole once the outputs run again. This last part fails (see Design fault).
+       credit. A header must be accepted within 200 cycles of the enable, unless the input holds `rx_ready` low
+       after its last cut. The outputs then run until the header is accepted and are held again, so that the
+       following cuts meet the same limit. When the codec has no credit left, the outputs are released and the
+       input is enabled so that it can release a token. Every packet must leave whole once the outputs run again.
    * - `deadlock`
      - The crossed queues of R1, long packets ahead of and behind queued packets (S2), and one input against a
        stalled output, each within a bound. Complete packets queued behind an arriving packet that may not request
@@ -93,36 +97,82 @@ Runs
 Results
 -------
 
-`signoff run signoff/swr_top.toml --only lock,design,bench` passed all eleven runs from commit 1e67478, with
-`link_mbps_min` 200.0 and `header_latency_max` 14 (15 in the last run before the cut sequence). Since the cut
-sequence was added to `credit`, that run fails and the other ten pass. The partition is tested where it stands,
+`signoff run signoff/swr_top.toml --only lock,design,bench` passes all eleven runs with the fix of the design
+fault below, with `link_mbps_min` 200.0 and `header_latency_max` 15. The partition is tested where it stands,
 through the top's testbench, with all four copies.
 
 Design fault
 ------------
 
-Disabling a port keeps its outstanding credit O (Huahine-SWR interface, section Registers) and ends the packet
-being received with an EEP. That EEP is a character that no token has covered. The release rule reserves space for
-one such EEP, R(O + 8 + 1) (Huahine-SWR specification, section Flow control), which is enough for a stopped link,
-because a falling `link_running` clears O. A port that is disabled and enabled again around single characters, while
-its codec still holds credit and the buffer is held, stores two characters (the header and the EEP) for each
-credited one, and the reserve does not cover that. In the cut sequence of `credit` the free list of input 0 runs
-empty, the next write takes a segment that is in use, and a buffered packet for output 2 leaves with 12 of its 41
-characters. A simulation that also watched the free count of input 0 saw it fall from 34 segments at the disable to
-0 at cycle 34843, and a segment taken with none free at cycle 34941. The testbench reports:
+The cut sequence of `credit` showed that a disable could empty the free list of an input buffer. Disabling a port
+keeps its outstanding credit O and ends the packet being received with an EEP that no token covered. The release
+rule reserves one such EEP, F >= R(O + 8 + 1) (Huahine-SWR specification, section Flow control). A port that was
+disabled and enabled again around single headers, while its codec held credit and its buffer was held, stored a
+header and an EEP for each credited character. The free list of input 0 ran empty and a buffered packet left
+corrupted:
 
 .. code-block:: text
 
    [32208] credit: input 0 disabled with 49 characters of credit outstanding
    [35227] credit: input 0 enabled again with 53 characters of credit outstanding
    [35321] ERROR credit: output 2: unexpected packet (lost, duplicated, corrupted or reordered): 042 000 066 0ff 0f8 098 ... EEP (12 characters)
-       next expected from input 0 sequence 102 (41 characters: 042 000 066 0ff 0f8 098)
 
-The codec never exceeds its credit, and the interface puts no limit on when `PORT_ENABLE` is written, so the fault
-lies in the release rule and the RTL that follows it, not in the test. The model checks leave out a disabled port
-(Model checking of the flow control, section Message model). The RTL is frozen, so the fault stands. A fix must
-either reserve an EEP for every credited character while the port can be disabled, or keep a disable from storing
-more EEPs than the reserve holds.
+After a cut by a disable, the receive port now keeps `rx_ready` low, also once the port is enabled again, until
+the buffer's registered free-space test holds (`cut_wait` in `swr_rx_port`, set by the EEP injection and cleared
+by `space_ok` of `swr_input_buffer` or by a stopped link). The partition's ports are unchanged. The testbench
+accepts `rx_ready` low after a cut until it rises or until every packet of that input has left. When the input
+holds its codec off, the cut step runs the outputs until the header is accepted and then holds them again. With
+the fix the cut sequence reaches that limit three times and every packet leaves whole:
+
+.. code-block:: text
+
+   [33244] credit: cut: input 0 holds off its codec with 41 characters of credit, outputs released
+   [33932] credit: cut: input 0 holds off its codec with 32 characters of credit, outputs released
+   [34633] credit: cut: input 0 holds off its codec with 23 characters of credit, outputs released
+   [36211] credit: cut: input 0 has no credit left, outputs released and input enabled
+   [36714] credit: input 0 enabled again with 53 characters of credit outstanding, held off after 3 of its cuts
+
+The new testbench, built with the RTL before the fix, still fails `credit` with the same corrupted packet at cycle
+35321. The figures below come from `signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants -j 3` at
+each level, on the commit that added the cut sequence and on the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Figure
+     - Before
+     - After
+   * - `swr_top`
+     - Bench items
+     - 14 of 15 (`credit` fails)
+     - 15 of 15
+   * - `swr_top`
+     - Coverage, lines and branches
+     - not judged
+     - 97.6% (889 of 911), 96.3% (362 of 376)
+   * - `swr_top`
+     - Mutants, all modules and control
+     - not judged (25 of 30, 16 of 20 before the cut sequence)
+     - 26 of 30, 16 of 20
+   * - `swr_port_group`
+     - Bench items
+     - 13 of 14 (`credit` fails)
+     - 14 of 14
+   * - `swr_port_group`
+     - Coverage, lines and branches
+     - not judged
+     - 97.0% (610 of 629), 95.5% (256 of 268)
+   * - `swr_port_group`
+     - Mutants, all modules and control
+     - not judged
+     - 28 of 30, 20 of 20
+
+The four-state reset simulation of the top's RTL (`make xcheck_top`) passes before and after, with no unknown
+value in 2450 samples of eight outputs. The model checks still leave out a disabled port (Model checking of the
+flow control, section Message model), so the wait is covered by the argument in the specification and by the
+testbench only. The testbench does not check that `rx_ready` rises as soon as the free-space test holds, because
+it does not see the free space.
 
 Coverage
 --------
@@ -138,11 +188,11 @@ the testbench, counting the instances of a module as one. It requires 90% of eac
      - Lines
      - Branches
    * - `swr_top`
-     - 97.5% (866 of 888)
-     - 96.2% (353 of 367)
+     - 97.6% (889 of 911)
+     - 96.3% (362 of 376)
    * - `swr_port_group`
-     - 96.9% (601 of 620)
-     - 95.4% (251 of 263)
+     - 97.0% (610 of 629)
+     - 95.5% (256 of 268)
 
 The items that the runs leave out are thought to be unreachable from the ports with `PLANES` = 2.
 
@@ -161,7 +211,7 @@ The items that the runs leave out are thought to be unreachable from the ports w
    * - `swr_input_buffer`: the free list giving out its last segment, and a segment returned to an empty list
      - The release rule reserves a segment for each of up to 16 queues on its first character. Every packet brings
        at least two characters, so the credited characters open fewer segments than are reserved, and at least two
-       stay free.
+       stay free. After a cut by a disable the input accepts no character until that reserve holds again.
    * - `swr_input_buffer`: the default item of the slot state
      - The state has seven values in three bits, and the eighth is never entered.
    * - `swr_output_port`: the second slot of the elastic buffer
@@ -194,7 +244,7 @@ Mutants
 -------
 
 The mutant check of `signoff` runs at both levels. At the partition (`signoff run signoff/swr_port_group.toml
---only mutants`, about 10 minutes on 4 cores) it catches 28 of 30 mutants over all modules (26 required) and 20 of
+--only mutants`, 18 minutes on 3 cores) it catches 28 of 30 mutants over all modules (26 required) and 20 of
 20 in control logic (14 required). Directed tests were added for each survivor that a port can show:
 
 .. list-table::
@@ -230,22 +280,19 @@ The two partition survivors left are thought to be equivalent with `PLANES` = 2:
        register is never loaded and `spare_char` reaches no output. The proof did not finish in its time limit.
 
 The release offsets of the end-marker test are tuned to the pipeline and the 7.5 ns rate pattern. A change of
-either needs new offsets, which the testbench does not detect by itself. The bench now takes about 51 s on a loaded
+either needs new offsets, which the testbench does not detect by itself. The bench now takes about 77 s on a loaded
 machine, over the 40 s that sign-off recommends, which slows its gate-level and mutant checks.
 
-At the top (`make bench_top`, which runs `--only lock,design,bench,coverage,mutants` on `swr_top`, 11 minutes on
-8 cores for the mutants) the check catches 25 of 30 mutants over all modules, one short of the 26 required, and 16
-of 20 in control logic (14 required). One control mutant, `take_spare` stuck at 0, was set aside by rule in one run
-and counted as a survivor in the next. The top's check therefore fails and stands in signoff/pending. The mutants are
-drawn from the RTL, so the draw changed with the spine register and the arbiter's wait for go. Directed tests were
-added for each earlier survivor that a port can show: the round robin after a plane-1 grant on every input and
-output, complete packets behind an arriving packet that may not request, output links stopping mid-packet, and
-lone end markers held behind a stopped output. No test is known that can reach the survivors left, and none of
-them was proved equivalent. The figures above come from the run before the cut sequence was added to `credit`
-(50 minutes on 2 cores). With that sequence in, `credit` fails without a mutant, so the check judges no mutant and
-reports an error, and the bench and coverage checks fail as well, until the design fault above is fixed. The
-top's eleven runs took 66 s in all before the cut sequence and take 71 s with it. The survivors of the last
-complete run are these:
+At the top (`make bench_top`, which runs `--only lock,design,bench,coverage,mutants` on `swr_top`, 36 minutes on
+3 cores for the mutants) the check catches 26 of 30 mutants over all modules (26 required) and 16 of 20 in control
+logic (14 required), and proves two more control mutants equivalent. Two mutants that change only a RAM's idle pins
+were set aside by rule and redrawn. Before the fix of the design fault the check judged no mutant, because `credit`
+failed without one. The last complete run before the cut sequence caught 25 of 30 and 16 of 20. The mutants are
+drawn from the RTL, so the draw changes with every RTL change. Directed tests were added for each earlier survivor
+that a port can show: the round robin after a plane-1 grant on every input and output, complete packets behind an
+arriving packet that may not request, output links stopping mid-packet, and lone end markers held behind a stopped
+output. No test is known that can reach the survivors left, and none of them was proved equivalent. The top's
+eleven runs take 77 s in all. The survivors are these:
 
 .. list-table::
    :header-rows: 1
@@ -253,28 +300,27 @@ complete run are these:
 
    * - Mutant
      - Status
-   * - `port_enable` of a partition and `step_queue` of an input buffer without reset
-     - `port_enable` is read only together with the link state register `running`, and `step_queue` only while
-       `step_pending` is set. Both of those are reset and are loaded at the same edge as the mutated register, so
-       the faults are thought to be unobservable.
+   * - `port_enable` of a partition without reset
+     - `port_enable` is read only together with the link state register `running`, which is reset and is loaded at
+       the same edge, so the fault is thought to be unobservable.
    * - Lock release on an end marker without valid, output 7
-     - The plane output data is zero whenever its valid bit is low, so the fault is thought to be unobservable. The
-       proof did not finish.
+     - The plane output data is zero whenever its valid bit is low, so the fault is thought to be unobservable.
    * - The spare register of an input buffer never loaded, and control: `take_spare` stuck at 0
      - As at the partition, the spare register is never loaded with two planes.
    * - Second slot of the elastic buffer, output 10
      - An arbiter makes no decision while its output is stopped, so the FIFO holds at most 15 characters, takes
-       every arriving character, and the second slot is never loaded (doc/model_check.rst).
+       every arriving character, and the second slot is never loaded (Model checking of the flow control, section
+       Decisions).
    * - Control: the clear of an age counter when its request drops
      - The grant clears the count a cycle before the request drops, and requests are never withdrawn, so no port
        event is known to reach it. Disabling an input does not withdraw them either, because the request slots do
        not read the port enable. A simulation that disabled input 0 for 300 cycles while its request for a locked
        output waited showed the request held throughout and granted after the enable.
    * - Control: the clock gate of the link of segment 62, and the free-list push at a free count of zero
-     - Free segments are handed out lowest first and in normal traffic the credit rule keeps segments free, so the
-       last segments never get a successor and the free list is never empty. The cut sequence of `credit` does
-       empty the free list (see Design fault), but the write that follows corrupts a packet and fails the run, so
-       these mutants can be judged only once the fault is fixed.
+     - Free segments are handed out lowest first and the credit rule keeps segments free, so the last segments
+       never get a successor and the free list is never empty. Only the design fault emptied it. With the fix the
+       cut sequence of `credit` stops at the reserve instead, and the runs do not reach a free count of zero (see
+       Coverage).
 
 Two of these point at logic that serves no function at the chosen sizes: the spare register of each input buffer
 and the second slot of each elastic buffer. The argument for the spare register rests on two planes, and with a third plane, which the

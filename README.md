@@ -66,17 +66,16 @@ sign-off figures come from the scripts of dafee42 (run `swr_top_route_7`); the t
 | Static IR drop | 1.5% a level, 3% in all | partition 0.165% VDD, 0.362% VSS; top 0.648% VDD, 1.117% VSS; total 0.813% and 1.479% | `make checks_ir` on the sign-off parasitics |
 | DRC and LVS | clean | partition clean (sign-off); top: 609 shorts in LVS, DRC 24,991 markers over 17 rules | `swr_port_group_eco_5`, `swr_top_route_7` |
 | Cells | about 74,000 (15,000 a partition, 14,000 top) | 29,563 a partition and 33,439 top at synthesis | sign-off `synth_cells` |
-| Mutants caught (sign-off) | 85% of all, 70% of control | partition 29 of 30, 20 of 20; top 25 of 30, 16 of 20 | `swr_port_group_eco_5`, `make bench_top` |
-| Coverage (sign-off) | 90% of lines and branches | top 97.6% / 96.2%, partition 96.9% / 95.4% | `make bench_top`, `swr_port_group_eco_5` |
+| Mutants caught (sign-off) | 85% of all, 70% of control | partition 28 of 30, 20 of 20; top 26 of 30, 16 of 20 | `signoff run signoff/swr_port_group.toml --only mutants`, `make bench_top` |
+| Coverage (sign-off) | 90% of lines and branches | top 97.6% / 96.3%, partition 97.0% / 95.5% | `make bench_top`, `make bench_group` |
 | Scan chains flushed with 0011 | every chain | 2 of 2 partition chains, 11 of 11 top chains (final netlists) | `make sims` |
 | CI (`.ci/run` from a clean clone, empty HOME) | about 20 minutes | 17 min, exit 0, beside an 8-thread partition route | c7c80db |
 
 Open items are listed in `signoff/pending`, the open points of doc/floorplan.rst, doc/verification.rst and the run
 records. The largest is the top's detailed routing, which leaves 22,785 violations after three passes in its
 latest form (run `swr_top_route_10`), most of them on Metal2 in the spine (doc/floorplan.rst, open points). The
-top's setup, LVS, DRC, antenna and electrical misses of run `swr_top_route_7` follow from it. Then come the top's
-mutant figure, one short of its bar, four electrical pins of the partition, and a `make -k signoff` that runs to
-its end from a clean checkout.
+top's setup, LVS, DRC, antenna and electrical misses of run `swr_top_route_7` follow from it. Then come four
+electrical pins of the partition, and a `make -k signoff` that runs to its end from a clean checkout.
 
 ## Tools
 
