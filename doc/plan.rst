@@ -365,3 +365,10 @@ The RTL is frozen at commit 913a5b5, which added the spine register on requests 
 stopped output. Its tests and models followed in commit ec1a9d7. Both levels have been routed, written to GDS and
 run through `signoff` on this RTL. From here on, an RTL change needs a reason from a report, a review or a failing
 test, and the run record or commit that makes it names that reason.
+
+One change followed, for a failing test. The cut sequence of the testbench's `credit` run disables and enables an
+input around single headers while its codec holds credit, and a buffered packet then left corrupted, because each
+cut stored an EEP that no credit covered (Flow control, Cut by a disable). Commit 3d8d8c3 keeps `rx_ready` low after
+such a cut until the free-space test holds again. It changes `swr_rx_port`, `swr_input_buffer` and `swr_port_group`
+inside the partition, whose ports stay as they were. The RTL is frozen again at that commit. The layouts and sign-off
+runs named in the README before it were made from the RTL of 913a5b5 and must be made again.
