@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed before design work, by reading it against the requirements and working concrete cases
-through it. A second review of the plan added six cases (S1 to S6). Each row gives the failing case, its severity,
+through it. A second review of the plan added six cases (S1 to S6). A failing test after RTL freeze added case T1,
+and a review of its fix, by working cases through the changed flow-control rules and reading the RTL without
+simulation, added T2 and T3. T2 and T3 are open. Each row gives the failing case, its severity,
 the fix and the test or run that covers it. The test names are runs of the testbench (`+test=NAME`) or runs of
 the model check (doc/model_check.rst), in which the rule is removed and the counterexample must appear.
 
@@ -102,3 +104,27 @@ the model check (doc/model_check.rst), in which the rule is removed and the coun
      - Each partition writes zero to all 256 entries after `rst_n`, and holds `rx_ready` and `rx_credit` low until
        it has done so.
      - `core_reset`
+   * - T1
+     - A port is disabled and enabled again around single headers while its codec holds credit and its buffer is
+       held. Each cut stores a header and an EEP for one credited character, the free list runs empty and a
+       buffered packet leaves with 12 of its 41 characters.
+     - high
+     - After a cut by a disable, `rx_ready` stays low, also once the port is enabled again, until the free-space
+       test F >= R(O + 8 + 1) holds (commit 3d8d8c3).
+     - `credit` (cut sequence)
+   * - T2
+     - With the fix of T1, input 0's arriving packet holds output 2, whose codec stops. The buffer fills under the
+       suspended hold until O = 56 with F = 27. A disable cuts the packet (F = 26, which still covers the 56 credited
+       characters) and the port is enabled again. The wait needs R(65) = 28 segments, so the link takes nothing,
+       even characters for an idle output, for as long as output 2 is stopped.
+     - medium
+     - Open. Proposed: after a cut by a disable, discard what the link delivers up to and including the far end's
+       next EOP or EEP. That end marker is credited and stores nothing, so it pays for the cut's EEP, and the wait
+       can go.
+     - none yet
+   * - T3
+     - After a cut by a disable, the rest of the far end's packet is taken as a new packet, and its first data
+       character is read as an address (0x03 sends the tail to output 2). This was so before T1's fix.
+     - medium
+     - Open. The discard proposed for T2.
+     - none yet

@@ -174,6 +174,12 @@ flow control, section Message model), so the wait is covered by the argument in 
 testbench only. The testbench does not check that `rx_ready` rises as soon as the free-space test holds, because
 it does not see the free space.
 
+A review of the fix, made by working cases through the changed rules and reading the RTL, with no simulation,
+found two open cases (doc/design_review.rst, T2 and T3). The wait can keep a re-enabled link from taking any
+character while an output that its buffer's packets wait for is stopped, and the rest of a packet that a disable
+cut is taken as a new packet. No test covers either yet. The same changes to the RTL and the testbench's receive
+check were made together, so the testbench's `must_be_ready` rule after a cut was not written apart from the RTL.
+
 Coverage
 --------
 
