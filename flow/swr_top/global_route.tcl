@@ -92,6 +92,8 @@ set_global_routing_layer_adjustment Metal3 0.05
 set_global_routing_layer_adjustment Metal4 0.2
 set_global_routing_layer_adjustment Metal5 0.0
 
+source $::env(TOP_FLOW)/grt_partitions.tcl
+
 # Give the router 100 passes against overflow instead of 30. After 30 the last four tiles in the spine's middle were
 # one track over capacity and still falling (run swr_top_route_6).
 set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 100 -congestion_report_iter_step 10 -verbose"

@@ -10,6 +10,7 @@ source $::env(TOP_FLOW)/report_corners.tcl
 
 # Repair setup and hold on the routed estimates, with the global routes of all other nets kept. A second round, or
 # a margin of 0.35 ns, left the slow corner no better after the changed cells were legalised and routed again.
+source $::env(TOP_FLOW)/grt_partitions.tcl
 global_route -start_incremental
 set ::env(TNS_END_PERCENT) 100
 set ::env(SETUP_SLACK_MARGIN) 0.1
