@@ -795,8 +795,15 @@ Open points
   sides to the far side, so that each tree crosses once: 727 nets cross on Metal3 and 758 on Metal5, with the same
   slack, and the detailed router's three passes leave 41,933, 22,666 and 22,785 violations (run
   `swr_top_route_10`). Of these, 60% are on Metal2, spread over the spine, with a gathering just inside the
-  arbiter bands' inner edges; the router stops after `TOP_ROUTE_LAST_PASS` so that a whole build ends, and its
-  violations stay open.
+  arbiter bands' inner edges.
+- The count falls from the router's fourth pass on. On the final partition views, ten passes left 42,920, 22,784,
+  22,468, 5,415, 3,188 and, after the tenth, 1,097 violations (run `swr_top_route_11`). Of those, 686 were
+  TopMetal1 shorts over the partitions, on 13 `link_running` nets from the die edge, whose global routes crossed
+  the partitions on TopMetal1 because the global router took no resources off that layer for the partitions'
+  obstruction. `grt_partitions.tcl` now keeps them off it, and the first pass then leaves 357 TopMetal1 shorts
+  instead of 1,653 (run `swr_top_route_13`, not run further). A free site beside every cell took the pin density
+  down by a sixth but not the router's count (run `swr_top_route_12`). The router stops after
+  `TOP_ROUTE_LAST_PASS` so that a whole build ends, and its violations stay open.
 - pdngen keeps the top's TopMetal1 straps 3.28 um away from the partitions, so the Metal1 rail beside each
   partition edge met no strap and was fed along more than a millimetre of Metal1 (about 20% of static drop at the
   top). `channels.tcl` now removes those rows, and the row pieces that reach into a channel, after global

@@ -43,3 +43,10 @@ swr_top_route_10,swr_top,cts,-0.307,,,,,,"split_crossings.tcl after placement (1
 swr_top_route_10,swr_top,global route,-0.302,,,0,,,"727 nets across the middle on Metal3 and 758 on Metal5"
 swr_top_route_10,swr_top,detailed route,,,,0,22785,,"three passes on seven threads (41,933, 22,666, 22,785); Metal2 9,046 of 15,030 report entries; taken in c7c80db"
 swr_port_group_eco_6,swr_port_group,signoff,0.059,0,0.044,0,0,,"make -k signoff from a clean checkout of 7007d8d, stopped once by a stray kill and started again; same figures as swr_port_group_eco_5; sign-off run by hand after the command was stopped in the top's clock tree"
+swr_top_route_11,swr_top,cts,-0.337,,,,,,"make -k signoff TOP_ROUTE_CORES=7 in a clean checkout of 8c18c60, partition stages kept from swr_port_group_eco_6; split_crossings copied 1,249 cells; placement parasitics"
+swr_top_route_11,swr_top,global route,0.227,0,0.090,0,,,"after grt_repair.tcl; Metal2 43.7%, Metal3 38.5%, Metal5 25.2% of tracks"
+swr_top_route_11,swr_top,detailed route,,,,0,1097,,"ten passes in 3 h 24 min on seven threads: 42,920, 22,784, 22,468, 5,415, 3,188, 2,430, 1,864, 1,660, 1,396, 1,097; 686 TopMetal1 shorts over the partitions on 13 link_running nets; 231 antenna nets"
+swr_top_route_12,swr_top,global route,0.113,0,0.082,0,,,"one free site beside every cell; spine tiles over 30 pins per 100 um2 311 to 70; global-route demand +8%"
+swr_top_route_12,swr_top,detailed route,,,,0,40197,,"pass 0 (run 11: 42,920); 23,630 at 80% of pass 1 (run 11: 23,240); stopped, padding not taken"
+swr_top_route_13,swr_top,global route,0.201,0,0.093,0,,,"grt_partitions.tcl: TopMetal1 reduced 57.97% over the partitions; 3 nets keep a TopMetal1 guide over a partition (run 11: 15)"
+swr_top_route_13,swr_top,detailed route,,,,0,41248,,"pass 0 only; TopMetal1 shorts 357 (run 11: 1,653); taken in ed862f3"

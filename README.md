@@ -9,46 +9,43 @@ input buffers of 16 virtual output queues. The design holds 20 SRAMs.
 
 <img src="doc/images/swr_top_route.png" width="400" alt="Routed top level from its GDS: four partitions around the spine, notch at the top right">
 
-The top level from its GDS (run `swr_top_route_7`): the four partitions, the spine between them and the notch for
+The top level from its GDS (run `swr_top_route_11`): the four partitions, the spine between them and the notch for
 the processor cluster at the top right. The routed partition is in `doc/images/swr_port_group_route.png`.
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared at commit 913a5b5 (doc/plan.rst, RTL freeze). The figures
-below come from the runs named in the table, made from an empty build folder. The partition's figures were made
-twice: by the scripts of b95db16 (run `swr_port_group_eco_5`) and again from a clean checkout of 7007d8d, whose
-partition flow is the same (run `swr_port_group_eco_6`), with the same result to the picosecond. The top's
-sign-off figures come from the scripts of dafee42 (run `swr_top_route_7`); the top's flow has changed since, in
-7007d8d and c7c80db, and has not been through sign-off again.
+The design is **not signed off**. The RTL is frozen at commit 3d8d8c3 (doc/plan.rst, RTL freeze), which fixed a fault
+that a new test found after the first freeze at 913a5b5: a port disabled and enabled again around single headers
+overran its input's free list (doc/design_review.rst, T1). Every layout and sign-off run below was made from the RTL
+of 913a5b5, before that fix, and both levels must be built again from 3d8d8c3. The fix's own checks ran on RTL at
+both levels (doc/verification.rst, Design fault). The figures come from the runs named in the table.
 
 - Partition `swr_port_group`: clock tree, three rounds of timing repair with extracted parasitics, routing, fill,
-  GDS and a whole `signoff run` in both modes at every corner, whose verdict is SIGNOFF OPEN with 28 checks passed
-  (run `swr_port_group_eco_6`): setup and hold pass
-  (+0.059 ns at slow, +0.044 ns at fast). Open: 3 pins 22 ps over the slew limit and one net 19 fF over the
-  capacitance limit (`electrical`).
-- Top `swr_top`: synthesis on the partition's final views, the H-tree of `flow/swr_top/htree.tcl`, placement,
-  clock tree, global routing, two passes of detailed routing, fill, GDS and a whole `signoff run` (run
-  `swr_top_route_7`). The clock targets are met on the final database, and the checks of design,
-  size, placement, grid, crossings, equivalence, parasitics, corners, bench, gate-level simulation, coverage, power
-  and IR drop pass. The detailed router did not converge on the spine: the flow stopped it after two passes with
-  186,668 violations, so routing, LVS, antennas, electrical limits and setup (-3.231 ns at slow) stay open, as do
-  the top's mutants (25 of 30, one short of the bar). Hold is met. The run's verdict is SIGNOFF FAIL with 21
-  checks passed. Run again alone (`--only structure,levels`), `structure` passes and `levels` is open on the
-  partition's electrical pins.
-- Top routing since: the violations lay where the arbiter bands packed the cells to 84%, and about 2,100 nets
-  crossed the spine's middle, 85% of its horizontal tracks, most of them buffer trees crossing up to five times.
-  With the bands spread (run `swr_top_route_8`) and each tree crossing once (`split_crossings.tcl`, run
-  `swr_top_route_10`), the router's first three passes leave 41,933, 22,666 and 22,785 violations instead of
-  183,582 after one; 60% of what is left is on Metal2. These runs used views of the placed partition and stopped
-  after detailed routing.
+  GDS and a whole `signoff run` in both modes at every corner, whose verdict is SIGNOFF OPEN with 28 checks passed,
+  made three times with the same figures (runs `swr_port_group_eco_5` at b95db16, `swr_port_group_eco_6` at
+  7007d8d, and again in the sign-off of run `swr_top_route_11` at 8c18c60): setup and hold pass (+0.059 ns at slow,
+  +0.044 ns at fast). Open: 3 pins 22 ps over the slew limit and one net 19 fF over the capacitance limit
+  (`electrical`). Commit bb75cfe repairs the last round to 90% of those limits; it has not run yet.
+- Top `swr_top` (run `swr_top_route_11`, scripts of 8c18c60, final partition views): placement, clock tree, global
+  routing with no overflow, ten passes of detailed routing, fill, GDS and a whole `signoff run`. The detailed
+  router's count, which earlier runs had stopped at about 22,000 after three passes, falls from the fourth pass on,
+  to 1,097 after the tenth, 686 of them TopMetal1 shorts over the partitions on 13 `link_running` nets. Sign-off:
+  TOP_SIGNOFF_LINE
+- Top routing since: commit ed862f3 keeps the global routes off TopMetal1 over the partitions, and the router's
+  first pass then leaves 357 TopMetal1 shorts instead of 1,653 (run `swr_top_route_13`, stopped after that pass).
+  A free site beside every cell did not lower the router's count (run `swr_top_route_12`, not taken).
+- The top's setup miss comes from wire capacitance: on six nets of the two worst paths the extracted wire
+  capacitance is 1.4 to 1.8 times the placement estimate of the same nets, so `sg13g2_buf_1` fanout buffers drive
+  250 to 420 fF at 1.2 to 2.2 ns of slew, and the global-route estimate of +0.227 ns became -2.535 ns at sign-off.
+  No timing repair runs on the routed top yet.
 - Own scripts (on the runs of `swr_top_route_7`): scan shift through every chain (2 partition chains, 11 top
   chains) and the four-state reset runs pass on the final netlists. The hold-buffer, utilization, channel and IR
   checks pass. Flat timing across both levels with the extracted parasitics of both: setup at slow in the
-  functional mode misses by 3.186 ns, and every other mode and corner passes.
-- `make -k signoff` from a clean checkout (7007d8d) took the partition from synthesis to GDS and its views in
-  4 h 49 min on 8 threads, beside the top's experiments, and reached the top's clock tree; it was stopped there,
-  since the top's routing and sign-off could not end in the time the machine had left. The partition's `signoff run` was then
-  run by hand in the same checkout. The command has not yet run to its end as one piece.
+  functional mode misses by 3.186 ns, and every other mode and corner passes. MAKE_END_LINE
+- `make -k signoff` ran in one clean checkout in two pieces: from an empty build folder at 7007d8d, the partition
+  to its views in 4 h 49 min on 8 threads (run `swr_port_group_eco_6`), and then at 8c18c60, whose partition inputs
+  are the same, the top from placement to GDS and both `signoff run`s (run `swr_top_route_11`), with its detailed
+  router on seven threads for 3 h 24 min. The whole command needs more than one working day on this machine.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -66,16 +63,19 @@ sign-off figures come from the scripts of dafee42 (run `swr_top_route_7`); the t
 | Static IR drop | 1.5% a level, 3% in all | partition 0.165% VDD, 0.362% VSS; top 0.648% VDD, 1.117% VSS; total 0.813% and 1.479% | `make checks_ir` on the sign-off parasitics |
 | DRC and LVS | clean | partition clean (sign-off); top: 609 shorts in LVS, DRC 24,991 markers over 17 rules | `swr_port_group_eco_5`, `swr_top_route_7` |
 | Cells | about 74,000 (15,000 a partition, 14,000 top) | 29,563 a partition and 33,439 top at synthesis | sign-off `synth_cells` |
-| Mutants caught (sign-off) | 85% of all, 70% of control | partition 28 of 30, 20 of 20; top 26 of 30, 16 of 20 | `signoff run signoff/swr_port_group.toml --only mutants`, `make bench_top` |
-| Coverage (sign-off) | 90% of lines and branches | top 97.6% / 96.3%, partition 97.0% / 95.5% | `make bench_top`, `make bench_group` |
+| Mutants caught (sign-off) | 85% of all, 70% of control | partition 28 of 30, 20 of 20; top 26 of 30, 16 of 20 | `signoff run --only lock,design,bench,coverage,mutants` at each level, 3d8d8c3 |
+| Coverage (sign-off) | 90% of lines and branches | top 97.6% / 96.3%, partition 97.0% / 95.5% | the same runs, 3d8d8c3 |
 | Scan chains flushed with 0011 | every chain | 2 of 2 partition chains, 11 of 11 top chains (final netlists) | `make sims` |
-| CI (`.ci/run` from a clean clone, empty HOME) | about 20 minutes | 17 min, exit 0, beside an 8-thread partition route | c7c80db |
+| CI (`.ci/run` from a clean clone, empty HOME) | about 20 minutes | 18.5 min (1,107 s), exit 0, beside the partition's `signoff run` | e993980 |
 
-Open items are listed in `signoff/pending`, the open points of doc/floorplan.rst, doc/verification.rst and the run
-records. The largest is the top's detailed routing, which leaves 22,785 violations after three passes in its
-latest form (run `swr_top_route_10`), most of them on Metal2 in the spine (doc/floorplan.rst, open points). The
-top's setup, LVS, DRC, antenna and electrical misses of run `swr_top_route_7` follow from it. Then come four
-electrical pins of the partition, and a `make -k signoff` that runs to its end from a clean checkout.
+Open items are listed in `signoff/pending`, the open points of doc/floorplan.rst, doc/verification.rst,
+doc/design_review.rst and the run records. In order: both levels must be built and signed off again on the RTL of
+3d8d8c3. The top's setup misses by 2.5 ns on wire capacitance that the estimates before routing understate, and
+no repair runs on the routed top yet. The top's detailed router leaves 1,097 violations after its ten passes,
+most of them TopMetal1 shorts that commit ed862f3 addresses, and the antenna rounds after it are skipped. The
+design review of the fix left two medium cases open (T2, a re-enabled link held while an output is stopped, and
+T3, the tail of a cut packet taken as a new packet). The partition has four electrical pins open. A whole `make
+-k signoff` takes more than a working day.
 
 ## Tools
 
@@ -102,9 +102,8 @@ make cases       # regenerate tests/cases from the reference model
 
 `.ci/run` installs what it uses and calls `make ci`. Build results go to `build/`, and each stage of the flows runs
 again when the content of one of its inputs changes. The figures above come from the stages of `make -k signoff`
-run one after another from an empty build folder. From a clean checkout the partition took 4 h 49 min to its
-views on 8 threads of a 15-core machine that ran other builds beside it; each of its four detailed routes took
-about 50 minutes. The command has not yet run to its end as one piece.
+in a clean checkout. On a 15-core machine the partition took 4 h 49 min to its views on 8 threads, each of its
+four detailed routes about 50 minutes, and the top's detailed router 3 h 24 min on 7 threads for its ten passes.
 
 ## Contents
 
