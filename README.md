@@ -30,7 +30,11 @@ both levels (doc/verification.rst, Design fault). The figures come from the runs
   routing with no overflow, ten passes of detailed routing, fill, GDS and a whole `signoff run`. The detailed
   router's count, which earlier runs had stopped at about 22,000 after three passes, falls from the fourth pass on,
   to 1,097 after the tenth, 686 of them TopMetal1 shorts over the partitions on 13 `link_running` nets. Sign-off:
-  TOP_SIGNOFF_LINE
+  setup misses by 2.535 ns at slow on 637 endpoints and recovery by 0.330 ns, 207 pins over the slew limit and 96
+  over the capacitance limit, 231 antenna nets, 42 LVS shorts, 13 routing rules, and mutants 25 of 30 on this older
+  RTL. DRC leaves 106 markers over 6 rules (44 of M2.b, 25 of TM2.b, 20 of M4.b and the rest), and `record` fails
+  because the figures moved from run `swr_top_route_7`'s. Hold, clocks, crossings, equivalence, bench, gate-level
+  simulation, coverage, power and IR drop pass. The verdict is SIGNOFF FAIL with 22 checks passed.
 - Top routing since: commit ed862f3 keeps the global routes off TopMetal1 over the partitions, and the router's
   first pass then leaves 357 TopMetal1 shorts instead of 1,653 (run `swr_top_route_13`, stopped after that pass).
   A free site beside every cell did not lower the router's count (run `swr_top_route_12`, not taken).
@@ -41,18 +45,21 @@ both levels (doc/verification.rst, Design fault). The figures come from the runs
 - Own scripts (on the runs of `swr_top_route_7`): scan shift through every chain (2 partition chains, 11 top
   chains) and the four-state reset runs pass on the final netlists. The hold-buffer, utilization, channel and IR
   checks pass. Flat timing across both levels with the extracted parasitics of both: setup at slow in the
-  functional mode misses by 3.186 ns, and every other mode and corner passes. MAKE_END_LINE
+  functional mode misses by 3.186 ns, and every other mode and corner passes.
 - `make -k signoff` ran in one clean checkout in two pieces: from an empty build folder at 7007d8d, the partition
   to its views in 4 h 49 min on 8 threads (run `swr_port_group_eco_6`), and then at 8c18c60, whose partition inputs
-  are the same, the top from placement to GDS and both `signoff run`s (run `swr_top_route_11`), with its detailed
-  router on seven threads for 3 h 24 min. The whole command needs more than one working day on this machine.
+  are the same, the top from placement to GDS and both `signoff run`s in 5 h 26 min (run `swr_top_route_11`), with
+  its detailed router on seven threads for 3 h 24 min. It ended with exit 2 at the top's sign-off, and the own
+  checks, simulations and hand-off views that followed in the same recipe were not run. They are now
+  prerequisites of `signoff`, so that `-k` runs them after a failing sign-off. The whole command needs more than
+  one working day on this machine.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, permutation traffic | 200 Mbit/s on every link | 200.0 Mbit/s (`link_mbps_min`) | `make bench_top`, ec1a9d7 |
 | Header latency without contention | at most 15 cycles | 15 cycles (`header_latency_max`) | `make bench_top`, ec1a9d7 |
-| Setup at 133.3 MHz, slow corner, 5% OCV, 225 ps | slack >= 0 | partition +0.059 ns (sign-off); top -3.231 ns on 647 endpoints (sign-off, unfinished route) | `swr_port_group_eco_5` (b95db16) and `swr_port_group_eco_6` (7007d8d), `swr_top_route_7` (dafee42) |
-| Hold, fast corner, 50 ps | slack >= 0 | partition +0.044 ns, top +0.047 ns (sign-off) | `swr_port_group_eco_5` and `_eco_6`, `swr_top_route_7` |
+| Setup at 133.3 MHz, slow corner, 5% OCV, 225 ps | slack >= 0 | partition +0.059 ns (sign-off); top -2.535 ns on 637 endpoints (sign-off, 1,097 router violations left) | `swr_port_group_eco_6` (7007d8d), `swr_top_route_11` (8c18c60), RTL of 913a5b5 |
+| Hold, fast corner, 50 ps | slack >= 0 | partition +0.044 ns, top +0.026 ns in shift mode (sign-off) | `swr_port_group_eco_6`, `swr_top_route_11` |
 | Flat timing across both levels, extracted | slack >= 0 in each mode and corner | func slow -3.186 ns setup; hold +0.044 ns at fast; shift mode met | `make checks_flat` on `swr_top_route_7` |
 | Clock insertion delay | at most 5.1 ns | 2.954 ns slow, 1.417 ns fast (final database, extracted) | `make top_clock_final`, `swr_top_route_7` |
 | Clock skew across the hierarchy | at most 0.6 ns | 0.463 ns slow, 0.262 ns fast | `make top_clock_final`, `swr_top_route_7` |
@@ -61,7 +68,7 @@ both levels (doc/verification.rst, Design fault). The figures come from the runs
 | Partition utilization at the start | 52% | 52.33% | `make checks_area` |
 | Channels between partitions | at most 30 um | 29.76 um, no cells inside | `make checks_area` |
 | Static IR drop | 1.5% a level, 3% in all | partition 0.165% VDD, 0.362% VSS; top 0.648% VDD, 1.117% VSS; total 0.813% and 1.479% | `make checks_ir` on the sign-off parasitics |
-| DRC and LVS | clean | partition clean (sign-off); top: 609 shorts in LVS, DRC 24,991 markers over 17 rules | `swr_port_group_eco_5`, `swr_top_route_7` |
+| DRC and LVS | clean | partition clean (sign-off); top: 42 shorts in LVS, DRC 106 markers over 6 rules | `swr_port_group_eco_6`, `swr_top_route_11` |
 | Cells | about 74,000 (15,000 a partition, 14,000 top) | 29,563 a partition and 33,439 top at synthesis | sign-off `synth_cells` |
 | Mutants caught (sign-off) | 85% of all, 70% of control | partition 28 of 30, 20 of 20; top 26 of 30, 16 of 20 | `signoff run --only lock,design,bench,coverage,mutants` at each level, 3d8d8c3 |
 | Coverage (sign-off) | 90% of lines and branches | top 97.6% / 96.3%, partition 97.0% / 95.5% | the same runs, 3d8d8c3 |
