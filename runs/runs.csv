@@ -50,3 +50,4 @@ swr_top_route_12,swr_top,global route,0.113,0,0.082,0,,,"one free site beside ev
 swr_top_route_12,swr_top,detailed route,,,,0,40197,,"pass 0 (run 11: 42,920); 23,630 at 80% of pass 1 (run 11: 23,240); stopped, padding not taken"
 swr_top_route_13,swr_top,global route,0.201,0,0.093,0,,,"grt_partitions.tcl: TopMetal1 reduced 57.97% over the partitions; 3 nets keep a TopMetal1 guide over a partition (run 11: 15)"
 swr_top_route_13,swr_top,detailed route,,,,0,41248,,"pass 0 only; TopMetal1 shorts 357 (run 11: 1,653); taken in ed862f3"
+swr_top_route_11,swr_top,signoff,-2.535,-492.8,0.026,0,106,472140,"SIGNOFF FAIL, 22 passed; recovery -0.330 ns; DRC 106 markers over 6 rules, LVS 42 shorts, 231 antenna nets, 207 slew and 96 capacitance pins; mutants 25 of 30 on the RTL of 913a5b5; partition sign-off in the same command SIGNOFF OPEN, 28 passed"

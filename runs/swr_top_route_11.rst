@@ -65,6 +65,15 @@ passed, open on the same four electrical pins. The top's:
    OPEN  lvs          9 of 10 items passed: 42 shorts
 
    OPEN  mutants      1 of 2 items passed: all 83.333 % (at least 85), 25 of 30 caught
+   OPEN  drc          3 of 9 items passed: M2.b 44, TM2.b 25, M4.b 20, M5.b 10, M3.b 6, TM1.b 1
+   FAIL  record       16 of 19 items passed: setup_slack_ns -2.5347, recorded as -3.2313; wire_length_um and
+                      excepted_endpoints moved too
+   SIGNOFF FAIL swr_top (not signed off): 22 passed; failed: record; open: mutants, routing, antenna, drc, lvs,
+                slack, electrical, levels
+
+`levels` is open because the partition's report is OPEN. The top's `signoff run` took 50 minutes on eight threads,
+most of it in DRC. `make -k signoff` then ended with exit 2, 5 h 26 min after it started, and did not run the own
+checks, simulations and hand-off views, which were a recipe of `signoff` (now prerequisites).
 
 The mutants are those of the RTL of 913a5b5. On the RTL of 3d8d8c3 the same check catches 26 of 30. Hold, clocks,
 crossings, equivalence, bench, gate-level simulation, coverage, power and IR drop pass.
