@@ -24,11 +24,11 @@ swr_top,core_area_um2,7.76352e+06
 swr_top,die_area_um2,1.07731e+07
 swr_top,excepted_endpoints,5676
 swr_top,exceptions,20
-swr_top,hold_slack_ns,0.046651
+swr_top,hold_slack_ns,0.025835
 swr_top,max_delays_ns,67.5
 swr_top,period_ns,7.5
 swr_top,power_mw,153.955
-swr_top,setup_slack_ns,-3.23131
+swr_top,setup_slack_ns,-2.53469
 swr_top,synth_cells,33439
-swr_top,timed_endpoints,10992
-swr_top,wire_length_um,5.15954e+06
+swr_top,timed_endpoints,11010
+swr_top,wire_length_um,4.41848e+06
