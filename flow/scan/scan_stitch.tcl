@@ -41,6 +41,16 @@ proc output_net {inst pin chain} {
   return $net
 }
 
+# Place a port buffer at the port, for the legaliser to move into the rows
+proc port_buffer {block port name} {
+  set master [[ord::get_db] findMaster sg13g2_buf_1]
+  set buffer [odb::dbInst_create $block $master $name]
+  set box [$port getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 proc input_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -185,12 +195,20 @@ dict for {clock indexes} $chains_of {
       $in_port connect $in_net
     }
     set loads [input_loads $in_net]
-    if {[llength $loads] == 1} {
+    set port_buffer ""
+    if {[llength $loads] == 1 && [string match *buf* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       set port_buffer [[lindex $loads 0] getInst]
-      if {[string match *buf* [[$port_buffer getMaster] getName]]} {
-        set in_net [output_net $port_buffer X $chain]
-      }
     }
+
+    # Buffer a port that had no load when the flow buffered the ports
+    if {$port_buffer eq ""} {
+      if {[llength $loads]} {
+        error "scan_stitch.tcl: $in_name\[$chain\] already has loads"
+      }
+      set port_buffer [port_buffer $block $in_port "scan_in_buffer$chain"]
+      [$port_buffer findITerm A] connect $in_net
+    }
+    set in_net [output_net $port_buffer X $chain]
     set previous $in_net
     foreach inst $flops {
       [$inst findITerm SCD] connect $previous
@@ -218,11 +236,17 @@ dict for {clock indexes} $chains_of {
       $input disconnect
       $input connect $previous
     } else {
+
+      # Buffer a port that was tied when the flow buffered the ports
       set old_net $out_net
       if {$out_net ne "NULL"} {
         $out_port disconnect
       }
-      $out_port connect $previous
+      set port_buffer [port_buffer $block $out_port "scan_out_buffer$chain"]
+      [$port_buffer findITerm A] connect $previous
+      set port_net [odb::dbNet_create $block "scan_out_net$chain"]
+      [$port_buffer findITerm X] connect $port_net
+      $out_port connect $port_net
     }
     if {$old_net ne "NULL" && $old_net ne $previous} {
       if {![llength [input_loads $old_net]] && ![llength [$old_net getBTerms]]} {
