@@ -104,10 +104,9 @@ A character is transferred at a rising edge of `clk` at which `rx_valid` and `rx
 accept one character every cycle. `rx_ready` is low while the core is in reset, while the routing tables are being
 cleared after reset (256 cycles), while `link_running` of the port is low, and while the port is disabled in
 `PORT_ENABLE`. It also falls for a few cycles when headers arrive on the group's ports faster than the shared
-routing table serves them, because the decoder holds at most four characters behind a lookup. After a disable has
-cut a packet (see Registers), it stays low, also once the port is enabled again, until the input buffer passes the
-free-space test of the release rule below. It is high otherwise. The codec must not drop `rx_valid` or change
-`rx_data` while `rx_valid` is high and `rx_ready` is low.
+routing table serves them, because the decoder holds at most four characters behind a lookup. It is high otherwise,
+also while the input discards the rest of a packet cut by a disable (see Registers). The codec must not drop
+`rx_valid` or change `rx_data` while `rx_valid` is high and `rx_ready` is low.
 
 Credit. `rx_credit` is a one-cycle pulse. Each pulse allows the codec to send one flow-control token (FCT) to the far
 end, which may then send 8 more characters. The switch counts its outstanding credit O in characters: O rises by 8 at
@@ -316,11 +315,17 @@ Writes to `ID` and `LINK_STATUS` are ignored and answered OKAY. A write to `PORT
 arrive after it completes. Disabling a port acts on its input and output as a falling `link_running` does, except
 that the outstanding credit O is kept, because the codec still holds it. Only a falling `link_running` clears O.
 
-The EEP with which a disable ends a packet is not covered by credit. After such a cut the input keeps `rx_ready`
-low until its buffer has room for every credited character and a further token, even if the port is enabled again
-in the meantime. A buffer that holds only complete packets for outputs that are held can therefore keep a
-re-enabled port waiting with credit outstanding, until those outputs take characters. The wait ends at once when
-`link_running` falls. You can disable and enable a port at any time, and no buffered packet is lost by it.
+A disable while the input is receiving a packet cuts that packet, and the input ends it with an EEP of its own. The
+link is still running, so the far end holds the rest of that packet and sends it once the port is enabled again. The
+input therefore discards every character that it receives after the cut, up to and including the next EOP or EEP.
+These characters are accepted at `rx` as usual and each lowers O by one, but none is stored, forwarded or counted in
+`PACKETS` or `DISCARDS`, because the packet was counted when its header arrived. The character after the discarded
+end marker is a header. A disable while no packet is being received cuts nothing and starts no discard. A disable
+during a discard only pauses it.
+
+When `link_running` falls, the discard ends at once and O is cleared, because the far end's link restarts with a
+header. Nothing that is received after the link runs again is discarded. You can disable and enable a port at any
+time, and no buffered packet is lost by it.
 
 A write to `PACKETS[p]` or `DISCARDS[p]` clears the counter whatever the data. When the core counts an event in the
 same cycle as the write, the write wins and the event is not counted. When a table read sets `table_mismatch` in

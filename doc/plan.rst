@@ -199,17 +199,42 @@ after the table lookup, so "arriving" ends when the end marker is written, not w
 that the other's queued packets wait for, each packet still needs characters from its link, and both buffers are
 held above L.
 
-Cut by a disable. A stopped link clears O, so the EEP of its cut always finds the character reserved for it. A
-disable keeps O, and a port that is disabled and enabled again around single characters would store a header and
-an EEP for each credited character, which exhausts the free list. After a cut by a disable, the receive port
-therefore keeps `rx_ready` low, even once the port is enabled again, until the registered free-space test of the
-release rule, F >= R(O + 8 + 1), holds with the EEP counted among the accepted characters. Another cut needs a
-character from the link first, so every cut EEP has its reserve. The test may pass once in the cycle after the cut,
-before it counts the EEP, and its token margin of 8 characters covers that EEP. The wait cannot deadlock. The input's
-packets are complete after the cut, so it holds no output for a packet still arriving, and its buffered packets
-leave through their outputs without its link. An empty buffer passes the test, because O is at most 56 and at most 8
-characters are in the decoder, so the test asks for R(73) = 30 segments at most. A falling `link_running` ends the
-wait, because it clears O and the first token after the restart needs the same test.
+Cut by a disable. A disable keeps O, because the codec still holds that credit. `link_running` stays high, so the
+far end knows nothing of the cut and sends the rest of its packet once the port is enabled again. The receive port
+ends the cut packet with an EEP of its own, as for a stopped link, and then discards what the link delivers up to and
+including the next EOP or EEP. These characters are dropped behind the link register, so they never reach the
+decoder, its lookup or the count of accepted characters. Each one still lowers O by one. A falling `link_running`
+ends the discard at once, because the far end then restarts at a header. `rx_ready` follows its ordinary rules
+throughout.
+
+The EEP of a cut is not credited. It takes the one character that the release rule keeps beyond the credit, and the
+discarded end marker, which is credited and stores nothing, gives that character back. Let P be the characters
+accepted and not yet written, and s be 0 from a cut to its discarded end marker and 1 otherwise. The free segments
+then cover R(O + P + s) at every cycle:
+
+- A token is released only when the registered test F >= R(O + P + 8 + 1) holds, so the reserve holds with the new
+  O. The test lags one cycle. It skips the cycle after a token, and a cut in the cycle before moves one character
+  from s to P, so O + P + s is still what the test saw.
+- An accepted character moves from O to P. A written character leaves P and takes at most the segment that the
+  reserve kept for it. A read only returns segments.
+- A cut adds its EEP to P and clears s. A discarded character lowers O and stores nothing. The discarded end marker
+  lowers O and sets s again, so O + P + s is unchanged.
+- A cut needs a packet in progress at the decoder, and discarded characters never reach it. No second cut can
+  therefore come before the end marker, and s is 1 at every cut.
+- A falling `link_running` clears O and ends the discard. The EEP of a packet cut by a stopped link takes the spare
+  character in the same way. With O at zero the codec delivers nothing, and the first token after the restart needs
+  the full test, which restores s.
+
+A port that is disabled and enabled again around single headers stores a header and an EEP for each cut. Before the
+next header, however, the link must deliver that packet's end marker, which is credited and discarded. So at most
+one stored character is not covered by credit, and it is the cut EEP that s reserves for.
+
+The discard cannot deadlock. It needs no space and no output, and it waits only for credit, as any character does.
+During a discard the input holds no output for a packet still arriving, because the cut packet ended with its EEP. A
+held buffer therefore stays held, and the rest of the cut packet waits for tokens as an arriving packet without a
+grant does. The buffer's packets are complete and leave through their outputs without this link, and no output
+waits for the discard, so it is on no cycle of waits. Credited characters are always accepted, also while an output
+that the buffer waits for is stopped.
 
 Request condition. A packet that is still arriving may request an output only while F >= R(O + 8 + 1), where O
 includes a token released in the previous cycle that the registered free-space test has not yet counted. Once raised, a

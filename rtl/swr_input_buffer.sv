@@ -22,7 +22,6 @@ module swr_input_buffer
   input  logic                        link_valid,
   input  logic [2:0]                  pending_next,
   output logic                        rx_credit,
-  output logic                        space_ok,
 
   // Requests
   output logic [PLANES-1:0]           req_valid,
@@ -165,6 +164,7 @@ module swr_input_buffer
   logic [QUEUES-1:0] queue_held;
   logic              arriving_head;
   logic [QUEUES-1:0] queue_eligible;
+  logic              space_ok;
   logic              arriving_holds;
 
   always_comb begin

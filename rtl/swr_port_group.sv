@@ -106,7 +106,6 @@ module swr_port_group
     logic                 store_priority;
     logic                 link_valid;
     logic [2:0]           pending_next;
-    logic                 space_ok;
 
     swr_rx_port u_rx (
       .clk            (clk),
@@ -117,7 +116,6 @@ module swr_port_group
       .link_up        (link_up[p]),
       .link_running   (running[p]),
       .table_ready    (rt_ready),
-      .space_ok       (space_ok),
       .output_enable  (output_enable),
       .lookup_request (lookup_request[p]),
       .lookup_address (lookup_address[p*8 +: 8]),
@@ -151,7 +149,6 @@ module swr_port_group
       .link_valid     (link_valid),
       .pending_next   (pending_next),
       .rx_credit      (rx_credit[p]),
-      .space_ok       (space_ok),
       .req_valid      (req_valid[p*PLANES +: PLANES]),
       .req_output     (req_output[p*PLANES*PORT_BITS +: PLANES*PORT_BITS]),
       .req_priority   (req_priority[p*PLANES +: PLANES]),

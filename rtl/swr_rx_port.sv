@@ -13,7 +13,6 @@ module swr_rx_port
   input  logic                 link_up,
   input  logic                 link_running,
   input  logic                 table_ready,
-  input  logic                 space_ok,
   input  logic [PORTS-1:0]     output_enable,
 
   // Table lookup
@@ -56,12 +55,13 @@ module swr_rx_port
   // End a cut packet with EEP once the link register is empty
   logic                      in_packet;
   logic                      inject;
+  logic                      cut_discard;
   logic                      incoming_valid;
   logic [CHAR_BITS-1:0]      incoming_char;
   logic [POINTER_BITS:0]     wait_count;
 
   assign inject = !link_up && in_packet && !link_valid && !rx_ready && wait_count < (POINTER_BITS + 1)'(DEPTH);
-  assign incoming_valid = link_valid || inject;
+  assign incoming_valid = (link_valid && !cut_discard) || inject;
   assign incoming_char = !link_valid ? CHAR_EEP
                        : link_char[8] ? (link_char[0] ? CHAR_EEP : CHAR_EOP)
                        : link_char;
@@ -71,6 +71,21 @@ module swr_rx_port
       in_packet <= 1'b0;
     end else if (incoming_valid) begin
       in_packet <= !incoming_char[8];
+    end
+  end
+
+  // Drop the rest of a packet cut by a disable. The far end still sends it once the port is enabled again, and its
+  // end marker is credited and stores nothing, so it pays for the EEP of the cut. A stopped link restarts the far
+  // end at a header, so it ends the discard.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_discard <= 1'b0;
+    end else if (!link_running) begin
+      cut_discard <= 1'b0;
+    end else if (inject) begin
+      cut_discard <= 1'b1;
+    end else if (link_valid && link_char[8]) begin
+      cut_discard <= 1'b0;
     end
   end
 
@@ -130,23 +145,6 @@ module swr_rx_port
     end
   end
 
-  // Hold the link after a cut by a disable until the buffer again passes its free-space test. The EEP of the cut
-  // was never credited and takes the buffer's reserve for one EEP, so the next cut must wait for that reserve.
-  // A stopped link clears the wait, because it clears the credit and the next token needs the same test.
-  logic cut_wait;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cut_wait <= 1'b0;
-    end else if (!link_running) begin
-      cut_wait <= 1'b0;
-    end else if (inject) begin
-      cut_wait <= 1'b1;
-    end else if (space_ok) begin
-      cut_wait <= 1'b0;
-    end
-  end
-
   // Accept a character only when it fits even if the next one arrives as well
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -154,7 +152,6 @@ module swr_rx_port
     end else begin
       rx_ready <= link_up
                && table_ready
-               && !cut_wait
                && wait_count_next + (POINTER_BITS + 1)'(rx_ready) <= (POINTER_BITS + 1)'(DEPTH - 1);
     end
   end
