@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work, by reading it against the requirements and working concrete cases
 through it. A second review of the plan added six cases (S1 to S6). A failing test after RTL freeze added case T1,
 and a review of its fix, by working cases through the changed flow-control rules and reading the RTL without
-simulation, added T2 and T3. T2 and T3 are open. Each row gives the failing case, its severity,
-the fix and the test or run that covers it. The test names are runs of the testbench (`+test=NAME`) or runs of
+simulation, added T2 and T3. T2 and T3 are fixed in RTL and have no test yet. Each row gives the failing case, its
+severity, the fix and the test or run that covers it. The test names are runs of the testbench (`+test=NAME`) or runs of
 the model check (doc/model_check.rst), in which the rule is removed and the counterexample must appear.
 
 .. list-table::
@@ -110,7 +110,8 @@ the model check (doc/model_check.rst), in which the rule is removed and the coun
        buffered packet leaves with 12 of its 41 characters.
      - high
      - After a cut by a disable, `rx_ready` stays low, also once the port is enabled again, until the free-space
-       test F >= R(O + 8 + 1) holds (commit 3d8d8c3).
+       test F >= R(O + 8 + 1) holds (commit 3d8d8c3). Replaced by the discard of T2, which keeps every cut
+       EEP within the reserve.
      - `credit` (cut sequence)
    * - T2
      - With the fix of T1, input 0's arriving packet holds output 2, whose codec stops. The buffer fills under the
@@ -118,13 +119,13 @@ the model check (doc/model_check.rst), in which the rule is removed and the coun
        characters) and the port is enabled again. The wait needs R(65) = 28 segments, so the link takes nothing,
        even characters for an idle output, for as long as output 2 is stopped.
      - medium
-     - Open. Proposed: after a cut by a disable, discard what the link delivers up to and including the far end's
-       next EOP or EEP. That end marker is credited and stores nothing, so it pays for the cut's EEP, and the wait
-       can go.
+     - Fixed in RTL (commit 017073f). After a cut by a disable, the receive port discards what the link delivers
+       up to and including the far end's next EOP or EEP. That end marker is credited and stores nothing, so it pays
+       for the cut's EEP, and the wait of T1 is removed.
      - none yet
    * - T3
      - After a cut by a disable, the rest of the far end's packet is taken as a new packet, and its first data
        character is read as an address (0x03 sends the tail to output 2). This was so before T1's fix.
      - medium
-     - Open. The discard proposed for T2.
+     - Fixed in RTL (commit 017073f) by the discard of T2. The tail never reaches the decoder.
      - none yet
