@@ -65,7 +65,8 @@
       "+test=link",
       "+test=core_reset",
       "+test=bus_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=cut"
     ]
   },
   "spec": "doc/plan.rst",

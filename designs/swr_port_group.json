@@ -54,7 +54,8 @@
       "+test=link",
       "+test=core_reset",
       "+test=bus_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=cut"
     ]
   },
   "spec": "doc/plan.rst",

@@ -39,10 +39,20 @@ LAUNCH_OFFSETS = [45, 46, 47]
 LATE_LAUNCH_OFFSETS = [251, 252, 253]
 
 # Cut sequence: the first of its table entries, which name one output each, the packets that fill whole segments
-# before the cuts, and the number of cuts, more than the 56 characters of credit that a codec can hold
+# before the cuts, the number of addresses sent one window each, more than the 56 characters of credit that a codec
+# can hold, and the addresses in each far-end packet
 CUT_ENTRY = 64
 CUT_FILL_PACKETS = 14
 CUT_COUNT = 60
+CUT_RUN = 15
+
+# Cut of a packet that holds a stopped output: its data characters, the characters that its far end holds back
+# until the cut, and the credit that the far end keeps unused, the most that the release rule leaves outstanding
+# before a token. With that credit kept, the free-space rule stops the tokens after 168 characters on the present
+# buffer, so the packet is made to end 24 characters later. The tail and the next packet must fit in the 48 kept.
+CUT_HELD_LENGTH = 190
+CUT_HELD_TAIL = 12
+CUT_HELD_KEEP = 48
 
 GENERATOR = "python3 model/swr_model.py generate tests/cases"
 
@@ -186,17 +196,11 @@ class Case:
         self.queue(port, sequence, [header, self.marker(terminator == EEP)], 0)
         return sequence
 
-    def cut_header(self, port, header):
-        """Queue a header alone, which the switch must end with an EEP when the port is disabled after it."""
+    def characters(self, port, chars):
+        """Queue a packet of the given characters and return its sequence number."""
         sequence = self.sequence[port]
         self.sequence[port] += 1
-        output, delete, body = self.switch.receive(port, [header])
-        assert output is not None and not delete
-        self.stim.append(f"P {port:x} {sequence:x} " + encode([header]))
-        self.at_idle = False
-        self.pending_entries.add(header)
-        self.pending_outputs.add(output)
-        self.expect.append((output, port, sequence, 0, body + [EEP]))
+        self.queue(port, sequence, chars, 0)
         return sequence
 
     def empty(self, port, terminator=EOP):
@@ -527,8 +531,10 @@ def case_credit():
 
 
 def cut_by_disable(case):
-    """Disable an input after each of many single headers while its buffer is held. The credit stays with the codec,
-    and every header and its EEP go to the buffer, two characters for each credited one."""
+    """Enable an input for one character at a time while its buffer is held, and disable it again. The credit stays
+    with the codec. Each far-end packet is a run of addresses, so that every header is cut with an EEP and the rest
+    of the packet is a tail to discard. A receive port that took the tail for new packets would store two characters
+    for each credited one, as every address opens a packet that the next disable cuts."""
     port = 0
 
     # Leave out output 0, which the disable of port 0 stops as well
@@ -543,16 +549,64 @@ def cut_by_disable(case):
     for _ in range(CUT_FILL_PACKETS):
         case.packet(port, CUT_ENTRY + 3, 2)
 
-    # Three cuts for every queue, then pairs of cuts, each pair opening one more segment
+    # Three addresses for every queue, then pairs, each pair opening one more segment
     case.stop("cut_start", port)
     order = [output for output in outputs for _ in range(3)]
     order += [output for output in outputs for _ in range(2)]
-    for output in order[:CUT_COUNT]:
-        case.stop("cut", port, case.cut_header(port, CUT_ENTRY + output))
+    order = order[:CUT_COUNT]
+    windows = 0
+    for first in range(0, len(order), CUT_RUN):
+        addresses = [CUT_ENTRY + output for output in order[first:first + CUT_RUN]]
+        case.characters(port, addresses + [case.marker()])
+        windows += len(addresses) + 1
+    for _ in range(windows):
+        case.stop("cut", port)
     case.stop("cut_end", port)
     case.stop("stall", 0)
     case.idle()
     case.counters()
+
+
+def cut_entries(case):
+    for output in range(1, PORTS):
+        case.write(table_address(CUT_ENTRY + output), entry_value(1 << output))
+
+
+def cut_tails(case):
+    """Cut packets of input 0 by a disable where the next character of their tail, read as an address, would name
+    an enabled output: path address 3 after the header, and a logical address after three characters. The far end
+    sends the tail once the port is enabled again, and the next packet follows it."""
+    rng = case.rng
+    port = 0
+    cut_entries(case)
+    first = case.characters(port, [CUT_ENTRY + 5, 3] + [rng.randrange(256) for _ in range(6)] + [case.marker()])
+    following = case.packet(port, CUT_ENTRY + 6, 10)
+    case.stop("cut_at", port, first, 1, 200)
+    case.stop("delivered", port, following, 2000)
+    case.idle()
+    second = case.packet(port, CUT_ENTRY + 7, 8, data=[CUT_ENTRY + 4])
+    following = case.packet(port, CUT_ENTRY + 8, 10)
+    case.stop("cut_at", port, second, 3, 200)
+    case.stop("delivered", port, following, 2000)
+    case.idle()
+    case.counters()
+
+
+# A packet that holds a stopped output and has filled the buffer, cut by a disable with credit outstanding
+def case_cut():
+    case = Case("cut", 1)
+    port = 0
+    case.stop("wait_ready")
+    cut_entries(case)
+    case.stop("stall", 1 << 2)
+    held = case.packet(port, CUT_ENTRY + 2, CUT_HELD_LENGTH)
+    following = case.packet(port, CUT_ENTRY + 9, 8)
+    case.stop("cut_held", port, held, following, CUT_HELD_KEEP | CUT_HELD_TAIL << 8)
+    case.stop("stall", 0)
+    case.idle()
+    case.counters()
+    case.end()
+    return case
 
 
 def held_without_output(case):
@@ -1179,6 +1233,7 @@ def case_registers():
     case.stop("link_status_down", 3)
     case.read(ADDRESS_STATUS)
     case.counters()
+    cut_tails(case)
     case.end()
     return case
 
@@ -1203,7 +1258,7 @@ def header_only_packets(case):
 
 
 CASES = [case_workload, case_latency, lambda: case_random(1), lambda: case_random(2), case_credit,
-         case_deadlock, case_arbitration, case_link, case_core_reset, case_bus_reset, case_registers]
+         case_deadlock, case_arbitration, case_link, case_core_reset, case_bus_reset, case_registers, case_cut]
 
 
 def generate(folder):

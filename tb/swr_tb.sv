@@ -140,6 +140,9 @@ module swr_tb;
   longint packet_header_cycle [MAX_PACKETS];
   bit packet_queued [MAX_PACKETS];
   bit packet_abandoned [MAX_PACKETS];
+  bit packet_cut [MAX_PACKETS];
+  int packet_cut_at [MAX_PACKETS];
+  int cut_packets [$];
   int packet_of [PORTS][4096];
   int packets;
   int packet_chars_used;
@@ -221,9 +224,16 @@ module swr_tb;
   bit enable_unknown [PORTS];
   longint enable_change [PORTS];
 
-  // Inputs that may hold rx_ready low after a cut by a disable
-  bit cut_wait [PORTS];
-  int cut_holds [PORTS];
+  // Far-end pauses and cuts by a disable
+  bit far_gate [PORTS];
+  int far_allow [PORTS];
+  int far_keep [PORTS];
+  int far_hold_packet [PORTS];
+  int far_hold_index [PORTS];
+  int cuts [PORTS];
+  int cut_windows [PORTS];
+  longint token_cycle [PORTS];
+  string ready_context [PORTS];
 
   // Samples of the design outputs
   logic [15:0] sampled_rx_ready;
@@ -576,6 +586,29 @@ module swr_tb;
     return 1;
   endfunction
 
+  // Name the cut packet whose tail holds the data characters at output p. They may start anywhere in the tail,
+  // because a tail taken for a new packet can lose its first character as a deleted header or be cut again.
+  function automatic string tail_source(int p);
+    int id;
+    int start;
+    bit same;
+    if (assembly[p].size() < 2)
+      return "";
+    foreach (cut_packets[i]) begin
+      id = cut_packets[i];
+      for (start = packet_cut_at[id]; start < packet_length[id] - 1; start++) begin
+        same = start + assembly[p].size() - 1 <= packet_length[id] - 1;
+        for (int k = 0; k < assembly[p].size() - 1 && same; k++)
+          if (assembly[p][k] != packet_char[packet_base[id] + start + k])
+            same = 0;
+        if (same)
+          return $sformatf("the packet of input %0d sequence %0d, which a disable cut after %0d characters",
+                           packet_port[id], packet_sequence[id], packet_cut_at[id]);
+      end
+    end
+    return "";
+  endfunction
+
   function automatic void packet_complete(int p);
     int found_port;
     int found_index;
@@ -605,7 +638,11 @@ module swr_tb;
       end
     end
     if (found_port < 0) begin
-      heads = "";
+      heads = tail_source(p);
+      if (heads != "") begin
+        fail($sformatf("T3: output %0d transmitted the tail of %s:%s", p, heads, packet_text(p)));
+        return;
+      end
       for (int i = 0; i < PORTS; i++)
         if (scoreboard[p][i].size() > 0 && expect_started[scoreboard[p][i][0]])
           heads = {heads, "\n    next expected from ", entry_text(scoreboard[p][i][0])};
@@ -696,6 +733,10 @@ module swr_tb;
       return;
     end
     credit[p]--;
+    if (enable_unknown[p] ? enable_state[p] : !enable_state[p]) begin
+      fail($sformatf("bench: input %0d accepted a character while it was being disabled, so its cut is not known", p));
+      return;
+    end
     if (index != packet_accepted[id]) begin
       fail($sformatf("input %0d: bench delivered characters out of order", p));
       return;
@@ -719,6 +760,7 @@ module swr_tb;
       return;
     credit[p] += 8;
     token_count[p]++;
+    token_cycle[p] = cycle;
     if (p == trace_port)
       note($sformatf("trace input %0d: token, credit %0d", p, credit[p]));
     if (credit[p] > CREDIT_LIMIT)
@@ -727,23 +769,36 @@ module swr_tb;
     fct_due[p].push_back(cycle + FCT_DELAY);
   endfunction
 
+  // End the expected packet of the packet being received with an EEP after the characters accepted so far. A
+  // packet is cut once, and the characters that follow a cut by a disable are its tail, which no output may show.
+  function automatic void cut_record(int p);
+    int id;
+    int e;
+    id = rx_current[p];
+    if (id < 0 || packet_cut[id])
+      return;
+    packet_cut[id] = 1;
+    packet_cut_at[id] = packet_accepted[id];
+    cut_packets.push_back(id);
+    cuts[p]++;
+    for (int slot = 0; slot < 2; slot++) begin
+      e = expect_of[packet_port[id]][packet_sequence[id]][slot];
+      if (e < 0 || expect_state[e] != PENDING)
+        continue;
+      expect_cut[e] = packet_accepted[id] - ((expect_flags[e] & FLAG_DELETED) ? 1 : 0);
+      if (expect_cut[e] <= 0)
+        fail("bench: a cut leaves no character before the EEP");
+    end
+  endfunction
+
   // Link stop and start
   function automatic void flush_receive(int p, bit cut);
     int id;
-    int e;
     int requeue [$];
     if (rx_current[p] >= 0) begin
       id = rx_current[p];
-      for (int slot = 0; slot < 2; slot++) begin
-        e = expect_of[packet_port[id]][packet_sequence[id]][slot];
-        if (e < 0 || expect_state[e] != PENDING)
-          continue;
-        if (!cut)
-          continue;
-        expect_cut[e] = packet_accepted[id] - ((expect_flags[e] & FLAG_DELETED) ? 1 : 0);
-        if (expect_cut[e] <= 0)
-          fail("bench: a cut leaves no character before the EEP");
-      end
+      if (cut)
+        cut_record(p);
       if (far_packet[p] == id)
         far_packet[p] = -1;
       rx_current[p] = -1;
@@ -767,7 +822,6 @@ module swr_tb;
 
   function automatic void link_fall(int p, bit cut = 1);
     link_up[p] = 0;
-    cut_wait[p] = 0;
     link_change[p] = cycle;
     link_up_at[p] = -1;
     tx_avail[p] = 0;
@@ -845,16 +899,15 @@ module swr_tb;
   function automatic bit must_be_ready(int p);
     return !in_reset && cycle >= rise_cycle + CLEAR_CYCLES + READY_MARGIN && link_up[p]
            && cycle - link_change[p] >= LINK_MARGIN && enable_state[p] && !enable_unknown[p]
-           && cycle - enable_change[p] >= LINK_MARGIN && !cut_wait[p];
+           && cycle - enable_change[p] >= LINK_MARGIN;
   endfunction
 
-  // A packet of input p has been received and has not yet left, so it may still take space in the input's buffer
-  function automatic bit input_holds_packet(int p);
-    for (int o = 0; o < PORTS; o++)
-      foreach (scoreboard[o][p][k])
-        if (expect_state[scoreboard[o][p][k]] == PENDING && expect_started[scoreboard[o][p][k]])
-          return 1;
-    return 0;
+  function automatic bit far_may_send(int p);
+    if (far_gate[p] && far_allow[p] <= 0)
+      return 0;
+    if (far_credit[p] <= far_keep[p])
+      return 0;
+    return far_packet[p] != far_hold_packet[p] || far_index[p] < far_hold_index[p];
   endfunction
 
   function automatic bit credit_void(int p);
@@ -939,13 +992,11 @@ module swr_tb;
       end else if (must_be_ready(p) && !sampled_rx_ready[p]) begin
         ready_low[p]++;
         if (ready_low[p] > READY_GAP)
-          fail($sformatf("input %0d: rx_ready low for %0d cycles with the link running and the port enabled", p,
-                         ready_low[p]));
+          fail($sformatf("input %0d: rx_ready low for %0d cycles with the link running and the port enabled%s", p,
+                         ready_low[p], ready_context[p]));
       end
       if (sampled_rx_ready[p] || !must_be_ready(p))
         ready_low[p] = 0;
-      if (cut_wait[p] && (sampled_rx_ready[p] || !input_holds_packet(p)))
-        cut_wait[p] = 0;
       if (hold_pending[p] && link_up[p] && !in_reset && enable_state[p] && !enable_unknown[p]) begin
         if (!sampled_tx_valid[p])
           fail($sformatf("output %0d: tx_valid fell before tx_ready took the character", p));
@@ -1015,13 +1066,15 @@ module swr_tb;
           far_packet[p] = send_queue[p].pop_front();
           far_index[p] = 0;
         end
-        if (far_packet[p] >= 0 && far_credit[p] > 0) begin
+        if (far_packet[p] >= 0 && far_credit[p] > 0 && far_may_send(p)) begin
           if (cycle > window_start && cycle <= window_end)
             rx_window[p]++;
           fifo_packet[p].push_back(far_packet[p]);
           fifo_index[p].push_back(far_index[p]);
           far_credit[p]--;
           far_index[p]++;
+          if (far_gate[p])
+            far_allow[p]--;
           if (far_index[p] == packet_length[far_packet[p]])
             far_packet[p] = -1;
         end
@@ -1417,9 +1470,14 @@ module swr_tb;
         enable_unknown[p] = 1;
   endfunction
 
+  // A packet still being received when its port is disabled is cut. The cut is recorded as the write starts,
+  // because the core takes the disable before the bus response and the EEP can leave an output before it.
   task automatic port_enable_write(logic [31:0] data);
     bit error;
     logic [31:0] rdata;
+    for (int p = 0; p < PORTS; p++)
+      if (!data[p] && enable_state[p] && !enable_unknown[p])
+        cut_record(p);
     for (int p = 0; p < PORTS; p++)
       if (data[p] != enable_state[p])
         enable_unknown[p] = 1;
@@ -1433,8 +1491,6 @@ module swr_tb;
         enable_unknown[p] = 0;
         enable_state[p] = data[p];
         enable_change[p] = cycle;
-        if (!data[p] && (send_queue[p].size() > 0 || fifo_packet[p].size() > 0 || far_packet[p] >= 0))
-          fail("bench: port disabled while its codec has characters to send");
       end
     end
   endtask
@@ -1602,9 +1658,13 @@ module swr_tb;
     else if (name == "cut_start")
       step_cut_start(int'(a));
     else if (name == "cut")
-      step_cut(int'(a), packet_of[a][b]);
+      step_cut(int'(a));
     else if (name == "cut_end")
       step_cut_end(int'(a));
+    else if (name == "cut_at")
+      step_cut_at(int'(a), packet_of[a][b], int'(c), int'(d));
+    else if (name == "cut_held")
+      step_cut_held(int'(a), packet_of[a][b], packet_of[a][c], int'(d[7:0]), int'(d[15:8]));
     else
       fail({"unknown step ", name});
   endtask
@@ -1704,7 +1764,8 @@ module swr_tb;
     end
   endtask
 
-  // Disable an input once its codec has nothing left to send, keeping its credit
+  // Disable an input once its codec has nothing left to send, keeping its credit, and let its far end send one
+  // character at a time from here on
   task automatic step_cut_start(int p);
     longint start;
     start = cycle;
@@ -1714,20 +1775,27 @@ module swr_tb;
         fail($sformatf("cut: input %0d did not become idle", p));
     end
     tick(20);
+    far_gate[p] = 1;
+    far_allow[p] = 0;
+    cuts[p] = 0;
+    cut_windows[p] = 0;
+    ready_context[p] = " (cut sequence, after an enable)";
     note($sformatf("input %0d disabled with %0d characters of credit outstanding", p, credit[p]));
     port_enable_write(port_enable_value() & ~(32'(1) << p));
   endtask
 
-  // Enable the input for exactly one character, then disable it again, so that the switch ends that packet with
-  // an EEP. If the codec has run out of credit, the outputs are released and the input is enabled first, because
-  // a disabled input releases no token and nothing else frees the buffer.
-  // After a cut the input may hold rx_ready low until its buffer has room for another cut EEP. The outputs then run
-  // only until the character is accepted, and are held again to keep the buffer at that limit.
-  task automatic step_cut(int p, int id);
+  // Enable the input for exactly one character from its far end, then disable it again. A header in that window is
+  // ended with an EEP, and the characters behind it are a tail that the input must discard. If the codec has run
+  // out of credit, the outputs are released and the input is enabled first, because a disabled input releases no
+  // token and nothing else frees the buffer.
+  task automatic step_cut(int p);
     longint start;
-    bit stall_saved [PORTS];
+    int taken;
+    taken = rx_total[p];
+    far_allow[p] = 1;
+    cut_windows[p]++;
     start = cycle;
-    while (fifo_packet[p].size() == 0 && packet_accepted[id] == 0 && !failed) begin
+    while (fifo_packet[p].size() == 0 && rx_total[p] == taken && !failed) begin
       tick(1);
       if (cycle - start == 400) begin
         note($sformatf("cut: input %0d has no credit left, outputs released and input enabled", p));
@@ -1741,34 +1809,139 @@ module swr_tb;
     if (!enable_state[p])
       port_enable_write(port_enable_value() | (32'(1) << p));
     start = cycle;
-    while (packet_accepted[id] == 0 && !failed) begin
+    while (rx_total[p] == taken && !failed) begin
       tick(1);
-      if (cycle - start == 200 && cut_wait[p]) begin
-        cut_holds[p]++;
-        note($sformatf("cut: input %0d holds off its codec with %0d characters of credit, outputs released", p,
-                       credit[p]));
-        stall_saved = tx_stall;
-        for (int o = 0; o < PORTS; o++)
-          tx_stall[o] = 0;
-        while (packet_accepted[id] == 0 && !failed) begin
-          tick(1);
-          if (cycle - start > IDLE_STALL_LIMIT)
-            fail($sformatf("cut: input %0d did not accept a character after its outputs were released", p));
-        end
-        tx_stall = stall_saved;
-      end else if (cycle - start > 200) begin
+      if (cycle - start > 200)
         fail($sformatf("cut: input %0d did not accept a character within 200 cycles of its enable", p));
-      end
     end
     port_enable_write(port_enable_value() & ~(32'(1) << p));
-    cut_wait[p] = 1;
     tick(8);
   endtask
 
   task automatic step_cut_end(int p);
-    note($sformatf("input %0d enabled again with %0d characters of credit outstanding, held off after %0d of its cuts",
-                   p, credit[p], cut_holds[p]));
+    note($sformatf("input %0d enabled again with %0d characters of credit outstanding, %0d cuts in %0d windows", p,
+                   credit[p], cuts[p], cut_windows[p]));
+    far_gate[p] = 0;
+    ready_context[p] = "";
     port_enable_write(port_enable_value() | (32'(1) << p));
+  endtask
+
+  // Longest wait for the next rate slot of a link
+  function automatic int char_gap();
+    return int'($ceil(CHAR_NS / period_ns - 1e-9));
+  endfunction
+
+  // Cut packet id after its first count characters. Its far end pauses there until the input is disabled and then
+  // goes on, so that the tail waits in the codec until the input is enabled again after down cycles.
+  task automatic step_cut_at(int p, int id, int count, int down);
+    longint start;
+    longint limit;
+    int tail;
+    far_hold_packet[p] = id;
+    far_hold_index[p] = count;
+    start = cycle;
+    while (packet_accepted[id] < count && !failed) begin
+      tick(1);
+      if (cycle - start > IDLE_STALL_LIMIT)
+        fail($sformatf("T3: input %0d did not receive %0d characters of sequence %0d", p, count,
+                       packet_sequence[id]));
+    end
+    tick(10);
+    port_enable_write(port_enable_value() & ~(32'(1) << p));
+    far_hold_packet[p] = -1;
+    tick(down);
+    tail = packet_length[id] - packet_accepted[id];
+    note($sformatf("T3: input %0d disabled after %0d characters of sequence %0d, %0d characters wait in its codec",
+                   p, packet_accepted[id], packet_sequence[id], fifo_packet[p].size()));
+    ready_context[p] = " (T3: enabled again after a cut)";
+    port_enable_write(port_enable_value() | (32'(1) << p));
+    if (!packet_cut[id])
+      fail($sformatf("bench: sequence %0d of input %0d was not cut", packet_sequence[id], p));
+
+    // The tail comes at the link rate once the input is ready again
+    start = cycle;
+    limit = LINK_MARGIN + READY_GAP + char_gap() * tail;
+    while (packet_accepted[id] < packet_length[id] && !failed) begin
+      tick(1);
+      if (cycle - start > limit)
+        fail($sformatf("T3: input %0d accepted %0d of the %0d tail characters of sequence %0d in %0d cycles %s", p,
+                       tail - (packet_length[id] - packet_accepted[id]), tail, packet_sequence[id], limit,
+                       "after its enable"));
+    end
+    note($sformatf("T3: input %0d accepted the tail %0d cycles after its enable, within %0d", p, cycle - start,
+                   limit));
+    ready_context[p] = "";
+  endtask
+
+  // The packet arriving at input p holds an output whose codec has stopped, and fills the buffer while its far end
+  // keeps keep characters of credit unused and pauses tail characters before the end. A disable then cuts it with
+  // that credit outstanding. After the enable the input must take the rest of the cut packet and the next packet
+  // at the link rate, and the next packet must leave through its idle output, while the held output stays stopped.
+  task automatic step_cut_held(int p, int id, int next_id, int keep, int tail);
+    longint start;
+    longint tail_limit;
+    longint next_limit;
+    int held;
+    int idle_output;
+    int next_entry;
+    int rest;
+    held = expect_output[expect_of[p][packet_sequence[id]][0]];
+    next_entry = expect_of[p][packet_sequence[next_id]][0];
+    idle_output = expect_output[next_entry];
+    far_keep[p] = keep;
+    far_hold_packet[p] = id;
+    far_hold_index[p] = packet_length[id] - tail;
+
+    // Wait until the far end pauses and no token has come for a while
+    start = cycle;
+    while (!(packet_accepted[id] > 0 && fifo_packet[p].size() == 0 && !far_may_send(p)
+             && cycle - token_cycle[p] > 300 && cycle - start > 300) && !failed) begin
+      tick(1);
+      if (cycle - start > IDLE_STALL_LIMIT)
+        fail($sformatf("T2: input %0d did not settle with output %0d stopped", p, held));
+    end
+    rest = packet_length[id] - packet_accepted[id];
+    note($sformatf("T2: input %0d holds output %0d with %0d of %0d characters received, %0d of credit outstanding",
+                   p, held, packet_accepted[id], packet_length[id], credit[p]));
+    if (rest + packet_length[next_id] > credit[p])
+      fail($sformatf("bench: T2 leaves %0d characters of the cut packet and %0d of the next, over the %0d of credit",
+                     rest, packet_length[next_id], credit[p]));
+
+    // Cut, then enable with the far end free
+    port_enable_write(port_enable_value() & ~(32'(1) << p));
+    tick(20);
+    far_keep[p] = 0;
+    far_hold_packet[p] = -1;
+    ready_context[p] = $sformatf(" (T2: enabled again after a cut, output %0d stopped)", held);
+    port_enable_write(port_enable_value() | (32'(1) << p));
+    if (!packet_cut[id])
+      fail($sformatf("bench: sequence %0d of input %0d was not cut", packet_sequence[id], p));
+    start = cycle;
+    tail_limit = LINK_MARGIN + READY_GAP + char_gap() * rest;
+    next_limit = tail_limit + char_gap() * (packet_length[next_id] + 2) + 15;
+
+    // Rest of the cut packet
+    while (packet_accepted[id] < packet_length[id] && !failed) begin
+      tick(1);
+      if (cycle - start > tail_limit)
+        fail($sformatf("T2: input %0d accepted %0d of the %0d tail characters in %0d cycles after its enable, %s %0d",
+                       p, rest - (packet_length[id] - packet_accepted[id]), rest, tail_limit,
+                       "with output stopped", held));
+    end
+    note($sformatf("T2: input %0d accepted the %0d tail characters %0d cycles after its enable, within %0d", p, rest,
+                   cycle - start, tail_limit));
+
+    // Next packet to the idle output
+    while (expect_state[next_entry] == PENDING && !failed) begin
+      tick(1);
+      if (cycle - start > next_limit)
+        fail($sformatf("T2: packet of input %0d sequence %0d not delivered at idle output %0d within %0d cycles %s %0d",
+                       p, packet_sequence[next_id], idle_output, next_limit, "of the enable, with stopped output",
+                       held));
+    end
+    note($sformatf("T2: packet for idle output %0d delivered %0d cycles after the enable, within %0d", idle_output,
+                   cycle - start, next_limit));
+    ready_context[p] = "";
   endtask
 
   function automatic logic [31:0] port_enable_value();
@@ -2179,6 +2352,8 @@ module swr_tb;
       packet_header_cycle[i] = 0;
       packet_queued[i] = 0;
       packet_abandoned[i] = 0;
+      packet_cut[i] = 0;
+      packet_cut_at[i] = 0;
     end
     for (int i = 0; i < MAX_ENTRIES; i++) begin
       expect_state[i] = PENDING;
@@ -2222,8 +2397,15 @@ module swr_tb;
       enable_state[p] = 1;
       enable_unknown[p] = 0;
       enable_change[p] = 0;
-      cut_wait[p] = 0;
-      cut_holds[p] = 0;
+      far_gate[p] = 0;
+      far_allow[p] = 0;
+      far_keep[p] = 0;
+      far_hold_packet[p] = -1;
+      far_hold_index[p] = 0;
+      cuts[p] = 0;
+      cut_windows[p] = 0;
+      token_cycle[p] = 0;
+      ready_context[p] = "";
       sampled_tx_data[p] = 9'h000;
       sampled_credit_counts[p] = 0;
       ready_low[p] = 0;
