@@ -119,13 +119,13 @@ the model check (doc/model_check.rst), in which the rule is removed and the coun
        characters) and the port is enabled again. The wait needs R(65) = 28 segments, so the link takes nothing,
        even characters for an idle output, for as long as output 2 is stopped.
      - medium
-     - Fixed in RTL (commit 017073f). After a cut by a disable, the receive port discards what the link delivers
+     - Fixed in RTL (commit df5c6f3). After a cut by a disable, the receive port discards what the link delivers
        up to and including the far end's next EOP or EEP. That end marker is credited and stores nothing, so it pays
        for the cut's EEP, and the wait of T1 is removed.
-     - none yet
+     - `cut`, which fails on the RTL with the wait
    * - T3
      - After a cut by a disable, the rest of the far end's packet is taken as a new packet, and its first data
        character is read as an address (0x03 sends the tail to output 2). This was so before T1's fix.
      - medium
-     - Fixed in RTL (commit 017073f) by the discard of T2. The tail never reaches the decoder.
-     - none yet
+     - Fixed in RTL (commit df5c6f3) by the discard of T2. The tail never reaches the decoder.
+     - the last steps of `registers`, which fail on the RTL with the wait, and the cut sequence of `credit`

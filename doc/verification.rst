@@ -7,6 +7,11 @@ models pace received characters at 200 Mbit/s, which is 3 characters every 20 cy
 transmit sides take characters at the same rate, or are held off in some runs, and each model restarts its link
 whenever `rst_n` is asserted, as a codec whose link reset includes `rst_n` does.
 
+A disable leaves the codec's link running, so its far end goes on with the packet that the disable cut once the
+port is enabled again. The testbench records the cut when the disable is written, expects the packet at its output
+with an EEP after the characters accepted so far, and expects its tail at no output. A falling `link_running`
+abandons the packet instead, and the far end starts again with the next packet.
+
 Every packet carries its input port and a sequence number in its first two data characters. Each packet that
 leaves an output must match the next expected packet from one input, so loss, duplication, corruption and
 reordering between one input and one output are failures, while the order between inputs is free.
@@ -25,8 +30,8 @@ Checks in every cycle
 ---------------------
 
 - `rx_ready`, `rx_credit` and `tx_valid` are low during reset, table clearing, a stopped link and a disabled port.
-- `rx_ready` is high otherwise, apart from dips of at most 4 cycles while headers wait for the table. After a cut
-  by a disable it may stay low until it rises or until every packet received on that input has left.
+- `rx_ready` is high otherwise, apart from dips of at most 4 cycles while headers wait for the table. This holds
+  after a cut by a disable as well.
 - `tx_data` and `tx_valid` hold until taken, and `tx_data` holds the last transmitted character while `tx_valid`
   is low.
 - Every packet at `tx` starts with a data character and ends with EOP (9'h100) or EEP (9'h101). A lone EOP or EEP
@@ -58,11 +63,13 @@ Runs
        within 216 characters. Two buffered packets of each input leave at one character a cycle when their outputs
        take every character. A queued output is released at offsets that make the end of its packet meet the
        other slot's header launch. Last, input 0 fills its buffer behind held outputs and is disabled and enabled
-       again around each of 60 single headers, so that every header is ended by an EEP while the codec keeps its
-       credit. A header must be accepted within 200 cycles of the enable, unless the input holds `rx_ready` low
-       after its last cut. The outputs then run until the header is accepted and are held again, so that the
-       following cuts meet the same limit. When the codec has no credit left, the outputs are released and the
-       input is enabled so that it can release a token. Every packet must leave whole once the outputs run again.
+       again around each of 64 single characters, so that the codec keeps its credit. The far end sends four
+       packets of 15 logical addresses and an EOP. Each header is ended by an EEP and the rest of its packet must
+       be discarded. A receive port that took the addresses for headers would store each of them with an EEP, and
+       so empty the free list as the single headers of T1 did (see Results). A character must be
+       accepted within 200 cycles of each enable. When the codec has no credit left, the outputs are released
+       and the input is enabled so that it can release a token. Every packet must leave whole once the outputs
+       run again.
    * - `deadlock`
      - The crossed queues of R1, long packets ahead of and behind queued packets (S2), and one input against a
        stalled output, each within a bound. Complete packets queued behind an arriving packet that may not request
@@ -93,13 +100,53 @@ Runs
        `LINK_STATUS`. Path and logical addresses for three pairs of disabled ports from every enabled input, with
        counters. Packets of a header and an end marker alone, which leave as a lone EOP or EEP when the header is
        deleted, and one input granted two outputs in the same cycle with such a packet in its second request.
+       Last, for T3, a disable cuts a packet of input 0 after its header, and another after three characters,
+       while the far end pauses. The tails start with path address 3 and with a logical address of output 4.
+       After the enable the tail of n characters must be accepted within 8 + 7n cycles (4 for the enable to act,
+       4 of the ready rule, and a character every 7 cycles at the link rate). No character of it may leave any
+       output, the next packet must leave through the output of its own header, and the counters must count
+       each cut packet once.
+   * - `cut`
+     - T2. Output 2's codec stops while input 0's packet to it arrives, and the far end keeps 48 characters of
+       credit unused, so the buffer fills until the free-space rule stops the tokens. The packet is cut there and
+       the port is enabled again. With output 2 still stopped, `rx_ready` must follow the ordinary rules, the n
+       characters of the tail must be accepted within 8 + 7n cycles of the enable, and the next packet of m
+       characters, for idle output 9, must be delivered within a further 7(m + 2) + 15 cycles (its characters at
+       the link rate, the latency limit of 15, and two transmit slots). The tail and the next packet must fit in
+       the kept credit, or the testbench stops with a message of its own.
 
 Results
 -------
 
-`signoff run signoff/swr_top.toml --only lock,design,bench` passes all eleven runs with the fix of the design
-fault below, with `link_mbps_min` 200.0 and `header_latency_max` 15. The partition is tested where it stands,
-through the top's testbench, with all four copies.
+The partition is tested where it stands, through the top's testbench, with all four copies. The table gives
+`signoff run signoff/NAME.toml --only lock,design,bench -j 4` at both levels with this testbench, on the RTL of
+the T1 fix below, which still holds `rx_ready` low after a cut and takes the tail for a new packet. Both levels
+give `link_mbps_min` 200.0 and `header_latency_max` 15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - `swr_port_group`
+     - `swr_top`
+   * - `workload`, `latency`, `random` (2), `deadlock`, `arbitration`, `link`, `core_reset`, `bus_reset`
+     - pass
+     - pass
+   * - `credit`, `registers`, `cut`
+     - fail
+     - fail
+
+The three failures are those of T1's wait and of T2 and T3, the same at both levels:
+
+.. code-block:: text
+
+   [33106] ERROR credit: input 0: rx_ready low for 5 cycles with the link running and the port enabled (cut sequence, after an enable)
+   [15668] ERROR registers: T3: output 2 transmitted the tail of the packet of input 0 sequence 18, which a disable cut after 1 characters: 0df 04c 009 0bb 042 04d ... EOP (7 characters)
+   [2205] ERROR cut: input 0: rx_ready low for 5 cycles with the link running and the port enabled (T2: enabled again after a cut, output 2 stopped)
+
+With the RTL before the T1 fix, `credit` fails when the outputs run again and a tail taken for a new packet
+reaches output 6. A monitor on the free count of input 0, added to a copy of that RTL, showed the count reach
+zero during the cut sequence, as it did with the single headers of the earlier sequence.
 
 Design fault
 ------------
@@ -119,10 +166,10 @@ corrupted:
 
 After a cut by a disable, the receive port now keeps `rx_ready` low, also once the port is enabled again, until
 the buffer's registered free-space test holds (`cut_wait` in `swr_rx_port`, set by the EEP injection and cleared
-by `space_ok` of `swr_input_buffer` or by a stopped link). The partition's ports are unchanged. The testbench
-accepts `rx_ready` low after a cut until it rises or until every packet of that input has left. When the input
-holds its codec off, the cut step runs the outputs until the header is accepted and then holds them again. With
-the fix the cut sequence reaches that limit three times and every packet leaves whole:
+by `space_ok` of `swr_input_buffer` or by a stopped link). The partition's ports are unchanged. The testbench of
+that fix accepted `rx_ready` low after a cut until it rose or until every packet of that input had left. When the
+input held its codec off, the cut step ran the outputs until the header was accepted and then held them again.
+With the fix the cut sequence reached that limit three times and every packet left whole:
 
 .. code-block:: text
 
@@ -177,8 +224,8 @@ it does not see the free space.
 A review of the fix, made by working cases through the changed rules and reading the RTL, with no simulation,
 found two open cases (doc/design_review.rst, T2 and T3). The wait can keep a re-enabled link from taking any
 character while an output that its buffer's packets wait for is stopped, and the rest of a packet that a disable
-cut is taken as a new packet. No test covers either yet. The same changes to the RTL and the testbench's receive
-check were made together, so the testbench's `must_be_ready` rule after a cut was not written apart from the RTL.
+cut is taken as a new packet. The `cut` run and the last steps of `registers` cover them. The testbench now lets
+the far end finish every packet that a disable cuts, and it no longer allows `rx_ready` low after a cut.
 
 Coverage
 --------
