@@ -398,7 +398,7 @@ such a cut until the free-space test holds again. It changes `swr_rx_port`, `swr
 inside the partition, whose ports stay as they were. The RTL was frozen again at that commit. The layouts and sign-off
 runs named in the README before it were made from the RTL of 913a5b5 and must be made again.
 
-A review of that fix found cases T2 and T3 (Design review). Commit 017073f removes the wait and discards the rest of
+A review of that fix found cases T2 and T3 (Design review). Commit df5c6f3 removes the wait and discards the rest of
 a packet cut by a disable instead (Flow control, Cut by a disable). It changes `swr_rx_port` and takes the wait's
 signal back out of `swr_input_buffer` and `swr_port_group`, and the partition's ports stay as they were. The
 testbench's cut sequence does not yet send the rest of a cut packet, so its `credit` run fails on this RTL.
