@@ -401,4 +401,5 @@ runs named in the README before it were made from the RTL of 913a5b5 and must be
 A review of that fix found cases T2 and T3 (Design review). Commit df5c6f3 removes the wait and discards the rest of
 a packet cut by a disable instead (Flow control, Cut by a disable). It changes `swr_rx_port` and takes the wait's
 signal back out of `swr_input_buffer` and `swr_port_group`, and the partition's ports stay as they were. The
-testbench's cut sequence does not yet send the rest of a cut packet, so its `credit` run fails on this RTL.
+testbench now lets the far end finish a cut packet, and its `cut` run and the last steps of `registers` test T2 and
+T3 (Verification, Design fault). The RTL is frozen again at df5c6f3. Both levels are being built again from it.

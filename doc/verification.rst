@@ -164,68 +164,54 @@ corrupted:
    [35227] credit: input 0 enabled again with 53 characters of credit outstanding
    [35321] ERROR credit: output 2: unexpected packet (lost, duplicated, corrupted or reordered): 042 000 066 0ff 0f8 098 ... EEP (12 characters)
 
-After a cut by a disable, the receive port now keeps `rx_ready` low, also once the port is enabled again, until
-the buffer's registered free-space test holds (`cut_wait` in `swr_rx_port`, set by the EEP injection and cleared
-by `space_ok` of `swr_input_buffer` or by a stopped link). The partition's ports are unchanged. The testbench of
-that fix accepted `rx_ready` low after a cut until it rose or until every packet of that input had left. When the
-input held its codec off, the cut step ran the outputs until the header was accepted and then held them again.
-With the fix the cut sequence reached that limit three times and every packet left whole:
+The first fix (commit 3d8d8c3) kept `rx_ready` low after a cut until the buffer's free-space test held again. A
+review of that fix, made by working cases through the changed rules and reading the RTL, with no simulation, found
+two more cases (doc/design_review.rst, T2 and T3). The wait could keep a re-enabled link from taking any character
+while an output that its buffer's packets waited for was stopped. The rest of a packet that a disable cut was taken
+as a new packet, whose first data character was read as an address. The testbench of the first fix did not see T3,
+because its far end forgot a cut packet, which a real far end does not, since its link keeps running.
+
+The receive port now discards what the link delivers after a cut by a disable, up to and including the far end's
+next EOP or EEP (`cut_discard` in `swr_rx_port`, commit df5c6f3), and the wait is removed. The discarded end marker
+is credited and stores nothing, so it pays for the EEP of the cut, and another cut needs a new header first. The
+argument is in the specification (Flow control, Cut by a disable). The testbench now lets the far end finish every
+packet that a disable cuts, expects its tail at no output, and no longer allows `rx_ready` low after a cut. Its new
+cases were written from the specification, not from the RTL. They fail on the RTL with the wait:
 
 .. code-block:: text
 
-   [33244] credit: cut: input 0 holds off its codec with 41 characters of credit, outputs released
-   [33932] credit: cut: input 0 holds off its codec with 32 characters of credit, outputs released
-   [34633] credit: cut: input 0 holds off its codec with 23 characters of credit, outputs released
-   [36211] credit: cut: input 0 has no credit left, outputs released and input enabled
-   [36714] credit: input 0 enabled again with 53 characters of credit outstanding, held off after 3 of its cuts
+   [33106] ERROR credit: input 0: rx_ready low for 5 cycles with the link running and the port enabled (cut sequence, after an enable)
+   [15668] ERROR registers: T3: output 2 transmitted the tail of the packet of input 0 sequence 18, which a disable cut after 1 characters: 0df 04c 009 0bb 042 04d ... EOP (7 characters)
+   [2205] ERROR cut: input 0: rx_ready low for 5 cycles with the link running and the port enabled (T2: enabled again after a cut, output 2 stopped)
 
-The new testbench, built with the RTL before the fix, still fails `credit` with the same corrupted packet at cycle
-35321. The figures below come from `signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants -j 3` at
-each level, on the commit that added the cut sequence and on the fix.
+The cut sequence of `credit` now has 64 windows of one character over four far-end packets of 15 addresses and an
+EOP. Run against the RTL from before the first fix, with a monitor on the free count added to a local copy, it took
+the free count of input 0 to zero. That run fails first on a tail packet at output 6, not on a corrupted buffered
+packet. The figures below come from `signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants -j 4`
+at each level on the RTL with the discard.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Figure
-     - Before
-     - After
-   * - `swr_top`
      - Bench items
-     - 14 of 15 (`credit` fails)
-     - 15 of 15
-   * - `swr_top`
      - Coverage, lines and branches
-     - not judged
+     - Mutants, all modules and control
+   * - `swr_top`
+     - 16 of 16
      - 97.6% (889 of 911), 96.3% (362 of 376)
-   * - `swr_top`
-     - Mutants, all modules and control
-     - not judged (25 of 30, 16 of 20 before the cut sequence)
-     - 26 of 30, 16 of 20
+     - 25 of 30 (83.3%, below the limit of 85%), 16 of 20
    * - `swr_port_group`
-     - Bench items
-     - 13 of 14 (`credit` fails)
      - 14 of 14
-   * - `swr_port_group`
-     - Coverage, lines and branches
-     - not judged
      - 97.0% (610 of 629), 95.5% (256 of 268)
-   * - `swr_port_group`
-     - Mutants, all modules and control
-     - not judged
      - 28 of 30, 20 of 20
 
-The four-state reset simulation of the top's RTL (`make xcheck_top`) passes before and after, with no unknown
-value in 2450 samples of eight outputs. The model checks still leave out a disabled port (Model checking of the
-flow control, section Message model), so the wait is covered by the argument in the specification and by the
-testbench only. The testbench does not check that `rx_ready` rises as soon as the free-space test holds, because
-it does not see the free space.
-
-A review of the fix, made by working cases through the changed rules and reading the RTL, with no simulation,
-found two open cases (doc/design_review.rst, T2 and T3). The wait can keep a re-enabled link from taking any
-character while an output that its buffer's packets wait for is stopped, and the rest of a packet that a disable
-cut is taken as a new packet. The `cut` run and the last steps of `registers` cover them. The testbench now lets
-the far end finish every packet that a disable cuts, and it no longer allows `rx_ready` low after a cut.
+The top's mutant figure fell from 26 of 30 on the RTL with the wait to 25 of 30. The survivors are the same
+changes, except mutant 23 (`step_queue` of an input buffer never reset), which that run had set aside and this
+one counts as a survivor. The top's mutant check therefore fails. The four-state reset simulation and the model
+checks were not run on this RTL. The model checks leave out a disabled port (Model checking of the flow control,
+section Message model), so the discard is covered by the argument in the specification and by the testbench
+only.
 
 Coverage
 --------
@@ -264,7 +250,8 @@ The items that the runs leave out are thought to be unreachable from the ports w
    * - `swr_input_buffer`: the free list giving out its last segment, and a segment returned to an empty list
      - The release rule reserves a segment for each of up to 16 queues on its first character. Every packet brings
        at least two characters, so the credited characters open fewer segments than are reserved, and at least two
-       stay free. After a cut by a disable the input accepts no character until that reserve holds again.
+       stay free. The discard after a cut by a disable keeps at most one stored character without credit, and only
+       until the discarded end marker.
    * - `swr_input_buffer`: the default item of the slot state
      - The state has seven values in three bits, and the eighth is never entered.
    * - `swr_output_port`: the second slot of the elastic buffer
@@ -371,9 +358,8 @@ eleven runs take 77 s in all. The survivors are these:
        output waited showed the request held throughout and granted after the enable.
    * - Control: the clock gate of the link of segment 62, and the free-list push at a free count of zero
      - Free segments are handed out lowest first and the credit rule keeps segments free, so the last segments
-       never get a successor and the free list is never empty. Only the design fault emptied it. With the fix the
-       cut sequence of `credit` stops at the reserve instead, and the runs do not reach a free count of zero (see
-       Coverage).
+       never get a successor and the free list is never empty. Only the design fault emptied it. With the discard
+       the runs do not reach a free count of zero (see Coverage).
 
 Two of these point at logic that serves no function at the chosen sizes: the spare register of each input buffer
 and the second slot of each elastic buffer. The argument for the spare register rests on two planes, and with a third plane, which the
