@@ -51,3 +51,6 @@ swr_top_route_12,swr_top,detailed route,,,,0,40197,,"pass 0 (run 11: 42,920); 23
 swr_top_route_13,swr_top,global route,0.201,0,0.093,0,,,"grt_partitions.tcl: TopMetal1 reduced 57.97% over the partitions; 3 nets keep a TopMetal1 guide over a partition (run 11: 15)"
 swr_top_route_13,swr_top,detailed route,,,,0,41248,,"pass 0 only; TopMetal1 shorts 357 (run 11: 1,653); taken in ed862f3"
 swr_top_route_11,swr_top,signoff,-2.535,-492.8,0.026,0,106,472140,"SIGNOFF FAIL, 22 passed; recovery -0.330 ns; DRC 106 markers over 6 rules, LVS 42 shorts, 231 antenna nets, 207 slew and 96 capacitance pins; mutants 25 of 30 on the RTL of 913a5b5; partition sign-off in the same command SIGNOFF OPEN, 28 passed"
+swr_top_route_14,swr_top,clock tree,-0.187,-0.561,0.050,,,,"set_rc.tcl: estimates' wire capacitance x1.25 (x1.12 slow, x0.88 fast), slew and capacitance margins 10%, rebuffer chains kept after the tree (first try took them out: -3.655 ns, stopped)"
+swr_top_route_14,swr_top,global route,0.041,0,0.070,0,,,"after grt_repair.tcl on the raised estimates; 43,581 cells (run 11: 40,877)"
+swr_top_route_14,swr_top,detailed route,,,,0,11665,,"passes 0 to 3: 50,992, 30,013, 28,948, 11,665 (run 11: 42,920 to 5,415); running"

@@ -67,5 +67,13 @@ export POST_RESIZE_TCL = $(TOP_FLOW)/repair_timing.tcl
 export TNS_END_PERCENT = 100
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/pre_detail_place.tcl
 
+# Estimates: wire capacitance raised to what the sign-off extraction of the routed top gave
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/set_rc.tcl
+
+# Repair to 90% of the slew and capacitance limits. Extracted wire capacitance spreads to 1.4 times the estimate on a
+# tenth of the nets, and run swr_top_route_11 ended with 207 pins over the slew limit and 96 over the capacitance limit.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+
 # Clock tree to GDS
 include $(TOP_FLOW)/backend.mk

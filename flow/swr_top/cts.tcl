@@ -52,14 +52,11 @@ source $::env(TOP_FLOW)/split_crossings.tcl
 split_crossings
 estimate_parasitics -placement
 
-# Repair setup on every failing endpoint at both corners
+# Repair setup on every failing endpoint at both corners. The rebuffers that the repair strings along the long nets
+# stay: with the wire capacitance of set_rc.tcl they are the nets' repeaters, and taking out 653 of them took the
+# slack from -0.012 to -3.655 ns, of which sizing recovered only 1.3 ns (run swr_top_route_14).
 set ::env(TNS_END_PERCENT) 100
 repair_timing_helper -setup
-
-# Take out the rebuffer chains that the repair strings on some paths, then repair again without new buffers
-source $::env(TOP_FLOW)/rebuffer_chains.tcl
-estimate_parasitics -placement
-repair_timing_helper -setup -sequence "unbuffer,sizeup,swap,clone,split"
 
 # Repair hold at both corners
 repair_timing_helper -hold
