@@ -1041,6 +1041,23 @@ def case_core_reset():
             case.packet(port, 50, rng.randrange(5, 30))
         case.idle()
         case.counters()
+
+    # Reset with half the ports disabled, then every port in both directions
+    enable = 0x6A95
+    case.write(ADDRESS_PORT_ENABLE, 0xFFFF0000 | enable)
+    case.read(ADDRESS_PORT_ENABLE)
+    enabled = [port for port in range(PORTS) if (enable >> port) & 1]
+    mixed_traffic(case, enabled, [port + 1 for port in enabled] + [50, 51], 8, (10, 40))
+    case.stop("core_reset", 400, 12)
+    case.core_reset()
+    case.stop("check_tokens")
+    case.stop("wait_ready")
+    case.read(ADDRESS_PORT_ENABLE)
+    for port in range(PORTS):
+        case.packet(port, (port + 1) % PORTS + 1, rng.randrange(5, 30))
+    mixed_traffic(case, range(PORTS), list(range(1, 17)), 2)
+    case.idle()
+    case.counters()
     case.end()
     return case
 
