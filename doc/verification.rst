@@ -88,7 +88,9 @@ Runs
    * - `core_reset`
      - `rst_n` alone mid-traffic (R5): quiet outputs, ERROR during reset, an access in the first cycle after, and
        every table entry cleared in all partitions (S6). The accesses during the reset are made with `test_mode`
-       raised, whose bypass of the reset synchronisers must still hold the core in reset.
+       raised, whose bypass of the reset synchronisers must still hold the core in reset. Last, a reset comes
+       while `PORT_ENABLE` is 0x6A95, which disables two ports of each group. After it `PORT_ENABLE` must read
+       0x0000FFFF, every port must release its seven tokens, and every input must send to every output.
    * - `bus_reset`
      - `hresetn` during table reads and writes, then a read or write in the first cycle after (R6, S5). The entry
        must read old or new in all partitions, never a mixture. `rst_n` during a write's data phase, and in the last
@@ -118,8 +120,10 @@ Runs
 Results
 -------
 
-The partition is tested where it stands, through the top's testbench, with all four copies. The table gives
-`signoff run signoff/NAME.toml --only lock,design,bench -j 4` at both levels with this testbench, on the RTL of
+The partition is tested where it stands, through the top's testbench, with all four copies. On the RTL of the
+discard after a cut, `signoff run signoff/NAME.toml --only lock,design,bench -j 3` passes every run at both
+levels: 15 of 15 bench items for `swr_port_group` (runs of 52 s) and 16 of 16 for `swr_top` (68 s). The table
+below gives `signoff run signoff/NAME.toml --only lock,design,bench -j 4` at both levels, on the RTL of
 the T1 fix below, which still holds `rx_ready` low after a cut and takes the tail for a new packet. Both levels
 give `link_mbps_min` 200.0 and `header_latency_max` 15.
 
@@ -284,7 +288,7 @@ Mutants
 -------
 
 The mutant check of `signoff` runs at both levels. At the partition (`signoff run signoff/swr_port_group.toml
---only mutants`, 18 minutes on 3 cores) it catches 28 of 30 mutants over all modules (26 required) and 20 of
+--only mutants`, 13 minutes on 3 cores) it catches 28 of 30 mutants over all modules (26 required) and 20 of
 20 in control logic (14 required). Directed tests were added for each survivor that a port can show:
 
 .. list-table::
@@ -323,16 +327,17 @@ The release offsets of the end-marker test are tuned to the pipeline and the 7.5
 either needs new offsets, which the testbench does not detect by itself. The bench now takes about 77 s on a loaded
 machine, over the 40 s that sign-off recommends, which slows its gate-level and mutant checks.
 
-At the top (`make bench_top`, which runs `--only lock,design,bench,coverage,mutants` on `swr_top`, 36 minutes on
-3 cores for the mutants) the check catches 26 of 30 mutants over all modules (26 required) and 16 of 20 in control
-logic (14 required), and proves two more control mutants equivalent. Two mutants that change only a RAM's idle pins
-were set aside by rule and redrawn. Before the fix of the design fault the check judged no mutant, because `credit`
-failed without one. The last complete run before the cut sequence caught 25 of 30 and 16 of 20. The mutants are
-drawn from the RTL, so the draw changes with every RTL change. Directed tests were added for each earlier survivor
-that a port can show: the round robin after a plane-1 grant on every input and output, complete packets behind an
-arriving packet that may not request, output links stopping mid-packet, and lone end markers held behind a stopped
-output. No test is known that can reach the survivors left, and none of them was proved equivalent. The top's
-eleven runs take 77 s in all. The survivors are these:
+At the top (`make bench_top`, which runs `--only lock,design,bench,coverage,mutants` on `swr_top`, 33 minutes on
+3 cores for the mutants on a loaded machine) the check catches 25 of 30 mutants over all modules (26 required)
+and 16 of 20 in control logic (14 required), and proves two more control mutants equivalent. The draw changed with
+the discard after a cut, so the check now fails by one mutant. The mutants are drawn from the RTL, so the draw
+changes with every RTL change. Directed tests were added for each earlier survivor that a port can show: the
+round robin after a plane-1 grant on every input and output, complete packets behind an arriving packet that may
+not request, output links stopping mid-packet, and lone end markers held behind a stopped output. For this draw
+the last round of `core_reset` was added, a reset while ports are disabled. It does not catch the mutant of
+`port_enable` that it was written for. None of the five survivors of the draw over all modules can be shown at a
+port with `PLANES` = 2, and the proof did not settle any of them in its time limit on the top. The top's twelve
+runs take 70 s in all.
 
 .. list-table::
    :header-rows: 1
@@ -340,22 +345,27 @@ eleven runs take 77 s in all. The survivors are these:
 
    * - Mutant
      - Status
-   * - `port_enable` of a partition without reset
-     - `port_enable` is read only together with the link state register `running`, which is reset and is loaded at
-       the same edge, so the fault is thought to be unobservable.
+   * - `port_enable` of partition 0 without reset
+     - `port_enable` acts only through `link_up`, together with the link state register `running`, which is reset
+       and is loaded at the same edge. Every cycle in which `running` is 1 therefore sees a value loaded after the
+       reset. The last round of `core_reset` passes with this mutant applied to a copy of the RTL.
    * - Lock release on an end marker without valid, output 7
-     - The plane output data is zero whenever its valid bit is low, so the fault is thought to be unobservable.
+     - The plane masks each input's character with its valid bit and registers data and valid from the same lock,
+       so bit 8 of the plane output is never set while its valid bit is low.
+   * - `step_queue` of an input buffer without reset
+     - `step_queue` is used only while `step_pending` is set, which is reset and is loaded at the same edge. Its
+       reset value never reaches a port, and no order at the ports depends on it, so no test is written for it.
    * - The spare register of an input buffer never loaded, and control: `take_spare` stuck at 0
-     - As at the partition, the spare register is never loaded with two planes.
+     - As at the partition, the spare register is never loaded with two planes. A monitor in a copy of the RTL
+       counted no load in any of the twelve runs.
    * - Second slot of the elastic buffer, output 10
-     - An arbiter makes no decision while its output is stopped, so the FIFO holds at most 15 characters, takes
-       every arriving character, and the second slot is never loaded (Model checking of the flow control, section
-       Decisions).
+     - A request slot never reads in two consecutive cycles, so one path brings at most one character every other
+       cycle after its header, and an arbiter makes no decision while its output is stopped. The FIFO therefore
+       never fills and the second slot is never loaded. A monitor in a copy of the RTL saw at most 11 of the 16
+       FIFO words in use, and no load of the slot, over the twelve runs.
    * - Control: the clear of an age counter when its request drops
      - The grant clears the count a cycle before the request drops, and requests are never withdrawn, so no port
-       event is known to reach it. Disabling an input does not withdraw them either, because the request slots do
-       not read the port enable. A simulation that disabled input 0 for 300 cycles while its request for a locked
-       output waited showed the request held throughout and granted after the enable.
+       event is known to reach it.
    * - Control: the clock gate of the link of segment 62, and the free-list push at a free count of zero
      - Free segments are handed out lowest first and the credit rule keeps segments free, so the last segments
        never get a successor and the free list is never empty. Only the design fault emptied it. With the discard
