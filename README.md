@@ -14,11 +14,16 @@ the processor cluster at the top right. The routed partition is in `doc/images/s
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 3d8d8c3 (doc/plan.rst, RTL freeze), which fixed a fault
-that a new test found after the first freeze at 913a5b5: a port disabled and enabled again around single headers
-overran its input's free list (doc/design_review.rst, T1). Every layout and sign-off run below was made from the RTL
-of 913a5b5, before that fix, and both levels must be built again from 3d8d8c3. The fix's own checks ran on RTL at
-both levels (doc/verification.rst, Design fault). The figures come from the runs named in the table.
+The design is **not signed off**. The RTL is frozen at commit df5c6f3 (doc/plan.rst, RTL freeze). Two faults were
+fixed after the first freeze at 913a5b5. A port disabled and enabled again around single headers overran its
+input's free list (doc/design_review.rst, T1), and after a cut by a disable the rest of the far end's packet was
+taken as a new packet (T3). Since df5c6f3 the receive port discards the rest of a packet that a disable cuts, up to
+the far end's next end marker (T2, T3). On that RTL the bench passes at both levels, coverage stays at 97.6% and
+96.3% (top) and 97.0% and 95.5% (partition), and the partition's mutant check passes (28 of 30), but the top's
+catches 25 of 30, one short of its limit, on five survivors argued equivalent or unreachable (doc/verification.rst,
+Design fault and Mutants). Every layout and sign-off figure below was made from the RTL of 913a5b5, and both
+levels must be built again from df5c6f3. The partition's build from df5c6f3 (run `swr_port_group_eco_7`) had not
+finished when the figures here were written. The figures come from the runs named in the table.
 
 - Partition `swr_port_group`: clock tree, three rounds of timing repair with extracted parasitics, routing, fill,
   GDS and a whole `signoff run` in both modes at every corner, whose verdict is SIGNOFF OPEN with 28 checks passed,
@@ -70,19 +75,20 @@ both levels (doc/verification.rst, Design fault). The figures come from the runs
 | Static IR drop | 1.5% a level, 3% in all | partition 0.165% VDD, 0.362% VSS; top 0.648% VDD, 1.117% VSS; total 0.813% and 1.479% | `make checks_ir` on the sign-off parasitics |
 | DRC and LVS | clean | partition clean (sign-off); top: 42 shorts in LVS, DRC 106 markers over 6 rules | `swr_port_group_eco_6`, `swr_top_route_11` |
 | Cells | about 74,000 (15,000 a partition, 14,000 top) | 29,563 a partition and 33,439 top at synthesis | sign-off `synth_cells` |
-| Mutants caught (sign-off) | 85% of all, 70% of control | partition 28 of 30, 20 of 20; top 26 of 30, 16 of 20 | `signoff run --only lock,design,bench,coverage,mutants` at each level, 3d8d8c3 |
-| Coverage (sign-off) | 90% of lines and branches | top 97.6% / 96.3%, partition 97.0% / 95.5% | the same runs, 3d8d8c3 |
+| Mutants caught (sign-off) | 85% of all, 70% of control | partition 28 of 30, 20 of 20; top 25 of 30 (below the limit), 16 of 20 | `signoff run --only lock,design,bench,coverage,mutants` at each level, 43048e9 (RTL of df5c6f3) |
+| Coverage (sign-off) | 90% of lines and branches | top 97.6% / 96.3%, partition 97.0% / 95.5% | the same runs, 43048e9 |
 | Scan chains flushed with 0011 | every chain | 2 of 2 partition chains, 11 of 11 top chains (final netlists) | `make sims` |
 | CI (`.ci/run` from a clean clone, empty HOME) | about 20 minutes | 18.5 min (1,107 s), exit 0, beside the partition's `signoff run` | e993980 |
 
 Open items are listed in `signoff/pending`, the open points of doc/floorplan.rst, doc/verification.rst,
 doc/design_review.rst and the run records. In order: both levels must be built and signed off again on the RTL of
-3d8d8c3. The top's setup misses by 2.5 ns on wire capacitance that the estimates before routing understate, and
-no repair runs on the routed top yet. The top's detailed router leaves 1,097 violations after its ten passes,
-most of them TopMetal1 shorts that commit ed862f3 addresses, and the antenna rounds after it are skipped. The
-design review of the fix left two medium cases open (T2, a re-enabled link held while an output is stopped, and
-T3, the tail of a cut packet taken as a new packet). The partition has four electrical pins open. A whole `make
--k signoff` takes more than a working day.
+df5c6f3. The top's setup missed by 2.5 ns on wire capacitance that the estimates before routing understated.
+Commit 2e76f19 raises the estimates' wire capacitance to what the extraction gave, which reads +0.041 ns at global
+route where the old estimates read +0.227 ns (run `swr_top_route_14`, whose detailed route and sign-off have not
+finished), and no repair runs on the routed top yet. The top's detailed router leaves 1,097 violations after its
+ten passes in run 11, most of them TopMetal1 shorts that commit ed862f3 addresses, and the antenna rounds after it
+are skipped. The top's mutant check is one mutant short. The partition has four electrical pins open. A whole
+`make -k signoff` takes more than a working day.
 
 ## Tools
 
