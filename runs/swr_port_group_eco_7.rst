@@ -39,8 +39,9 @@ parasitics of the routing before the round, "after" the slack on the round's own
    * - eco3 (extracted, after; 27 cells new, resized or moved)
      - -0.223, +0.102
      - +0.054, +0.054
-     - running
-     - 
+     - 11,659 to 0
+     - 1 h 03 min
 
-The run was in the last round's detailed route when this record was written. Its GDS, views and sign-off follow
-in the same command and are not recorded here yet.
+The last round's detailed route ended with no violation, and fill, GDS and the first view (slow) followed. The run
+was writing the partition's views when this record was written, and its sign-off, which follows in the same
+command, is not recorded here yet.

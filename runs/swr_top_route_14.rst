@@ -105,9 +105,8 @@ Detailed route
 
 .. code-block:: text
 
-   pass       0       1       2       3
-   violations 50,992  30,013  28,948  11,665
-   minutes    32      32      29      37
+   pass       0       1       2       3       4      5      6      7
+   violations 50,992  30,013  28,948  11,665  8,407  6,856  6,012  5,529
 
-The first four passes leave more violations than run 11's (42,920, 22,784, 22,468, 5,415), on the 2,700 more
-cells. The run was still in the router when this record was written, so its sign-off figures are not known yet.
+Every pass leaves more violations than run 11's (42,920, 22,784, 22,468, 5,415, 3,188, 2,430, 1,864, 1,660), on
+the 2,700 more cells, and the count falls more slowly from the fourth pass on. The run was still in the router when this record was written, so its sign-off figures are not known yet.
