@@ -57,4 +57,5 @@ swr_top_route_14,swr_top,detailed route,,,,0,11665,,"passes 0 to 7: 50,992, 30,0
 swr_port_group_eco_7,swr_port_group,detailed route,,,,0,0,,"RTL of df5c6f3, every stage again from synthesis; base route 11,781 to 0 violations in 1 h 06 min on 8 threads"
 swr_port_group_eco_7,swr_port_group,eco round 1,0.105,,0.051,0,0,,"extracted before the round -1.348 ns setup, -0.016 ns hold; router 1 h 31 min"
 swr_port_group_eco_7,swr_port_group,eco round 2,0.033,,0.051,0,0,,"extracted before the round -0.009 ns; router 1 h 02 min"
-swr_port_group_eco_7,swr_port_group,eco round 3,0.102,,0.054,,,,"extracted before the round -0.223 ns setup; 27 cells new, resized or moved; router 11,659 to 0 in 1 h 03 min; GDS written, views and sign-off running"
+swr_port_group_eco_7,swr_port_group,eco round 3,0.102,,0.054,,,,"extracted before the round -0.223 ns setup; 27 cells new, resized or moved; router 11,659 to 0 in 1 h 03 min"
+swr_port_group_eco_7,swr_port_group,signoff,0.163,0,0.044,0,0,662661,"layout checks pass, electrical open (5 capacitance pins, worst 316.3 fF); bench, coverage, gatesim and mutants (28 of 30) pass on the testbench of c4939e0 in a run of their own; the first run read the older testbench and failed credit"

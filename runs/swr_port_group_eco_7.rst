@@ -42,6 +42,55 @@ parasitics of the routing before the round, "after" the slack on the round's own
      - 11,659 to 0
      - 1 h 03 min
 
-The last round's detailed route ended with no violation, and fill, GDS and the first view (slow) followed. The run
-was writing the partition's views when this record was written, and its sign-off, which follows in the same
-command, is not recorded here yet.
+The last round's detailed route ended with no violation, and fill, GDS and the three views followed.
+
+Sign-off
+--------
+
+The `signoff run` of the same command read the testbench of that checkout, which still forgot the rest of a cut
+packet, so `credit` failed in `bench` and `gatesim`, and `coverage` and `mutants` did not run. Every check of the
+layout passed, except `electrical`, which is open on its pending row:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   OPEN  electrical   17 of 19 items passed
+         capacitance/func/slow_1p08V_125C: 5 pins over; worst output920/X 316.3 fF (at most 300)
+   PASS  routing, antenna, drc, lvs, ir, power, clocks, sdc, constrained, exceptions, equiv, rtl, record
+   SIGNOFF FAIL swr_port_group (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim; open: electrical
+
+The checkout was then moved to commit c4939e0, whose RTL, constraints and partition flow are the same and whose
+testbench finishes cut packets, and `--only lock,design,bench,coverage,mutants,gatesim --out
+build/signoff/group_tb` ran on the same layout:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     3 of 3 items passed (lines 97.0%, branches 95.5%)
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed (28 of 30, 20 of 20)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run eco 6 (RTL of 913a5b5)
+     - Run eco 7 (RTL of df5c6f3)
+   * - Setup at slow
+     - +0.059 ns
+     - +0.163 ns
+   * - Hold at fast
+     - +0.044 ns
+     - +0.044 ns
+   * - Electrical
+     - 3 pins over the slew limit, 1 over the capacitance limit
+     - 0 over the slew limit, 5 over the capacitance limit (worst 316.3 fF)
+   * - Router violations, DRC, LVS
+     - 0, clean, clean
+     - 0, clean, clean
+   * - Placed cells
+     - 
+     - 35,334
+
+The margins of commit bb75cfe cleared the slew pins, and the capacitance pins moved to other nets. A whole
+`signoff run` on c4939e0 was started after this.

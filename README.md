@@ -21,16 +21,18 @@ taken as a new packet (T3). Since df5c6f3 the receive port discards the rest of 
 the far end's next end marker (T2, T3). On that RTL the bench passes at both levels, coverage stays at 97.6% and
 96.3% (top) and 97.0% and 95.5% (partition), and the partition's mutant check passes (28 of 30), but the top's
 catches 25 of 30, one short of its limit, on five survivors argued equivalent or unreachable (doc/verification.rst,
-Design fault and Mutants). Every layout and sign-off figure below was made from the RTL of 913a5b5, and both
-levels must be built again from df5c6f3. The partition's build from df5c6f3 (run `swr_port_group_eco_7`) had not
-finished when the figures here were written. The figures come from the runs named in the table.
+Design fault and Mutants). The partition has been built again from df5c6f3 (run `swr_port_group_eco_7`). The
+top's layout and sign-off figures below are still of the RTL of 913a5b5, and the top must be built again on the
+new partition views. The figures come from the runs named in the table.
 
-- Partition `swr_port_group`: clock tree, three rounds of timing repair with extracted parasitics, routing, fill,
-  GDS and a whole `signoff run` in both modes at every corner, whose verdict is SIGNOFF OPEN with 28 checks passed,
-  made three times with the same figures (runs `swr_port_group_eco_5` at b95db16, `swr_port_group_eco_6` at
-  7007d8d, and again in the sign-off of run `swr_top_route_11` at 8c18c60): setup and hold pass (+0.059 ns at slow,
-  +0.044 ns at fast). Open: 3 pins 22 ps over the slew limit and one net 19 fF over the capacitance limit
-  (`electrical`). Commit bb75cfe repairs the last round to 90% of those limits; it has not run yet.
+- Partition `swr_port_group` (run `swr_port_group_eco_7`, RTL of df5c6f3): clock tree, three rounds of timing
+  repair with extracted parasitics, routing with no violation left, fill, GDS, views and a whole `signoff run` in
+  both modes at every corner. Setup passes at +0.163 ns at slow and hold at +0.044 ns at fast, and routing,
+  antenna, DRC, LVS, IR drop and the other layout checks pass. Open: 5 pins over the capacitance limit at slow
+  (worst 316.3 fF against 300, `electrical`). That run read a testbench older than the RTL, so `bench` and
+  `gatesim` failed on `credit`; with the testbench of c4939e0 on the same layout, bench, coverage, gate-level
+  simulation and mutants (28 of 30, 20 of 20) pass. The layouts of runs `swr_port_group_eco_5` and `eco_6` (RTL
+  of 913a5b5) were SIGNOFF OPEN with 28 checks passed.
 - Top `swr_top` (run `swr_top_route_11`, scripts of 8c18c60, final partition views): placement, clock tree, global
   routing with no overflow, ten passes of detailed routing, fill, GDS and a whole `signoff run`. The detailed
   router's count, which earlier runs had stopped at about 22,000 after three passes, falls from the fourth pass on,
@@ -63,8 +65,8 @@ finished when the figures here were written. The figures come from the runs name
 |---|---|---|---|
 | Throughput, permutation traffic | 200 Mbit/s on every link | 200.0 Mbit/s (`link_mbps_min`) | `make bench_top`, ec1a9d7 |
 | Header latency without contention | at most 15 cycles | 15 cycles (`header_latency_max`) | `make bench_top`, ec1a9d7 |
-| Setup at 133.3 MHz, slow corner, 5% OCV, 225 ps | slack >= 0 | partition +0.059 ns (sign-off); top -2.535 ns on 637 endpoints (sign-off, 1,097 router violations left) | `swr_port_group_eco_6` (7007d8d), `swr_top_route_11` (8c18c60), RTL of 913a5b5 |
-| Hold, fast corner, 50 ps | slack >= 0 | partition +0.044 ns, top +0.026 ns in shift mode (sign-off) | `swr_port_group_eco_6`, `swr_top_route_11` |
+| Setup at 133.3 MHz, slow corner, 5% OCV, 225 ps | slack >= 0 | partition +0.163 ns (sign-off); top -2.535 ns on 637 endpoints (sign-off, 1,097 router violations left) | `swr_port_group_eco_7` (RTL of df5c6f3), `swr_top_route_11` (8c18c60, RTL of 913a5b5) |
+| Hold, fast corner, 50 ps | slack >= 0 | partition +0.044 ns, top +0.026 ns in shift mode (sign-off) | `swr_port_group_eco_7`, `swr_top_route_11` |
 | Flat timing across both levels, extracted | slack >= 0 in each mode and corner | func slow -3.186 ns setup; hold +0.044 ns at fast; shift mode met | `make checks_flat` on `swr_top_route_7` |
 | Clock insertion delay | at most 5.1 ns | 2.954 ns slow, 1.417 ns fast (final database, extracted) | `make top_clock_final`, `swr_top_route_7` |
 | Clock skew across the hierarchy | at most 0.6 ns | 0.463 ns slow, 0.262 ns fast | `make top_clock_final`, `swr_top_route_7` |
@@ -73,7 +75,7 @@ finished when the figures here were written. The figures come from the runs name
 | Partition utilization at the start | 52% | 52.33% | `make checks_area` |
 | Channels between partitions | at most 30 um | 29.76 um, no cells inside | `make checks_area` |
 | Static IR drop | 1.5% a level, 3% in all | partition 0.165% VDD, 0.362% VSS; top 0.648% VDD, 1.117% VSS; total 0.813% and 1.479% | `make checks_ir` on the sign-off parasitics |
-| DRC and LVS | clean | partition clean (sign-off); top: 42 shorts in LVS, DRC 106 markers over 6 rules | `swr_port_group_eco_6`, `swr_top_route_11` |
+| DRC and LVS | clean | partition clean (sign-off); top: 42 shorts in LVS, DRC 106 markers over 6 rules | `swr_port_group_eco_7`, `swr_top_route_11` |
 | Cells | about 74,000 (15,000 a partition, 14,000 top) | 29,563 a partition and 33,439 top at synthesis | sign-off `synth_cells` |
 | Mutants caught (sign-off) | 85% of all, 70% of control | partition 28 of 30, 20 of 20; top 25 of 30 (below the limit), 16 of 20 | `signoff run --only lock,design,bench,coverage,mutants` at each level, 43048e9 (RTL of df5c6f3) |
 | Coverage (sign-off) | 90% of lines and branches | top 97.6% / 96.3%, partition 97.0% / 95.5% | the same runs, 43048e9 |
@@ -82,12 +84,12 @@ finished when the figures here were written. The figures come from the runs name
 
 Open items are listed in `signoff/pending`, the open points of doc/floorplan.rst, doc/verification.rst,
 doc/design_review.rst and the run records. In order: both levels must be built and signed off again on the RTL of
-df5c6f3. The top's setup missed by 2.5 ns on wire capacitance that the estimates before routing understated.
+df5c6f3, the top first. The top's setup missed by 2.5 ns on wire capacitance that the estimates before routing understated.
 Commit 2e76f19 raises the estimates' wire capacitance to what the extraction gave, which reads +0.041 ns at global
 route where the old estimates read +0.227 ns (run `swr_top_route_14`, whose detailed route and sign-off have not
 finished), and no repair runs on the routed top yet. The top's detailed router leaves 1,097 violations after its
 ten passes in run 11, most of them TopMetal1 shorts that commit ed862f3 addresses, and the antenna rounds after it
-are skipped. The top's mutant check is one mutant short. The partition has four electrical pins open. A whole
+are skipped. The top's mutant check is one mutant short. The partition has five capacitance pins open. A whole
 `make -k signoff` takes more than a working day.
 
 ## Tools
