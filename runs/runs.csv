@@ -59,3 +59,4 @@ swr_port_group_eco_7,swr_port_group,eco round 1,0.105,,0.051,0,0,,"extracted bef
 swr_port_group_eco_7,swr_port_group,eco round 2,0.033,,0.051,0,0,,"extracted before the round -0.009 ns; router 1 h 02 min"
 swr_port_group_eco_7,swr_port_group,eco round 3,0.102,,0.054,,,,"extracted before the round -0.223 ns setup; 27 cells new, resized or moved; router 11,659 to 0 in 1 h 03 min"
 swr_port_group_eco_7,swr_port_group,signoff,0.163,0,0.044,0,0,662661,"layout checks pass, electrical open (5 capacitance pins, worst 316.3 fF); bench, coverage, gatesim and mutants (28 of 30) pass on the testbench of c4939e0 in a run of their own; the first run read the older testbench and failed credit"
+swr_port_group_eco_7,swr_port_group,signoff,0.163,0,0.044,0,0,662661,"SIGNOFF OPEN, 28 passed, whole run on c4939e0; open electrical (5 capacitance pins, worst 316.3 fF)"

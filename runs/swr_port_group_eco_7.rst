@@ -93,4 +93,9 @@ build/signoff/group_tb` ran on the same layout:
      - 35,334
 
 The margins of commit bb75cfe cleared the slew pins, and the capacitance pins moved to other nets. A whole
-`signoff run` on c4939e0 was started after this.
+`signoff run signoff/swr_port_group.toml -j 10` on commit c4939e0, on the same layout, then gave:
+
+.. code-block:: text
+
+   OPEN  electrical   17 of 19 items passed
+   SIGNOFF OPEN swr_port_group (not signed off): 28 passed; open: electrical

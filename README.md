@@ -29,9 +29,9 @@ new partition views. The figures come from the runs named in the table.
   repair with extracted parasitics, routing with no violation left, fill, GDS, views and a whole `signoff run` in
   both modes at every corner. Setup passes at +0.163 ns at slow and hold at +0.044 ns at fast, and routing,
   antenna, DRC, LVS, IR drop and the other layout checks pass. Open: 5 pins over the capacitance limit at slow
-  (worst 316.3 fF against 300, `electrical`). That run read a testbench older than the RTL, so `bench` and
-  `gatesim` failed on `credit`; with the testbench of c4939e0 on the same layout, bench, coverage, gate-level
-  simulation and mutants (28 of 30, 20 of 20) pass. The layouts of runs `swr_port_group_eco_5` and `eco_6` (RTL
+  (worst 316.3 fF against 300, `electrical`). The verdict of a whole `signoff run` on commit c4939e0 is SIGNOFF
+  OPEN with 28 checks passed; bench, coverage, gate-level simulation and mutants (28 of 30, 20 of 20) pass. The
+  first sign-off of that build read a testbench older than the RTL and failed on `credit`. The layouts of runs `swr_port_group_eco_5` and `eco_6` (RTL
   of 913a5b5) were SIGNOFF OPEN with 28 checks passed.
 - Top `swr_top` (run `swr_top_route_11`, scripts of 8c18c60, final partition views): placement, clock tree, global
   routing with no overflow, ten passes of detailed routing, fill, GDS and a whole `signoff run`. The detailed
