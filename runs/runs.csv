@@ -53,10 +53,12 @@ swr_top_route_13,swr_top,detailed route,,,,0,41248,,"pass 0 only; TopMetal1 shor
 swr_top_route_11,swr_top,signoff,-2.535,-492.8,0.026,0,106,472140,"SIGNOFF FAIL, 22 passed; recovery -0.330 ns; DRC 106 markers over 6 rules, LVS 42 shorts, 231 antenna nets, 207 slew and 96 capacitance pins; mutants 25 of 30 on the RTL of 913a5b5; partition sign-off in the same command SIGNOFF OPEN, 28 passed"
 swr_top_route_14,swr_top,clock tree,-0.187,-0.561,0.050,,,,"set_rc.tcl: estimates' wire capacitance x1.25 (x1.12 slow, x0.88 fast), slew and capacitance margins 10%, rebuffer chains kept after the tree (first try took them out: -3.655 ns, stopped)"
 swr_top_route_14,swr_top,global route,0.041,0,0.070,0,,,"after grt_repair.tcl on the raised estimates; 43,581 cells (run 11: 40,877)"
-swr_top_route_14,swr_top,detailed route,,,,0,11665,,"passes 0 to 7: 50,992, 30,013, 28,948, 11,665, 8,407, 6,856, 6,012, 5,529 (run 11: 42,920 to 1,660); running"
+swr_top_route_14,swr_top,detailed route,,,,0,3288,,"ten passes on seven threads in 6 h 15 min: 50,992 to 3,288 (run 11: 1,097)"
 swr_port_group_eco_7,swr_port_group,detailed route,,,,0,0,,"RTL of df5c6f3, every stage again from synthesis; base route 11,781 to 0 violations in 1 h 06 min on 8 threads"
 swr_port_group_eco_7,swr_port_group,eco round 1,0.105,,0.051,0,0,,"extracted before the round -1.348 ns setup, -0.016 ns hold; router 1 h 31 min"
 swr_port_group_eco_7,swr_port_group,eco round 2,0.033,,0.051,0,0,,"extracted before the round -0.009 ns; router 1 h 02 min"
 swr_port_group_eco_7,swr_port_group,eco round 3,0.102,,0.054,,,,"extracted before the round -0.223 ns setup; 27 cells new, resized or moved; router 11,659 to 0 in 1 h 03 min"
 swr_port_group_eco_7,swr_port_group,signoff,0.163,0,0.044,0,0,662661,"layout checks pass, electrical open (5 capacitance pins, worst 316.3 fF); bench, coverage, gatesim and mutants (28 of 30) pass on the testbench of c4939e0 in a run of their own; the first run read the older testbench and failed credit"
 swr_port_group_eco_7,swr_port_group,signoff,0.163,0,0.044,0,0,662661,"SIGNOFF OPEN, 28 passed, whole run on c4939e0; open electrical (5 capacitance pins, worst 316.3 fF)"
+swr_top_route_14,swr_top,signoff slack and electrical,-0.913,-27.75,0.021,0,3288,,"--only slack,electrical; 48 slew and 36 capacitance pins at slow (run 11: -2.535 ns, 207 and 96)"
+swr_top_eco_1,swr_top,eco repair,0.203,,0.052,,,,"trial on run 14: own extraction -0.913 ns, repair view +0.203 ns, 209 cells; incremental routing failed (GRT-0703, DRT-1010, 659,330 violations half way in pass 0), stopped"

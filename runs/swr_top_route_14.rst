@@ -105,8 +105,25 @@ Detailed route
 
 .. code-block:: text
 
-   pass       0       1       2       3       4      5      6      7
-   violations 50,992  30,013  28,948  11,665  8,407  6,856  6,012  5,529
+   pass       0       1       2       3       4      5      6      7      8      9
+   violations 50,992  30,013  28,948  11,665  8,407  6,856  6,012  5,529  4,606  3,288
 
-Every pass leaves more violations than run 11's (42,920, 22,784, 22,468, 5,415, 3,188, 2,430, 1,864, 1,660), on
-the 2,700 more cells, and the count falls more slowly from the fourth pass on. The run was still in the router when this record was written, so its sign-off figures are not known yet.
+Every pass leaves more violations than run 11's (42,920, 22,784, 22,468, 5,415, 3,188, 2,430, 1,864, 1,660, and
+1,097 after the tenth), on the 2,700 more cells, and the count falls more slowly from the fourth pass on. The ten
+passes took 6 h 15 min on seven threads, beside the partition's flow on eight. Of the 3,288 left, 1,614 are on Metal2
+(1,079 shorts, 535 spacing), 787 on Metal5, 473 on Metal4, 392 on Metal3 and 22 on the top metals. The
+router's own antenna check found 178 nets; the antenna rounds after it are skipped while the router has a bound.
+
+Sign-off
+--------
+
+`signoff run signoff/swr_top.toml --only slack,electrical` on its GDS and database:
+
+- slack: -0.913 ns setup at slow in func (117 of 3,779 endpoints, TNS -27.75 ns), worst `u_group0/fwd_valid[3]`
+  to `g_plane[0].u_plane/out_data[25]`; hold +0.021 ns. Run 11 read -2.535 ns (637 endpoints, TNS -492.8 ns).
+- electrical: 48 pins over the slew limit (worst 3.165 ns against 2.507) and 36 over the capacitance limit (worst
+  439.1 fF against 300 at `u_registers/port_enable[9]`) at slow; run 11 had 207 and 96.
+
+The raised estimates took back 1.6 ns of the miss; the 0.95 ns between the global-route estimate and sign-off that
+remains lies on the tenth of the long nets that the router makes far longer or more coupled than the estimate
+(`runs/swr_top_eco_1.rst`), which only a repair on the extracted wires can see.

@@ -1,0 +1,139 @@
+# Timing and electrical repair on the routed top, with its own extraction
+
+# Start from the detailed route, which still holds every net's global route. The estimates of the global route
+# cannot foresee the router's detours and coupling: over run swr_top_route_14 the extracted wire capacitance of nets
+# estimated at 50 to 400 fF had a median of 1.0 to 1.1 times the estimate but a tenth of them 1.6 to 1.8 times, and
+# the slow corner fell from +0.041 ns at global route to -0.913 ns at sign-off.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco_routed.odb 5_eco_routed.sdc
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Extract the routed wires with the kit's rules and the cut resistances of the sign-off extraction. The layers'
+# own values are put back afterwards, so that the database keeps the technology as read.
+set cuts {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set kept {}
+dict for {layer ohms} $cuts {
+  set tech_layer [$tech findLayer $layer]
+  dict set kept $layer [$tech_layer getResistance]
+  $tech_layer setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/eco_routed.spef
+dict for {layer ohms} $kept {
+  [$tech findLayer $layer] setResistance $ohms
+}
+
+# Annotate the extraction at both corners, 1.12 times its capacitance at slow and 0.88 at fast, as the sign-off
+# timer takes it. Nets that the repair changes fall back to placement estimates.
+estimate_parasitics -placement
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set scaled $::env(OBJECTS_DIR)/eco_routed_$corner.spef
+  set in [open $::env(OBJECTS_DIR)/eco_routed.spef]
+  set out [open $scaled w]
+  while {[gets $in line] >= 0} {
+    if {[string match "*C_UNIT 1 PF" $line]} {
+      set line "*C_UNIT $scale PF"
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  read_spef -corner $corner $scaled
+}
+puts "Slack before the repair"
+source $::env(TOP_FLOW)/report_corners.tcl
+
+# Note the master, place and nets of every cell
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# Repair slew and capacitance, then setup and hold. The incremental global route stops here with GRT-0703 (no
+# segment reaches a pin) on the routed top, so the changed nets take placement estimates, and all nets are routed
+# globally again once the cells are placed.
+repair_design_helper
+set ::env(TNS_END_PERCENT) 100
+set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
+repair_timing_helper -setup
+set ::env(SETUP_SLACK_MARGIN) 0
+repair_timing_helper -hold
+puts "Slack after the repair, in the repair's own view"
+source $::env(TOP_FLOW)/report_corners.tcl
+
+# Lock the cells that kept their master, so that legalisation moves only new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    continue
+  }
+  lassign [dict get $before $name] master location status
+  if {$master eq [[$inst getMaster] getName] && $status eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Count the cells that are new, resized or moved, and their nets
+set changed_cells 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location status
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+      continue
+    }
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "Cells new, resized or moved: $changed_cells"
+
+# Route every net globally again, with the layers and adjustments of the flow's global route
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_ROUTING_LAYER)-TopMetal2
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.05
+set_global_routing_layer_adjustment Metal4 0.2
+set_global_routing_layer_adjustment Metal5 0.0
+source $::env(TOP_FLOW)/grt_partitions.tcl
+global_route -congestion_iterations 100 -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Drop every wire. The detailed router then routes all nets again along the new global routes. Kept wires don't
+# serve: with only the 292 touched nets dropped, the router stopped with DRT-1010 on untouched nets whose wires hold
+# an extended point (1,820 nets have one), and with those dropped too, its first pass stood at 659,330 violations half
+# way and was stopped, as the partition's router did in its first ECO (runs/swr_top_eco_1.rst,
+# runs/swr_port_group_eco_1.rst).
+set dropped 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr dropped
+  }
+}
+puts "Touched nets: [dict size $touched]; wires dropped: $dropped"
+
+# Draw the H-tree's guides again for the detailed router
+source $::env(TOP_FLOW)/htree_route.tcl
+
+# Hand the repaired database to detailed routing
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
