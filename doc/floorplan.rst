@@ -804,6 +804,14 @@ Open points
   instead of 1,653 (run `swr_top_route_13`, not run further). A free site beside every cell took the pin density
   down by a sixth but not the router's count (run `swr_top_route_12`). The router stops after
   `TOP_ROUTE_LAST_PASS` so that a whole build ends, and its violations stay open.
+- With the estimates' wire capacitance raised to the extraction's (`set_rc.tcl`), the top reads +0.041 ns at
+  global route and -0.913 ns at sign-off (run `swr_top_route_14`). Over all nets the estimate now matches the
+  extraction (1.01 times), but a tenth of the nets of 50 to 400 fF have 1.6 to 1.8 times it. `eco.tcl`
+  (`make top_eco`, then `top_eco_final`) extracts the routed top, repairs slew, capacitance, setup with 0.2 ns of
+  margin and hold on it, routes every net globally again and drops every wire for a second detailed route. On run
+  14 the repair reached +0.203 ns in its own view with 209 cells changed (`swr_top_eco_1`). Routing only the changed
+  nets over the kept wires failed (GRT-0703 in the incremental global route, DRT-1010 on wires with extended points,
+  then a first pass that stood at 659,330 violations). The second detailed route has not run yet.
 - pdngen keeps the top's TopMetal1 straps 3.28 um away from the partitions, so the Metal1 rail beside each
   partition edge met no strap and was fed along more than a millimetre of Metal1 (about 20% of static drop at the
   top). `channels.tcl` now removes those rows, and the row pieces that reach into a channel, after global
