@@ -131,4 +131,8 @@ checks_selftest:
 	  openroad -no_init -exit -threads 1 flow/swr_top/report_density.tcl,no database)
 	$(call checks_expect_failure,report_crossings,CROSSINGS_ODB=$(CHECKS_CASES)/missing.odb \
 	  FLOORPLAN_DIR=$(CHECKS_CASES) openroad -no_init -exit -threads 1 flow/swr_top/report_crossings.tcl,no database)
+	$(call checks_expect_failure,compare_net_caps,python3 scripts/compare_net_caps.py \
+	  $(CHECKS_CASES)/net_caps_good.txt $(CHECKS_CASES)/net_caps_bad.txt,unparsed line: net_b)
+	$(call checks_expect_failure,net_caps,NET_CAPS_ODB=$(CHECKS_CASES)/missing.odb \
+	  openroad -no_init -exit -threads 1 flow/swr_top/net_caps.tcl,NET_CAPS_SDC is not set)
 	@echo "checks_selftest: PASS"
