@@ -22,8 +22,10 @@ the far end's next end marker (T2, T3). On that RTL the bench passes at both lev
 96.3% (top) and 97.0% and 95.5% (partition), and the partition's mutant check passes (28 of 30), but the top's
 catches 25 of 30, one short of its limit, on five survivors argued equivalent or unreachable (doc/verification.rst,
 Design fault and Mutants). The partition has been built again from df5c6f3 (run `swr_port_group_eco_7`). The
-top's layout and sign-off figures below are still of the RTL of 913a5b5, and the top must be built again on the
-new partition views. The figures come from the runs named in the table.
+top's layout and whole sign-off below are still of the RTL of 913a5b5 (run `swr_top_route_11`); its build on the
+new partition views (run `swr_top_route_15`, flow of 5f8aa48) was in its detailed router when these figures were
+written, and has no GDS or sign-off yet. The figures come from the runs named in the table, on commits up to
+c4bfa13.
 
 - Partition `swr_port_group` (run `swr_port_group_eco_7`, RTL of df5c6f3): clock tree, three rounds of timing
   repair with extracted parasitics, routing with no violation left, fill, GDS, views and a whole `signoff run` in
@@ -45,14 +47,24 @@ new partition views. The figures come from the runs named in the table.
 - Top routing since: commit ed862f3 keeps the global routes off TopMetal1 over the partitions, and the router's
   first pass then leaves 357 TopMetal1 shorts instead of 1,653 (run `swr_top_route_13`, stopped after that pass).
   A free site beside every cell did not lower the router's count (run `swr_top_route_12`, not taken).
-- The top's setup miss comes from wire capacitance: on six nets of the two worst paths the extracted wire
-  capacitance is 1.4 to 1.8 times the placement estimate of the same nets, so `sg13g2_buf_1` fanout buffers drive
-  250 to 420 fF at 1.2 to 2.2 ns of slew, and the global-route estimate of +0.227 ns became -2.535 ns at sign-off.
-  No timing repair runs on the routed top yet.
+- The top's setup miss comes from wire capacitance. Commit 2e76f19 raised the estimates' wire capacitance to the
+  extraction's; run `swr_top_route_14` (a trial on the partition views of 913a5b5) then read +0.041 ns at global
+  route and -0.913 ns at sign-off (`--only slack,electrical`: 117 endpoints, TNS -27.75 ns; 48 slew and 36
+  capacitance pins at slow), against -2.535 ns in run 11. Net by net the estimate now matches the extraction
+  over all nets (1.01), but a tenth of the nets of 50 to 400 fF have 1.6 to 1.8 times it, which no estimate
+  before routing foresees (runs/swr_top_eco_1.rst).
+- Repair on the routed top: `flow/swr_top/eco.tcl` extracts the routed top and repairs on it. On run 14 its own
+  extraction read the sign-off figure (-0.913 ns), and the repair reached +0.203 ns in its own view with 209 cells
+  changed. Routing only the changed nets over the kept wires failed in both routers, so the stage drops every
+  wire and routes the whole top again (`make top_eco_final`, not yet through to GDS; trial in
+  runs/swr_top_eco_1.rst).
 - Own scripts (on the runs of `swr_top_route_7`): scan shift through every chain (2 partition chains, 11 top
   chains) and the four-state reset runs pass on the final netlists. The hold-buffer, utilization, channel and IR
   checks pass. Flat timing across both levels with the extracted parasitics of both: setup at slow in the
-  functional mode misses by 3.186 ns, and every other mode and corner passes.
+  functional mode misses by 3.186 ns, and every other mode and corner passes. On the partition of run
+  `swr_port_group_eco_7`, `make scan_shift_group xcheck_group xcheck_top` passed again at 7410747: both chains of
+  2,473 flops flush 0011, and no control output of the partition's netlist (4,800 samples) or of the top's RTL
+  (2,450 samples) is unknown after reset. The scripts that read the top's layout have not run on it since run 7.
 - `make -k signoff` ran in one clean checkout in two pieces: from an empty build folder at 7007d8d, the partition
   to its views in 4 h 49 min on 8 threads (run `swr_port_group_eco_6`), and then at 8c18c60, whose partition inputs
   are the same, the top from placement to GDS and both `signoff run`s in 5 h 26 min (run `swr_top_route_11`), with
@@ -65,7 +77,7 @@ new partition views. The figures come from the runs named in the table.
 |---|---|---|---|
 | Throughput, permutation traffic | 200 Mbit/s on every link | 200.0 Mbit/s (`link_mbps_min`) | `make bench_top`, ec1a9d7 |
 | Header latency without contention | at most 15 cycles | 15 cycles (`header_latency_max`) | `make bench_top`, ec1a9d7 |
-| Setup at 133.3 MHz, slow corner, 5% OCV, 225 ps | slack >= 0 | partition +0.163 ns (sign-off); top -2.535 ns on 637 endpoints (sign-off, 1,097 router violations left) | `swr_port_group_eco_7` (RTL of df5c6f3), `swr_top_route_11` (8c18c60, RTL of 913a5b5) |
+| Setup at 133.3 MHz, slow corner, 5% OCV, 225 ps | slack >= 0 | partition +0.163 ns (sign-off); top -2.535 ns on 637 endpoints (whole sign-off, 1,097 router violations left); top -0.913 ns on 117 endpoints on the raised estimates (`--only slack,electrical`, 3,288 router violations left) | `swr_port_group_eco_7` (RTL of df5c6f3), `swr_top_route_11` (8c18c60, RTL of 913a5b5), `swr_top_route_14` (2e76f19, partition views of 913a5b5) |
 | Hold, fast corner, 50 ps | slack >= 0 | partition +0.044 ns, top +0.026 ns in shift mode (sign-off) | `swr_port_group_eco_7`, `swr_top_route_11` |
 | Flat timing across both levels, extracted | slack >= 0 in each mode and corner | func slow -3.186 ns setup; hold +0.044 ns at fast; shift mode met | `make checks_flat` on `swr_top_route_7` |
 | Clock insertion delay | at most 5.1 ns | 2.954 ns slow, 1.417 ns fast (final database, extracted) | `make top_clock_final`, `swr_top_route_7` |
@@ -83,14 +95,13 @@ new partition views. The figures come from the runs named in the table.
 | CI (`.ci/run` from a clean clone, empty HOME) | about 20 minutes | 30.7 min (1,839 s), exit 0, beside two place-and-route runs; the top's mutant check open (pending) | 53cd04f |
 
 Open items are listed in `signoff/pending`, the open points of doc/floorplan.rst, doc/verification.rst,
-doc/design_review.rst and the run records. In order: both levels must be built and signed off again on the RTL of
-df5c6f3, the top first. The top's setup missed by 2.5 ns on wire capacitance that the estimates before routing understated.
-Commit 2e76f19 raises the estimates' wire capacitance to what the extraction gave, which reads +0.041 ns at global
-route where the old estimates read +0.227 ns (run `swr_top_route_14`, whose detailed route and sign-off have not
-finished), and no repair runs on the routed top yet. The top's detailed router leaves 1,097 violations after its
-ten passes in run 11, most of them TopMetal1 shorts that commit ed862f3 addresses, and the antenna rounds after it
-are skipped. The top's mutant check is one mutant short. The partition has five capacitance pins open. A whole
-`make -k signoff` takes more than a working day.
+doc/design_review.rst and the run records. In order: the top must be built and signed off on the partition of the
+RTL of df5c6f3 (run `swr_top_route_15` was routing at the time of writing), with the repair on its routed
+extraction (`make top_eco_final`), since the raised estimates leave it 0.9 ns short at sign-off. The top's
+detailed router leaves a few thousand violations at its bound of ten passes (3,288 in run 14, 1,097 in run 11),
+and the antenna rounds after it are skipped. The top's mutant check is one mutant short. The partition has five
+capacitance pins open. A whole `make -k signoff` takes more than a working day, and the repair on the routed top
+adds a second detailed route of about three hours.
 
 ## Tools
 
@@ -110,6 +121,7 @@ make ci          # the test command of CI: bench, coverage and mutants, partitio
 make place       # both levels through detailed placement
 make bench       # testbench, coverage and mutants at both levels
 make -k signoff  # both levels to GDS, sign-off of each, own checks and simulations, hand-off views (hours)
+make top_eco_final  # the top's repair on its routed extraction, routed again to GDS (flow variant eco)
 make handoff     # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff
 make model       # Murphi models of the flow control (outside CI)
 make cases       # regenerate tests/cases from the reference model
@@ -118,7 +130,9 @@ make cases       # regenerate tests/cases from the reference model
 `.ci/run` installs what it uses and calls `make ci`. Build results go to `build/`, and each stage of the flows runs
 again when the content of one of its inputs changes. The figures above come from the stages of `make -k signoff`
 in a clean checkout. On a 15-core machine the partition took 4 h 49 min to its views on 8 threads, each of its
-four detailed routes about 50 minutes, and the top's detailed router 3 h 24 min on 7 threads for its ten passes.
+four detailed routes about 50 minutes, and the top's detailed router 3 h 24 min on 7 threads for its ten passes
+(run 11; 6 h 15 min in run 14, beside the partition's flow). `make top_eco_final` adds the repair on the routed
+top and a second detailed route.
 
 ## Contents
 
