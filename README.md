@@ -92,7 +92,7 @@ c4bfa13.
 | Mutants caught (sign-off) | 85% of all, 70% of control | partition 28 of 30, 20 of 20; top 25 of 30 (below the limit), 16 of 20 | `signoff run --only lock,design,bench,coverage,mutants` at each level, 43048e9 (RTL of df5c6f3) |
 | Coverage (sign-off) | 90% of lines and branches | top 97.6% / 96.3%, partition 97.0% / 95.5% | the same runs, 43048e9 |
 | Scan chains flushed with 0011 | every chain | 2 of 2 partition chains, 11 of 11 top chains (final netlists) | `make sims` |
-| CI (`.ci/run` from a clean clone, empty HOME) | about 20 minutes | 30.7 min (1,839 s), exit 0, beside two place-and-route runs; the top's mutant check open (pending) | 53cd04f |
+| CI (`.ci/run` from a clean clone, empty HOME) | about 20 minutes | 27.6 min (1,659 s), exit 0, beside two detailed routes; the top's mutant check open (pending) | c4bfa13 |
 
 Open items are listed in `signoff/pending`, the open points of doc/floorplan.rst, doc/verification.rst,
 doc/design_review.rst and the run records. In order: the top must be built and signed off on the partition of the
