@@ -36,8 +36,8 @@ Placement to global route
 
 Synthesis to the end of `grt_repair.tcl` took 44 minutes (16:24 to 17:08). The repair after global routing won
 back only 6 ps here, where it won 0.23 ns in run 14. Read afterwards on `5_1_grt.odb` (global-route estimate,
-`set_rc.tcl`, slow), the two worst paths start at die-edge inputs: `link_running[12]` and another `link_running`
-input arrive through their input buffer at 6.4 ns, and one sg13g2_buf_16 then drives 581 to 644 fF of wire to a
+`set_rc.tcl`, slow), the two worst paths start at die-edge inputs: `link_running[6]` and `link_running[12]`
+arrive through their input buffers at 6.4 ns (3.75 ns of input delay after the clock's 2.49 ns), and one sg13g2_buf_16 then drives 581 to 644 fF of wire to a
 single sg13g2_a22oi_1 or a221oi_1 in `u_registers`, which takes 2.1 to 2.4 ns with the wire's resistance
 (-0.447 and -0.245 ns, into `bridge_rdata`). Sizing can't shorten that wire: it needs repeaters along it. The
 next path of the partitions' outputs (`u_group2/out_stop[0]` to `path_stop[7]`) meets with +0.135 ns.
