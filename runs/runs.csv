@@ -63,4 +63,5 @@ swr_port_group_eco_7,swr_port_group,signoff,0.163,0,0.044,0,0,662661,"SIGNOFF OP
 swr_top_route_14,swr_top,signoff slack and electrical,-0.913,-27.75,0.021,0,3288,,"--only slack,electrical; 48 slew and 36 capacitance pins at slow (run 11: -2.535 ns, 207 and 96)"
 swr_top_eco_1,swr_top,eco repair,0.203,,0.052,,,,"trial on run 14: own extraction -0.913 ns, repair view +0.203 ns, 209 cells; incremental routing failed (GRT-0703, DRT-1010, 659,330 violations half way in pass 0), stopped"
 swr_top_route_15,swr_top,global route,-0.441,,0.071,0,,,"flow of 5f8aa48 on the views of swr_port_group_eco_7 (RTL of df5c6f3); 43,480 cells; grt_repair.tcl won 6 ps"
-swr_top_route_15,swr_top,detailed route,,,,0,10068,,"14 threads, bound at pass 9: 50,741, 30,097, 30,415, 13,002, 10,068 after pass 4; running at the time of writing"
+swr_top_route_15,swr_top,detailed route,,,,0,6570,,"14 threads, bound at pass 9: 50,741, 30,097, 30,415, 13,002, 10,068, 8,339, 7,132, 6,570 after pass 7; running at the time of writing"
+swr_top_eco_2,swr_top,eco detailed route,,,,,26763,,"trial on run 14: eco.tcl with every wire dropped, router on 8 threads bound at pass 3: 50,354, 27,603, 26,763 after pass 2; running at the time of writing"

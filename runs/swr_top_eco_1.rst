@@ -83,3 +83,12 @@ Routing the change
 So `eco.tcl` now drops every wire, as the partition's routed repair does, and the detailed router routes the whole
 top again: about three hours at the top on fourteen threads. That repair has not been routed yet; whether the +0.203
 ns of the repair's view holds once routed is not known.
+
+Routing again from scratch
+--------------------------
+
+A second trial (flow variant eco2) ran `eco.tcl` as it now stands, dropping every wire, on the same input, with the
+same repair (+0.203 ns in its own view), and then the detailed router on eight threads with its bound at pass 3,
+beside run `swr_top_route_15`. Its first passes left 50,354, 27,603 and 26,763 violations, against 50,992, 30,013
+and 28,948 for run 14's own first route, so the repaired top routes like the original one. The router was still in
+its fourth pass when this record was written; the slack of the rerouted top is not known yet.

@@ -49,10 +49,11 @@ Fourteen threads, bound at pass 9, started at 17:10:
 
 .. code-block:: text
 
-   pass       0       1       2       3       4
-   violations 50,741  30,097  30,415  13,002  10,068
-   minutes    25      16      17      35
+   pass       0       1       2       3       4       5      6      7
+   violations 50,741  30,097  30,415  13,002  10,068  8,339  7,132  6,570
+   minutes    25      16      17      35      35      40     30     26
 
-The router was in its sixth pass when this record was written. Its later passes keep a few threads busy only (load
+The router was in its ninth pass when this record was written, with more violations at each pass than run 14 had
+(8,407, 6,856, 6,012 and 5,529 after passes 4 to 7). Its later passes keep a few threads busy only (load
 about 6 to 8 on 14 threads), so 14 threads take its fourth pass about as long as seven did in run 14. Its GDS and
 sign-off are not in this record.

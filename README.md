@@ -23,7 +23,7 @@ the far end's next end marker (T2, T3). On that RTL the bench passes at both lev
 catches 25 of 30, one short of its limit, on five survivors argued equivalent or unreachable (doc/verification.rst,
 Design fault and Mutants). The partition has been built again from df5c6f3 (run `swr_port_group_eco_7`). The
 top's layout and whole sign-off below are still of the RTL of 913a5b5 (run `swr_top_route_11`); its build on the
-new partition views (run `swr_top_route_15`, flow of 5f8aa48) was in its detailed router when these figures were
+new partition views (run `swr_top_route_15`, flow of 5f8aa48) was in its detailed router (6,570 violations after eight of its ten passes) when these figures were
 written, and has no GDS or sign-off yet. The figures come from the runs named in the table, on commits up to
 c4bfa13.
 
