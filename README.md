@@ -23,9 +23,9 @@ the far end's next end marker (T2, T3). On that RTL the bench passes at both lev
 catches 25 of 30, one short of its limit, on five survivors argued equivalent or unreachable (doc/verification.rst,
 Design fault and Mutants). The partition has been built again from df5c6f3 (run `swr_port_group_eco_7`). The
 top's layout and whole sign-off below are still of the RTL of 913a5b5 (run `swr_top_route_11`); its build on the
-new partition views (run `swr_top_route_15`, flow of 5f8aa48) was in its detailed router (6,570 violations after eight of its ten passes) when these figures were
-written, and has no GDS or sign-off yet. The figures come from the runs named in the table, on commits up to
-c4bfa13.
+new partition views (run `swr_top_route_15`, flow of 5f8aa48) was in its detailed router, at 6,570 violations
+after eight of its ten passes, when these figures were written, and has no GDS or sign-off yet. The figures come
+from the runs named in the table, on commits up to 6bc89fe.
 
 - Partition `swr_port_group` (run `swr_port_group_eco_7`, RTL of df5c6f3): clock tree, three rounds of timing
   repair with extracted parasitics, routing with no violation left, fill, GDS, views and a whole `signoff run` in
