@@ -27,11 +27,13 @@ source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] global_route.tcl]
 global_route -start_incremental
 
-# Repair to 90% of the slew and capacitance limits. Without a margin, three pins ended 22 ps over the slew limit
-# once the router had added its antenna diodes after this round, and one net 19 fF over the capacitance limit
-# (run swr_port_group_eco_5).
+# Repair to 90% of the slew limit and 80% of the capacitance limit. Without a margin, three pins ended 22 ps over
+# the slew limit once the router had added its antenna diodes after this round, and one net 19 fF over the
+# capacitance limit (run swr_port_group_eco_5). With 10% on both, slew passed and five pins ended 3 to 16 fF over the
+# capacitance limit (worst 316.3 fF, 17% over the repair's target of 270 fF), since the last routing changes the
+# wires of these nets (run swr_port_group_eco_7).
 set ::env(SLEW_MARGIN) 10
-set ::env(CAP_MARGIN) 10
+set ::env(CAP_MARGIN) 20
 repair_design_helper
 set ::env(TNS_END_PERCENT) 100
 repair_timing_helper -setup -setup_margin $::env(ECO_SETUP_MARGIN)
