@@ -65,3 +65,7 @@ swr_top_eco_1,swr_top,eco repair,0.203,,0.052,,,,"trial on run 14: own extractio
 swr_top_route_15,swr_top,global route,-0.441,,0.071,0,,,"flow of 5f8aa48 on the views of swr_port_group_eco_7 (RTL of df5c6f3); 43,480 cells; grt_repair.tcl won 6 ps"
 swr_top_route_15,swr_top,detailed route,,,,0,6570,,"14 threads, bound at pass 9: 50,741, 30,097, 30,415, 13,002, 10,068, 8,339, 7,132, 6,570 after pass 7; running at the time of writing"
 swr_top_eco_2,swr_top,eco detailed route,,,,,26763,,"trial on run 14: eco.tcl with every wire dropped, router on 8 threads bound at pass 3: 50,354, 27,603, 26,763 after pass 2; running at the time of writing"
+swr_top_route_16,swr_top,global route,-0.089,-0.119,0.031,0,,,"ae99fa4, repeaters within 1,245 um at placement; trial on the partition's clock-tree views (RTL of df5c6f3); 43,740 cells"
+swr_top_route_16,swr_top,detailed route,,,,0,30221,,"7 threads, bound at pass 2: 50,916, 30,392, 30,221"
+swr_top_route_16,swr_top,eco repair,0.204,,-0.030,,,,"make top_eco on pass 2's database: extracted -0.711 ns (TNS -10.289), hold -0.030 unrepaired (RSZ-0064, 13 partition inputs); 219 cells"
+swr_top_route_17,swr_top,global route,0.041,0.000,0.000,0,,,"experiment on run 16's tree: signals on Metal2 to TopMetal2; before grt_repair.tcl (run 16 at that point: -0.116)"
