@@ -67,7 +67,6 @@ signoff_top: top_final signoff_group
 signoff: signoff_top checks sims handoff
 
 # Timing views and abstract of the routed top, one session a corner, with the partitions by their views
-TOP_FINAL = $(TOP_RESULTS)
 TOP_HANDOFF_VIEWS := build/swr_top/views
 $(TOP_HANDOFF_VIEWS)/swr_top.lef: $(TOP_STAMPS)/final.done $(PORT_GROUP_STAMPS)/views.done flow/handoff/top_views.tcl
 	@mkdir -p $(@D)

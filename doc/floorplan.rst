@@ -807,11 +807,19 @@ Open points
 - With the estimates' wire capacitance raised to the extraction's (`set_rc.tcl`), the top reads +0.041 ns at
   global route and -0.913 ns at sign-off (run `swr_top_route_14`). Over all nets the estimate now matches the
   extraction (1.01 times), but a tenth of the nets of 50 to 400 fF have 1.6 to 1.8 times it. `eco.tcl`
-  (`make top_eco`, then `top_eco_final`) extracts the routed top, repairs slew, capacitance, setup with 0.2 ns of
-  margin and hold on it, routes every net globally again and drops every wire for a second detailed route. On run
-  14 the repair reached +0.203 ns in its own view with 209 cells changed (`swr_top_eco_1`). Routing only the changed
-  nets over the kept wires failed (GRT-0703 in the incremental global route, DRT-1010 on wires with extended points,
-  then a first pass that stood at 659,330 violations). The second detailed route has not run yet.
+  (`make top_eco`) extracts the routed top, repairs slew, capacitance, setup with 0.2 ns of margin and hold on it,
+  routes every net globally again and drops every wire for a second detailed route. On run 14 the repair reached
+  +0.203 ns in its own view with 209 cells changed (`swr_top_eco_1`). Routing only the changed nets over the kept
+  wires failed (GRT-0703 in the incremental global route, DRT-1010 on wires with extended points, then a first
+  pass that stood at 659,330 violations). The first detailed route now stops after three passes
+  (`TOP_FIRST_ROUTE_LAST_PASS`) and serves only as the repair's extraction; the repair's variant `eco` routes to the
+  end and holds the top's final results (`top_final`). On run 16 that extraction read -0.711 ns from -0.089 ns at
+  global route, and the repair +0.204 ns in its own view. The second detailed route has not run through to GDS.
+- The resizer bounds no wire length unless asked. One die-edge input of run 15 drove 581 to 644 fF of wire to a
+  single gate (2.1 to 2.4 ns at slow). `repair_timing.tcl` now puts repeaters on every wire over the resizer's own
+  least-delay length (1,245 um), and the top reads -0.089 ns at global route instead of -0.441 ns (run
+  `swr_top_route_16`, on the partition's clock-tree views). Signals on TopMetal1 and TopMetal2 won a further
+  0.16 ns at global route but took little demand off the lower layers (run `swr_top_route_17`).
 - pdngen keeps the top's TopMetal1 straps 3.28 um away from the partitions, so the Metal1 rail beside each
   partition edge met no strap and was fed along more than a millimetre of Metal1 (about 20% of static drop at the
   top). `channels.tcl` now removes those rows, and the row pieces that reach into a channel, after global

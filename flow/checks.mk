@@ -7,12 +7,12 @@ CHECKS_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 # Databases of each level, and the sign-off run made on each
 CHECKS_PARTITION_RESULTS ?= $(PORT_GROUP_FINAL)
 CHECKS_PARTITION_SIGNOFF ?= build/signoff/swr_port_group
-CHECKS_TOP_RESULTS ?= build/swr_top/results/ihp-sg13g2/swr_top/base
+CHECKS_TOP_RESULTS ?= $(TOP_FINAL)
 CHECKS_TOP_SIGNOFF ?= build/signoff/swr_top
 CHECKS_PARTITION_ODB ?= $(CHECKS_PARTITION_RESULTS)/6_final.odb
 CHECKS_PARTITION_START_ODB ?= $(PORT_GROUP_RESULTS)/2_floorplan.odb
 CHECKS_TOP_ODB ?= $(CHECKS_TOP_RESULTS)/6_final.odb
-CHECKS_TOP_PLACED_ODB ?= $(CHECKS_TOP_RESULTS)/3_place.odb
+CHECKS_TOP_PLACED_ODB ?= $(TOP_RESULTS)/3_place.odb
 
 # Netlists and parasitics as sign-off extracted them. Its export of the layout keeps the antenna diodes that the
 # flow's 6_final.v leaves out, so the netlist matches the SPEF.

@@ -8,7 +8,7 @@ SIMS_PDK ?= $(if $(PDK_ROOT),$(PDK_ROOT),/opt/pdk)
 SIMS_PARTITION_RESULTS ?= $(PORT_GROUP_FINAL)
 SIMS_PARTITION_NETLIST ?= $(SIMS_PARTITION_RESULTS)/6_final.v
 SIMS_TOP_ODB ?= build/swr_top/results/ihp-sg13g2/swr_top/base/3_place.odb
-SIMS_TOP_NETLIST ?= build/swr_top/results/ihp-sg13g2/swr_top/base/6_final.v
+SIMS_TOP_NETLIST ?= $(TOP_FINAL)/6_final.v
 SIMS_RTL = rtl/swr_pkg.sv $(filter-out rtl/swr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 SCAN_SHIFT = scripts/scan_shift.py --pdk $(SIMS_PDK) --driver tb/scan/scan_shift_driver.v

@@ -8,8 +8,8 @@ partition = "build/swr_port_group/results/ihp-sg13g2/swr_port_group/eco3"
 
 [files]
 synth = "build/swr_top/results/ihp-sg13g2/swr_top/base/1_2_yosys.v"
-odb = "build/swr_top/results/ihp-sg13g2/swr_top/base/6_final.odb"
-gds = "build/swr_top/results/ihp-sg13g2/swr_top/base/6_final.gds"
+odb = "build/swr_top/results/ihp-sg13g2/swr_top/eco/6_final.odb"
+gds = "build/swr_top/results/ihp-sg13g2/swr_top/eco/6_final.gds"
 
 # Kit SRAMs inside the partitions
 [[macro]]

@@ -121,7 +121,6 @@ make ci          # the test command of CI: bench, coverage and mutants, partitio
 make place       # both levels through detailed placement
 make bench       # testbench, coverage and mutants at both levels
 make -k signoff  # both levels to GDS, sign-off of each, own checks and simulations, hand-off views (hours)
-make top_eco_final  # the top's repair on its routed extraction, routed again to GDS (flow variant eco)
 make handoff     # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff
 make model       # Murphi models of the flow control (outside CI)
 make cases       # regenerate tests/cases from the reference model
@@ -131,8 +130,9 @@ make cases       # regenerate tests/cases from the reference model
 again when the content of one of its inputs changes. The figures above come from the stages of `make -k signoff`
 in a clean checkout. On a 15-core machine the partition took 4 h 49 min to its views on 8 threads, each of its
 four detailed routes about 50 minutes, and the top's detailed router 3 h 24 min on 7 threads for its ten passes
-(run 11; 6 h 15 min in run 14, beside the partition's flow). `make top_eco_final` adds the repair on the routed
-top and a second detailed route.
+(run 11; 6 h 15 min in run 14, beside the partition's flow). The top's first detailed route now stops after
+three passes (about 1 h 25 min on 7 threads, run 16) and serves as the extraction for the repair on the routed top
+(`make top_eco`); the second, in the flow variant `eco`, routes the repaired top to GDS (`make top_final`).
 
 ## Contents
 
