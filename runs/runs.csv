@@ -69,3 +69,4 @@ swr_top_route_16,swr_top,global route,-0.089,-0.119,0.031,0,,,"ae99fa4, repeater
 swr_top_route_16,swr_top,detailed route,,,,0,30221,,"7 threads, bound at pass 2: 50,916, 30,392, 30,221"
 swr_top_route_16,swr_top,eco repair,0.204,,-0.030,,,,"make top_eco on pass 2's database: extracted -0.711 ns (TNS -10.289), hold -0.030 unrepaired (RSZ-0064, 13 partition inputs); 219 cells"
 swr_top_route_17,swr_top,global route,0.041,0.000,0.000,0,,,"experiment on run 16's tree: signals on Metal2 to TopMetal2; before grt_repair.tcl (run 16 at that point: -0.116)"
+swr_top_route_17,swr_top,detailed route,,,,0,48170,,"7 threads, pass 0 only (run 16: 50,916); stopped in pass 1"

@@ -58,8 +58,26 @@ The global router counts far fewer TopMetal resources once signals may use them 
 275,342 and 372,480), and moved little demand off the lower layers: Metal2 and Metal3 lose 2% and Metal5 gains 8%.
 The setup gain comes from the nets that it did put on the top metals.
 
+Detailed route
+--------------
+
+`do-5_2_route` on its global route, seven threads, bound at pass 2, beside the partition's flow on eight:
+
+.. code-block:: text
+
+   pass 0   48,170 violations   26 min   (run 16: 50,916 in 36 min)
+
+   Viol/Layer      Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
+   Metal Spacing     4700    381    509   1093       176        65
+   Short             7928  12250   1561  10789        88       176
+
+The first pass leaves 5% fewer violations, most of the gain on TopMetal1 (264 against 772 shorts, spacing and
+minimum-width markers) and Metal4; Metal3 and Metal5 keep their shorts (23,039 against 23,104). The run was
+stopped in its second pass, so that the partition's last repair rounds had the machine's memory bandwidth.
+
 Decision
 --------
 
-Not taken into the flow on global route alone: the lower layers, where the detailed router's shorts are, carry
-about the same demand. The test that decides is the detailed router's first passes against run 16's.
+Not taken into the flow yet: the shorts of the spine's horizontal layers stay, and one pass is too little to
+judge the router's fall. The setup gain at global route (0.16 ns) is worth a full trial on the final partition
+views, with TopMetal1's tracks at its own pitch (3.28 um) instead of 2.28 um.
