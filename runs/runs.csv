@@ -70,3 +70,5 @@ swr_top_route_16,swr_top,detailed route,,,,0,30221,,"7 threads, bound at pass 2:
 swr_top_route_16,swr_top,eco repair,0.204,,-0.030,,,,"make top_eco on pass 2's database: extracted -0.711 ns (TNS -10.289), hold -0.030 unrepaired (RSZ-0064, 13 partition inputs); 219 cells"
 swr_top_route_17,swr_top,global route,0.041,0.000,0.000,0,,,"experiment on run 16's tree: signals on Metal2 to TopMetal2; before grt_repair.tcl (run 16 at that point: -0.116)"
 swr_top_route_17,swr_top,detailed route,,,,0,48170,,"7 threads, pass 0 only (run 16: 50,916); stopped in pass 1"
+swr_port_group_eco_8,swr_port_group,eco round 3,0.102,,0.054,,,,"70048bb, capacitance margin 20% in the last round; extracted before the round -0.223 ns; 45 cells new, resized or moved; router 11,780 to 0 in 46 min"
+swr_port_group_eco_8,swr_port_group,signoff,0.112,0,0.011,0,0,663038,"SIGNOFF OPEN, 27 passed, whole run with --record on 70048bb; open electrical (3 capacitance pins, worst 308.3 fF)"
