@@ -10,7 +10,7 @@ input buffers of 16 virtual output queues. The design holds 20 SRAMs.
 <img src="doc/images/swr_top_route.png" width="400" alt="Routed top level from its GDS: four partitions around the spine, notch at the top right">
 
 The top level from its GDS (run `swr_top_route_11`): the four partitions, the spine between them and the notch for
-the processor cluster at the top right. The routed partition is in `doc/images/swr_port_group_route.png`.
+the processor cluster at the top right. The routed partition (run `swr_port_group_eco_8`) is in `doc/images/swr_port_group_route.png`.
 
 ## Status
 
@@ -21,20 +21,20 @@ taken as a new packet (T3). Since df5c6f3 the receive port discards the rest of 
 the far end's next end marker (T2, T3). On that RTL the bench passes at both levels, coverage stays at 97.6% and
 96.3% (top) and 97.0% and 95.5% (partition), and the partition's mutant check passes (28 of 30), but the top's
 catches 25 of 30, one short of its limit, on five survivors argued equivalent or unreachable (doc/verification.rst,
-Design fault and Mutants). The partition has been built again from df5c6f3 (run `swr_port_group_eco_7`). The
-top's layout and whole sign-off below are still of the RTL of 913a5b5 (run `swr_top_route_11`); its build on the
-new partition views (run `swr_top_route_15`, flow of 5f8aa48) was in its detailed router, at 6,570 violations
-after eight of its ten passes, when these figures were written, and has no GDS or sign-off yet. The figures come
-from the runs named in the table, on commits up to 6bc89fe.
+Design fault and Mutants). The partition has been built again from df5c6f3 in an empty build folder (run
+`swr_port_group_eco_8`). The top's layout and whole sign-off below are still of the RTL of 913a5b5 (run
+`swr_top_route_11`): no build of the top on the routed partition of df5c6f3 has reached GDS. Its trials since
+(runs 16 and 17, on the partition's clock-tree views) were judged at global route and after the router's first
+passes. The figures come from the runs named in the table, on commits up to 6645ee6.
 
-- Partition `swr_port_group` (run `swr_port_group_eco_7`, RTL of df5c6f3): clock tree, three rounds of timing
-  repair with extracted parasitics, routing with no violation left, fill, GDS, views and a whole `signoff run` in
-  both modes at every corner. Setup passes at +0.163 ns at slow and hold at +0.044 ns at fast, and routing,
-  antenna, DRC, LVS, IR drop and the other layout checks pass. Open: 5 pins over the capacitance limit at slow
-  (worst 316.3 fF against 300, `electrical`). The verdict of a whole `signoff run` on commit c4939e0 is SIGNOFF
-  OPEN with 28 checks passed; bench, coverage, gate-level simulation and mutants (28 of 30, 20 of 20) pass. The
-  first sign-off of that build read a testbench older than the RTL and failed on `credit`. The layouts of runs `swr_port_group_eco_5` and `eco_6` (RTL
-  of 913a5b5) were SIGNOFF OPEN with 28 checks passed.
+- Partition `swr_port_group` (run `swr_port_group_eco_8`, RTL of df5c6f3, commit 70048bb): clock tree, three
+  rounds of timing repair with extracted parasitics, routing with no violation left, fill, GDS, views and a whole
+  `signoff run --record` in both modes at every corner. Setup passes at +0.112 ns at slow and hold at +0.011 ns at
+  fast, and routing, antenna, DRC, LVS, IR drop, bench, coverage, gate-level simulation, mutants (28 of 30, 20 of
+  20) and the other checks pass. Open: 3 pins over the capacitance limit at slow (worst 308.3 fF against 300,
+  `electrical`), down from 5 in run eco 7 with the last round's repair to 80% of the limit. The verdict is SIGNOFF
+  OPEN with 27 checks passed (`record` is not applicable in a run that records). Runs eco 5 to eco 7 were SIGNOFF
+  OPEN with 28 passed.
 - Top `swr_top` (run `swr_top_route_11`, scripts of 8c18c60, final partition views): placement, clock tree, global
   routing with no overflow, ten passes of detailed routing, fill, GDS and a whole `signoff run`. The detailed
   router's count, which earlier runs had stopped at about 22,000 after three passes, falls from the fourth pass on,
@@ -56,15 +56,24 @@ from the runs named in the table, on commits up to 6bc89fe.
 - Repair on the routed top: `flow/swr_top/eco.tcl` extracts the routed top and repairs on it. On run 14 its own
   extraction read the sign-off figure (-0.913 ns), and the repair reached +0.203 ns in its own view with 209 cells
   changed. Routing only the changed nets over the kept wires failed in both routers, so the stage drops every
-  wire and routes the whole top again (`make top_eco_final`, not yet through to GDS; trial in
-  runs/swr_top_eco_1.rst).
+  wire and routes the whole top again. The flow now stops the first detailed route after three passes, repairs on
+  its extraction (`make top_eco`) and routes the repaired top to GDS in the variant `eco`, which holds the top's
+  final results (`make top_final`). That last route has not yet run through to GDS.
+- Run `swr_top_route_16` (trial on the partition's clock-tree views): repeaters on every wire longer than the
+  resizer's least-delay length (1,245 um) took the top from -0.441 ns (run 15) to -0.089 ns at global route
+  (TNS -0.119 ns, hold +0.031 ns, no overflow). The router's first three passes left 50,916, 30,392 and 30,221
+  violations, as in run 15. `make top_eco` on that short route read -0.711 ns extracted and +0.204 ns after its
+  repair in its own view; 13 partition inputs keep a hold miss of up to 30 ps that the repair did not take.
+- Run `swr_top_route_17` (experiment on run 16's tree): signal routes on TopMetal1 and TopMetal2 read +0.041 ns at
+  the same stage (run 16: -0.116 ns), and the router's first pass left 48,170 violations; the shorts of the
+  spine's Metal3 and Metal5 stayed. Not taken into the flow.
 - Own scripts (on the runs of `swr_top_route_7`): scan shift through every chain (2 partition chains, 11 top
   chains) and the four-state reset runs pass on the final netlists. The hold-buffer, utilization, channel and IR
   checks pass. Flat timing across both levels with the extracted parasitics of both: setup at slow in the
   functional mode misses by 3.186 ns, and every other mode and corner passes. On the partition of run
-  `swr_port_group_eco_7`, `make scan_shift_group xcheck_group xcheck_top` passed again at 7410747: both chains of
-  2,473 flops flush 0011, and no control output of the partition's netlist (4,800 samples) or of the top's RTL
-  (2,450 samples) is unknown after reset. The scripts that read the top's layout have not run on it since run 7.
+  `swr_port_group_eco_8`, `make scan_shift_group xcheck_group` passed at 70048bb: both chains of 2,473 flops flush
+  0011, and no control output of the partition's netlist is unknown after reset (4,800 samples); `xcheck_top` on
+  the top's RTL passed at 7410747 (2,450 samples). The scripts that read the top's layout have not run on it since run 7.
 - `make -k signoff` ran in one clean checkout in two pieces: from an empty build folder at 7007d8d, the partition
   to its views in 4 h 49 min on 8 threads (run `swr_port_group_eco_6`), and then at 8c18c60, whose partition inputs
   are the same, the top from placement to GDS and both `signoff run`s in 5 h 26 min (run `swr_top_route_11`), with
@@ -77,8 +86,8 @@ from the runs named in the table, on commits up to 6bc89fe.
 |---|---|---|---|
 | Throughput, permutation traffic | 200 Mbit/s on every link | 200.0 Mbit/s (`link_mbps_min`) | `make bench_top`, ec1a9d7 |
 | Header latency without contention | at most 15 cycles | 15 cycles (`header_latency_max`) | `make bench_top`, ec1a9d7 |
-| Setup at 133.3 MHz, slow corner, 5% OCV, 225 ps | slack >= 0 | partition +0.163 ns (sign-off); top -2.535 ns on 637 endpoints (whole sign-off, 1,097 router violations left); top -0.913 ns on 117 endpoints on the raised estimates (`--only slack,electrical`, 3,288 router violations left) | `swr_port_group_eco_7` (RTL of df5c6f3), `swr_top_route_11` (8c18c60, RTL of 913a5b5), `swr_top_route_14` (2e76f19, partition views of 913a5b5) |
-| Hold, fast corner, 50 ps | slack >= 0 | partition +0.044 ns, top +0.026 ns in shift mode (sign-off) | `swr_port_group_eco_7`, `swr_top_route_11` |
+| Setup at 133.3 MHz, slow corner, 5% OCV, 225 ps | slack >= 0 | partition +0.112 ns (sign-off); top -2.535 ns on 637 endpoints (whole sign-off, 1,097 router violations left); top -0.913 ns on 117 endpoints on the raised estimates (`--only slack,electrical`, 3,288 router violations left) | `swr_port_group_eco_8` (70048bb, RTL of df5c6f3), `swr_top_route_11` (8c18c60, RTL of 913a5b5), `swr_top_route_14` (2e76f19, partition views of 913a5b5) |
+| Hold, fast corner, 50 ps | slack >= 0 | partition +0.011 ns, top +0.026 ns in shift mode (sign-off) | `swr_port_group_eco_8`, `swr_top_route_11` |
 | Flat timing across both levels, extracted | slack >= 0 in each mode and corner | func slow -3.186 ns setup; hold +0.044 ns at fast; shift mode met | `make checks_flat` on `swr_top_route_7` |
 | Clock insertion delay | at most 5.1 ns | 2.954 ns slow, 1.417 ns fast (final database, extracted) | `make top_clock_final`, `swr_top_route_7` |
 | Clock skew across the hierarchy | at most 0.6 ns | 0.463 ns slow, 0.262 ns fast | `make top_clock_final`, `swr_top_route_7` |
@@ -87,21 +96,23 @@ from the runs named in the table, on commits up to 6bc89fe.
 | Partition utilization at the start | 52% | 52.33% | `make checks_area` |
 | Channels between partitions | at most 30 um | 29.76 um, no cells inside | `make checks_area` |
 | Static IR drop | 1.5% a level, 3% in all | partition 0.165% VDD, 0.362% VSS; top 0.648% VDD, 1.117% VSS; total 0.813% and 1.479% | `make checks_ir` on the sign-off parasitics |
-| DRC and LVS | clean | partition clean (sign-off); top: 42 shorts in LVS, DRC 106 markers over 6 rules | `swr_port_group_eco_7`, `swr_top_route_11` |
-| Cells | about 74,000 (15,000 a partition, 14,000 top) | 29,563 a partition and 33,439 top at synthesis | sign-off `synth_cells` |
+| DRC and LVS | clean | partition clean (sign-off); top: 42 shorts in LVS, DRC 106 markers over 6 rules | `swr_port_group_eco_8`, `swr_top_route_11` |
+| Cells | about 74,000 (15,000 a partition, 14,000 top) | 29,346 a partition (run eco 8) and 33,439 top (run 11) at synthesis | sign-off `synth_cells` |
 | Mutants caught (sign-off) | 85% of all, 70% of control | partition 28 of 30, 20 of 20; top 25 of 30 (below the limit), 16 of 20 | `signoff run --only lock,design,bench,coverage,mutants` at each level, 43048e9 (RTL of df5c6f3) |
 | Coverage (sign-off) | 90% of lines and branches | top 97.6% / 96.3%, partition 97.0% / 95.5% | the same runs, 43048e9 |
 | Scan chains flushed with 0011 | every chain | 2 of 2 partition chains, 11 of 11 top chains (final netlists) | `make sims` |
 | CI (`.ci/run` from a clean clone, empty HOME) | about 20 minutes | 27.6 min (1,659 s), exit 0, beside two detailed routes; the top's mutant check open (pending) | c4bfa13 |
 
 Open items are listed in `signoff/pending`, the open points of doc/floorplan.rst, doc/verification.rst,
-doc/design_review.rst and the run records. In order: the top must be built and signed off on the partition of the
-RTL of df5c6f3 (run `swr_top_route_15` was routing at the time of writing), with the repair on its routed
-extraction (`make top_eco_final`), since the raised estimates leave it 0.9 ns short at sign-off. The top's
-detailed router leaves a few thousand violations at its bound of ten passes (3,288 in run 14, 1,097 in run 11),
-and the antenna rounds after it are skipped. The top's mutant check is one mutant short. The partition has five
-capacitance pins open. A whole `make -k signoff` takes more than a working day, and the repair on the routed top
-adds a second detailed route of about three hours.
+doc/design_review.rst and the run records. In order: the top must be built and signed off on the routed
+partition of the RTL of df5c6f3, through the repair on its routed extraction (`make top_final`), since the
+raised estimates leave it 0.9 ns short at sign-off. The top's detailed router leaves a few thousand violations at
+its bound of ten passes (3,288 in run 14, 1,097 in run 11); the shorts lie mostly on the spine's horizontal layers
+Metal3 and Metal5 (runs 16 and 17), and the antenna rounds after the router are skipped. The top's mutant check is
+one mutant short. The partition has three capacitance pins open, and its hold margin at sign-off is 11 ps. A whole
+`make -k signoff` takes more than a working day: the partition 4 h 31 min to its views (run eco 8), the top about
+45 minutes to global route, 1 h 25 min for the first route's three passes on 7 threads and, from run 14's
+figures, over 6 hours for the final route's ten.
 
 ## Tools
 
