@@ -25,7 +25,8 @@ Design fault and Mutants). The partition has been built again from df5c6f3 in an
 `swr_port_group_eco_8`). The top's layout and whole sign-off below are still of the RTL of 913a5b5 (run
 `swr_top_route_11`): no build of the top on the routed partition of df5c6f3 has reached GDS. Its trials since
 (runs 16 and 17, on the partition's clock-tree views) were judged at global route and after the router's first
-passes. The figures come from the runs named in the table, on commits up to 6645ee6.
+passes, and run 18 on the routed views reached global route. The figures come from the runs named in the table,
+on commits up to 6ff29e1.
 
 - Partition `swr_port_group` (run `swr_port_group_eco_8`, RTL of df5c6f3, commit 70048bb): clock tree, three
   rounds of timing repair with extracted parasitics, routing with no violation left, fill, GDS, views and a whole
@@ -64,6 +65,9 @@ passes. The figures come from the runs named in the table, on commits up to 6645
   (TNS -0.119 ns, hold +0.031 ns, no overflow). The router's first three passes left 50,916, 30,392 and 30,221
   violations, as in run 15. `make top_eco` on that short route read -0.711 ns extracted and +0.204 ns after its
   repair in its own view; 13 partition inputs keep a hold miss of up to 30 ps that the repair did not take.
+- Run `swr_top_route_18`, the top on the routed partition views of run eco 8: -0.244 ns at global route on one
+  endpoint (the same die-edge input, whose repeater drives 1,415 um of wire), hold +0.064 ns, no overflow; its
+  first detailed route was running at the time of writing.
 - Run `swr_top_route_17` (experiment on run 16's tree): signal routes on TopMetal1 and TopMetal2 read +0.041 ns at
   the same stage (run 16: -0.116 ns), and the router's first pass left 48,170 violations; the shorts of the
   spine's Metal3 and Metal5 stayed. Not taken into the flow.
