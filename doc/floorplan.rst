@@ -818,7 +818,9 @@ Open points
 - The resizer bounds no wire length unless asked. One die-edge input of run 15 drove 581 to 644 fF of wire to a
   single gate (2.1 to 2.4 ns at slow). `repair_timing.tcl` now puts repeaters on every wire over the resizer's own
   least-delay length (1,245 um), and the top reads -0.089 ns at global route instead of -0.441 ns (run
-  `swr_top_route_16`, on the partition's clock-tree views). Signals on TopMetal1 and TopMetal2 won a further
+  `swr_top_route_16`, on the partition's clock-tree views). On the routed views that left -0.244 ns (run
+  `swr_top_route_18`), since the resizer's last segment at the driver ran 1,415 um; a bound of 900 um reads
+  -0.057 ns (run `swr_top_route_19`) and is now the flow's. Signals on TopMetal1 and TopMetal2 won a further
   0.16 ns at global route but took little demand off the lower layers (run `swr_top_route_17`).
 - pdngen keeps the top's TopMetal1 straps 3.28 um away from the partitions, so the Metal1 rail beside each
   partition edge met no strap and was fed along more than a millimetre of Metal1 (about 20% of static drop at the

@@ -73,3 +73,5 @@ swr_top_route_17,swr_top,detailed route,,,,0,48170,,"7 threads, pass 0 only (run
 swr_port_group_eco_8,swr_port_group,eco round 3,0.102,,0.054,,,,"70048bb, capacitance margin 20% in the last round; extracted before the round -0.223 ns; 45 cells new, resized or moved; router 11,780 to 0 in 46 min"
 swr_port_group_eco_8,swr_port_group,signoff,0.112,0,0.011,0,0,663038,"SIGNOFF OPEN, 27 passed, whole run with --record on 70048bb; open electrical (3 capacitance pins, worst 308.3 fF)"
 swr_top_route_18,swr_top,global route,-0.244,-0.244,0.064,0,,,"6645ee6 (flow of 7a7a1e8) on the views of swr_port_group_eco_8; one endpoint (link_running[6] to bridge_rdata[6]); 43,772 cells; first route running at the time of writing"
+swr_top_route_18,swr_top,detailed route,,,,0,50519,,"7 threads at the lowest priority, pass 0 (run 16: 50,916); still running"
+swr_top_route_19,swr_top,global route,-0.057,-0.068,0.087,0,,,"experiment from run 18's global placement: repeaters every 900 um instead of 1,245; 44,324 cells; taken into the flow"

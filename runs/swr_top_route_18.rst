@@ -56,5 +56,47 @@ same path fails by 0.244 ns instead of 0.089. A bound below 1,245 um (the resize
 its own warning says not to go under) or a repeater placed at the segment's middle is the next step; the
 resizer places its repeaters from the load back, which leaves the longest segment at the driver.
 
-The first detailed route (bound at pass 2, seven threads, at the lowest priority) started at 03:08 and was
-running when this record was written.
+The first detailed route (bound at pass 2, seven threads, at the lowest priority) started at 03:08 and left
+50,519 violations after its first pass (run 16: 50,916).
+
+Run 19: repeaters every 900 um
+------------------------------
+
+From run 18's global placement (`3_3_place_gp.odb`), in a work folder of its own, the stages to the end of
+`grt_repair.tcl` ran again on six threads with the placement hook's bound set to 900 um instead of 1,245 um,
+beside run 18's router. Everything else is run 18's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 18 (1,245 um)
+     - Run 19 (900 um)
+   * - Long wires given repeaters at placement
+     - 221 (243 buffers)
+     - 601 (686 buffers in 620 nets)
+   * - Slow corner after the tree's repair
+     - -0.306 ns
+     - -0.285 ns
+   * - Slow corner after the flow's global-route repair
+     - -0.259 ns
+     - -0.018 ns
+   * - Slow corner after `grt_repair.tcl`
+     - -0.244 ns (one endpoint)
+     - -0.057 ns (two endpoints, TNS -0.068 ns)
+   * - Hold at fast
+     - +0.064 ns
+     - +0.087 ns
+   * - Cells
+     - 43,772
+     - 44,324
+   * - Metal2 to Metal5 demand
+     - 102,231, 222,964, 133,607, 156,278
+     - 101,897, 222,740, 133,887, 155,315
+
+The worst endpoint is now `g_arbiter[7].u_arbiter/lock_valid` (-0.057 ns); `bridge_rdata[6]` behind
+`link_running[6]` fails by 0.011 ns. The bound of 900 um goes into the flow (placement and `eco.tcl`); the layers'
+demand does not change. The resizer warns (RSZ-0065) that a bound below its own 1,245 um increases wire delays,
+which its model of evenly spaced repeaters gives; the segments that it leaves at the driver are longer than the
+bound.
+

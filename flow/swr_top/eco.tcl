@@ -53,9 +53,9 @@ foreach inst [$block getInsts] {
 
 # Repair slew and capacitance, then setup and hold. The incremental global route stops here with GRT-0703 (no
 # segment reaches a pin) on the routed top, so the changed nets take placement estimates, and all nets are routed
-# globally again once the cells are placed. Wires stay within the resizer's least-delay length between repeaters, as
-# at placement (repair_timing.tcl).
-set max_wire_length [format %.0f [sta::distance_sta_ui [rsz::find_max_wire_length]]]
+# globally again once the cells are placed. Wires stay within 900 um between repeaters, as at placement
+# (repair_timing.tcl).
+set max_wire_length 900
 puts "Maximum wire length $max_wire_length um"
 repair_design -max_wire_length $max_wire_length -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set ::env(TNS_END_PERCENT) 100

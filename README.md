@@ -26,7 +26,7 @@ Design fault and Mutants). The partition has been built again from df5c6f3 in an
 `swr_top_route_11`): no build of the top on the routed partition of df5c6f3 has reached GDS. Its trials since
 (runs 16 and 17, on the partition's clock-tree views) were judged at global route and after the router's first
 passes, and run 18 on the routed views reached global route. The figures come from the runs named in the table,
-on commits up to 6ff29e1.
+on commits up to d51c481 and the commit that took run 19's bound.
 
 - Partition `swr_port_group` (run `swr_port_group_eco_8`, RTL of df5c6f3, commit 70048bb): clock tree, three
   rounds of timing repair with extracted parasitics, routing with no violation left, fill, GDS, views and a whole
@@ -67,7 +67,9 @@ on commits up to 6ff29e1.
   repair in its own view; 13 partition inputs keep a hold miss of up to 30 ps that the repair did not take.
 - Run `swr_top_route_18`, the top on the routed partition views of run eco 8: -0.244 ns at global route on one
   endpoint (the same die-edge input, whose repeater drives 1,415 um of wire), hold +0.064 ns, no overflow; its
-  first detailed route was running at the time of writing.
+  first detailed route was running at the time of writing (50,519 violations after its first pass). From its
+  global placement, repeaters every 900 um instead of 1,245 took global route to -0.057 ns on two endpoints, hold
+  +0.087 ns, for 552 more cells (run `swr_top_route_19`); that bound is now the flow's.
 - Run `swr_top_route_17` (experiment on run 16's tree): signal routes on TopMetal1 and TopMetal2 read +0.041 ns at
   the same stage (run 16: -0.116 ns), and the router's first pass left 48,170 violations; the shorts of the
   spine's Metal3 and Metal5 stayed. Not taken into the flow.
