@@ -26,7 +26,7 @@ Design fault and Mutants). The partition has been built again from df5c6f3 in an
 `swr_top_route_11`): no build of the top on the routed partition of df5c6f3 has reached GDS. Its trials since
 (runs 16 and 17, on the partition's clock-tree views) were judged at global route and after the router's first
 passes, and run 18 on the routed views reached global route. The figures come from the runs named in the table,
-on commits up to d51c481 and the commit that took run 19's bound.
+on commits up to 7c4df17.
 
 - Partition `swr_port_group` (run `swr_port_group_eco_8`, RTL of df5c6f3, commit 70048bb): clock tree, three
   rounds of timing repair with extracted parasitics, routing with no violation left, fill, GDS, views and a whole
