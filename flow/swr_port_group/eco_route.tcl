@@ -35,6 +35,8 @@ global_route -start_incremental
 set ::env(SLEW_MARGIN) 10
 set ::env(CAP_MARGIN) 20
 repair_design_helper
+source [file join [file dirname [info script]] split_loads.tcl]
+split_loads $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib sg13g2_buf_2
 set ::env(TNS_END_PERCENT) 100
 repair_timing_helper -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing_helper -hold
