@@ -114,10 +114,10 @@ set_global_routing_layer_adjustment Metal3 0.05
 set_global_routing_layer_adjustment Metal4 0.2
 set_global_routing_layer_adjustment Metal5 0.0
 source $::env(TOP_FLOW)/grt_partitions.tcl
-# The detailed router takes what overflow is left: after 100 rounds 42 gcells of the spine's middle stayed one track
-# over (capacity 1 to 5), beside the 368 repeaters of this repair, and without -allow_congestion the stage stopped
-# there with GRT-0116 (run swr_top_route_20). The overflow left is in the log's congestion report and in
-# congestion_eco.rpt.
+# The detailed router takes what overflow is left: after 100 rounds 42 gcells of the spine stayed one track over (35
+# vertical ones with no vertical track left, 7 horizontal ones with 1 to 5), beside the 368 repeaters of this
+# repair, and without -allow_congestion the stage stopped there with GRT-0116 (run swr_top_route_20). The gcells
+# left over are listed in congestion_eco.rpt.
 global_route -congestion_iterations 100 -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
