@@ -75,3 +75,8 @@ swr_port_group_eco_8,swr_port_group,signoff,0.112,0,0.011,0,0,663038,"SIGNOFF OP
 swr_top_route_18,swr_top,global route,-0.244,-0.244,0.064,0,,,"6645ee6 (flow of 7a7a1e8) on the views of swr_port_group_eco_8; one endpoint (link_running[6] to bridge_rdata[6]); 43,772 cells; first route running at the time of writing"
 swr_top_route_18,swr_top,detailed route,,,,0,50519,,"7 threads at the lowest priority, pass 0 (run 16: 50,916); still running"
 swr_top_route_19,swr_top,global route,-0.057,-0.068,0.087,0,,,"experiment from run 18's global placement: repeaters every 900 um instead of 1,245; 44,324 cells; taken into the flow"
+swr_port_group_eco_9,swr_port_group,eco round 3,0.102,,0.054,,,,"f132d4a, last round of run eco 8 again in a copy of its build folder on 3 threads; split_loads.tcl buffered 19 nets over 80% of their capacitance limit; router 11,745 to 0"
+swr_port_group_eco_9,swr_port_group,signoff,0.155,0,0.011,0,0,663254,"SIGNOFF PASS, 28 passed, whole run with --record on 30d2faa; no pin over the capacitance limit (eco 8: 3)"
+swr_top_route_20,swr_top,global route,-0.057,-0.068,0.087,0,,,"99ca27a on the views of swr_port_group_eco_8, repeated run 19; first route 52,716 / 31,488 / 29,993 on 12 threads"
+swr_top_route_20,swr_top,eco,0.202,0,0.065,42,,,"extracted -0.811 (TNS -15.613); 469 cells new, resized or moved; global route stopped with GRT-0116 on 42 gcells, then taken by the router (da228d2)"
+swr_top_route_20,swr_top,signoff,-7.254,-1224,,,15665,,"final route bound at pass 2 on the command line: 59,366 / 34,048 / 32,347; SIGNOFF FAIL; placed partition abstract in the layout (fixed in 16125e3)"

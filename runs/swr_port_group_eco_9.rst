@@ -103,3 +103,11 @@ run with the row kept failed `electrical` with "nothing fails under the pending 
 `record` was not applicable, since this run wrote its 16 figures to `runs/signoff.csv`. The lock check compared
 the project's copies with the locked limits. The partition's views for the top and its own scripts then ran in the
 same work tree (below).
+
+Views and own scripts
+---------------------
+
+`make port_group_views` then wrote the abstract and the three Liberty views from this GDS, one corner a session,
+and `make scan_shift_group xcheck_group` passed on its netlist: both chains of 2,473 flops flush 0011, and no
+control output is unknown after reset over 4,800 samples. No build of the top has yet read these views; run
+`swr_top_route_20` ran on those of run eco 8.
