@@ -9,116 +9,107 @@ input buffers of 16 virtual output queues. The design holds 20 SRAMs.
 
 <img src="doc/images/swr_top_route.png" width="400" alt="Routed top level from its GDS: four partitions around the spine, notch at the top right">
 
-The top level from its GDS (run `swr_top_route_11`): the four partitions, the spine between them and the notch for
-the processor cluster at the top right. The routed partition (run `swr_port_group_eco_8`) is in `doc/images/swr_port_group_route.png`.
+The top level from its GDS (run `swr_top_route_20`): the four partitions, the spine between them and the notch for
+the processor cluster at the top right. The routed partition is in `doc/images/swr_port_group_route.png` (run
+`swr_port_group_eco_8`; run eco 9 differs from it by 19 buffers).
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit df5c6f3 (doc/plan.rst, RTL freeze). Two faults were
-fixed after the first freeze at 913a5b5. A port disabled and enabled again around single headers overran its
-input's free list (doc/design_review.rst, T1), and after a cut by a disable the rest of the far end's packet was
-taken as a new packet (T3). Since df5c6f3 the receive port discards the rest of a packet that a disable cuts, up to
-the far end's next end marker (T2, T3). On that RTL the bench passes at both levels, coverage stays at 97.6% and
-96.3% (top) and 97.0% and 95.5% (partition), and the partition's mutant check passes (28 of 30), but the top's
-catches 25 of 30, one short of its limit, on five survivors argued equivalent or unreachable (doc/verification.rst,
-Design fault and Mutants). The partition has been built again from df5c6f3 in an empty build folder (run
-`swr_port_group_eco_8`). The top's layout and whole sign-off below are still of the RTL of 913a5b5 (run
-`swr_top_route_11`): no build of the top on the routed partition of df5c6f3 has reached GDS. Its trials since
-(runs 16 and 17, on the partition's clock-tree views) were judged at global route and after the router's first
-passes, and run 18 on the routed views reached global route. The figures come from the runs named in the table,
-on commits up to 7c4df17.
+The partition `swr_port_group` is **signed off** (SIGNOFF PASS, run `swr_port_group_eco_9`); the top `swr_top` is
+**not**. The RTL is frozen at commit df5c6f3 (doc/plan.rst, RTL freeze). Two faults were fixed after the first
+freeze at 913a5b5. A port disabled and enabled again around single headers overran its input's free list
+(doc/design_review.rst, T1), and after a cut by a disable the rest of the far end's packet was taken as a new
+packet (T3). Since df5c6f3 the receive port discards the rest of a packet that a disable cuts, up to the far end's
+next end marker (T2, T3). On that RTL the bench passes at both levels, coverage stays at 97.6% and 96.3% (top) and
+97.0% and 95.5% (partition), and the partition's mutant check passes (28 of 30), but the top's catches 25 of 30,
+one short of its limit, on five survivors argued equivalent or unreachable (doc/verification.rst, Design fault
+and Mutants). The top was built on the routed partition of run eco 8 to GDS and signed off as a
+whole on this RTL for the first time (run `swr_top_route_20`): SIGNOFF FAIL. No build of the top has yet read run
+eco 9's views. The figures come from the runs named in the table, on commits up to
+30d2faa (partition) and 8a30b79 (top; its figures are of run 20 on 99ca27a with da228d2).
 
-- Partition `swr_port_group` (run `swr_port_group_eco_8`, RTL of df5c6f3, commit 70048bb): clock tree, three
-  rounds of timing repair with extracted parasitics, routing with no violation left, fill, GDS, views and a whole
-  `signoff run --record` in both modes at every corner. Setup passes at +0.112 ns at slow and hold at +0.011 ns at
-  fast, and routing, antenna, DRC, LVS, IR drop, bench, coverage, gate-level simulation, mutants (28 of 30, 20 of
-  20) and the other checks pass. Open: 3 pins over the capacitance limit at slow (worst 308.3 fF against 300,
-  `electrical`), down from 5 in run eco 7 with the last round's repair to 80% of the limit. The verdict is SIGNOFF
-  OPEN with 27 checks passed (`record` is not applicable in a run that records). Runs eco 5 to eco 7 were SIGNOFF
-  OPEN with 28 passed.
-- Top `swr_top` (run `swr_top_route_11`, scripts of 8c18c60, final partition views): placement, clock tree, global
-  routing with no overflow, ten passes of detailed routing, fill, GDS and a whole `signoff run`. The detailed
-  router's count, which earlier runs had stopped at about 22,000 after three passes, falls from the fourth pass on,
-  to 1,097 after the tenth, 686 of them TopMetal1 shorts over the partitions on 13 `link_running` nets. Sign-off:
-  setup misses by 2.535 ns at slow on 637 endpoints and recovery by 0.330 ns, 207 pins over the slew limit and 96
-  over the capacitance limit, 231 antenna nets, 42 LVS shorts, 13 routing rules, and mutants 25 of 30 on this older
-  RTL. DRC leaves 106 markers over 6 rules (44 of M2.b, 25 of TM2.b, 20 of M4.b and the rest), and `record` fails
-  because the figures moved from run `swr_top_route_7`'s. Hold, clocks, crossings, equivalence, bench, gate-level
-  simulation, coverage, power and IR drop pass. The verdict is SIGNOFF FAIL with 22 checks passed.
-- Top routing since: commit ed862f3 keeps the global routes off TopMetal1 over the partitions, and the router's
-  first pass then leaves 357 TopMetal1 shorts instead of 1,653 (run `swr_top_route_13`, stopped after that pass).
-  A free site beside every cell did not lower the router's count (run `swr_top_route_12`, not taken).
-- The top's setup miss comes from wire capacitance. Commit 2e76f19 raised the estimates' wire capacitance to the
-  extraction's; run `swr_top_route_14` (a trial on the partition views of 913a5b5) then read +0.041 ns at global
-  route and -0.913 ns at sign-off (`--only slack,electrical`: 117 endpoints, TNS -27.75 ns; 48 slew and 36
-  capacitance pins at slow), against -2.535 ns in run 11. Net by net the estimate now matches the extraction
-  over all nets (1.01), but a tenth of the nets of 50 to 400 fF have 1.6 to 1.8 times it, which no estimate
-  before routing foresees (runs/swr_top_eco_1.rst).
-- Repair on the routed top: `flow/swr_top/eco.tcl` extracts the routed top and repairs on it. On run 14 its own
-  extraction read the sign-off figure (-0.913 ns), and the repair reached +0.203 ns in its own view with 209 cells
-  changed. Routing only the changed nets over the kept wires failed in both routers, so the stage drops every
-  wire and routes the whole top again. The flow now stops the first detailed route after three passes, repairs on
-  its extraction (`make top_eco`) and routes the repaired top to GDS in the variant `eco`, which holds the top's
-  final results (`make top_final`). That last route has not yet run through to GDS.
-- Run `swr_top_route_16` (trial on the partition's clock-tree views): repeaters on every wire longer than the
-  resizer's least-delay length (1,245 um) took the top from -0.441 ns (run 15) to -0.089 ns at global route
-  (TNS -0.119 ns, hold +0.031 ns, no overflow). The router's first three passes left 50,916, 30,392 and 30,221
-  violations, as in run 15. `make top_eco` on that short route read -0.711 ns extracted and +0.204 ns after its
-  repair in its own view; 13 partition inputs keep a hold miss of up to 30 ps that the repair did not take.
-- Run `swr_top_route_18`, the top on the routed partition views of run eco 8: -0.244 ns at global route on one
-  endpoint (the same die-edge input, whose repeater drives 1,415 um of wire), hold +0.064 ns, no overflow; its
-  first detailed route was running at the time of writing (50,519 violations after its first pass). From its
-  global placement, repeaters every 900 um instead of 1,245 took global route to -0.057 ns on two endpoints, hold
-  +0.087 ns, for 552 more cells (run `swr_top_route_19`); that bound is now the flow's.
-- Run `swr_top_route_17` (experiment on run 16's tree): signal routes on TopMetal1 and TopMetal2 read +0.041 ns at
-  the same stage (run 16: -0.116 ns), and the router's first pass left 48,170 violations; the shorts of the
-  spine's Metal3 and Metal5 stayed. Not taken into the flow.
-- Own scripts (on the runs of `swr_top_route_7`): scan shift through every chain (2 partition chains, 11 top
-  chains) and the four-state reset runs pass on the final netlists. The hold-buffer, utilization, channel and IR
-  checks pass. Flat timing across both levels with the extracted parasitics of both: setup at slow in the
-  functional mode misses by 3.186 ns, and every other mode and corner passes. On the partition of run
-  `swr_port_group_eco_8`, `make scan_shift_group xcheck_group` passed at 70048bb: both chains of 2,473 flops flush
-  0011, and no control output of the partition's netlist is unknown after reset (4,800 samples); `xcheck_top` on
-  the top's RTL passed at 7410747 (2,450 samples). The scripts that read the top's layout have not run on it since run 7.
-- `make -k signoff` ran in one clean checkout in two pieces: from an empty build folder at 7007d8d, the partition
-  to its views in 4 h 49 min on 8 threads (run `swr_port_group_eco_6`), and then at 8c18c60, whose partition inputs
-  are the same, the top from placement to GDS and both `signoff run`s in 5 h 26 min (run `swr_top_route_11`), with
-  its detailed router on seven threads for 3 h 24 min. It ended with exit 2 at the top's sign-off, and the own
-  checks, simulations and hand-off views that followed in the same recipe were not run. They are now
-  prerequisites of `signoff`, so that `-k` runs them after a failing sign-off. The whole command needs more than
-  one working day on this machine.
+- Partition `swr_port_group` (run `swr_port_group_eco_9`, RTL of df5c6f3, commit 30d2faa): clock tree, three
+  rounds of timing repair with extracted parasitics, routing with no violation left, fill, GDS and a whole
+  `signoff run --record` in both modes at every corner: **SIGNOFF PASS**, 28 checks passed, none failed (frozen,
+  rebuilt, levels, goals, faults and record not applicable). Setup +0.155 ns at slow, hold +0.011 ns at fast, no
+  pin over the slew, capacitance or fanout limits, routing, antenna, DRC, LVS, IR drop, bench, coverage,
+  gate-level simulation, equivalence, mutants (28 of 30, 20 of 20) and the rest pass. The last repair round now
+  splits the loads of the nets whose extracted capacitance stays over its target (`flow/swr_port_group/
+  split_loads.tcl`, 19 buffers); run eco 8 had left 3 pins over the limit (worst 308.3 fF against 300). Run eco 9
+  is the last round of run eco 8 made again on three threads in a copy of its build folder; the partition's hold
+  margin at fast is 11 ps.
+- Top `swr_top` (run `swr_top_route_20`, commit 99ca27a with da228d2, on the routed views of run
+  `swr_port_group_eco_8`, RTL of df5c6f3): placement with repeaters every 900 um, clock tree, global route with no
+  overflow (-0.057 ns at slow, hold +0.087 ns at fast), a first detailed route of three passes (29,993
+  violations), the repair on its extraction (`eco.tcl`: -0.811 ns extracted, +0.202 ns and hold +0.065 ns in its
+  own view, 469 cells new, resized or moved), a second global route that leaves 42 gcells of the spine one track
+  over, a final detailed route of three passes (32,347 violations left; the flow's bound is ten passes, set to
+  three on the command line so that the run and its sign-off ended within the working day), fill, GDS and a whole
+  `signoff run --record` in both modes at every corner. The verdict is SIGNOFF FAIL with 21 checks passed. Setup misses by 7.254 ns at
+  slow on 388 of 3,779 endpoints (TNS -1,224 ns) and by 1.984 ns at typical: behind the repaired global route's
+  overflow, the router's three passes left nets of the spine's middle with wires many times their span
+  (`fanout7975`, whose eight loads lie within 550 um, drives 1,516 fF). 83 pins are over the slew limit and 8 over
+  the capacitance limit at slow. Hold passes at every corner in both modes. Open besides: routing (15,665 violations over 14 rules), antenna (185 nets; the rounds after the router are
+  skipped at its bound), DRC (5,397 markers over 9 rules (3,867 of M2.b, 645 of M4.b, 440 of M5.b and the rest)), LVS (1,140 shorts, 58 wires
+  touching the partitions' inner Metal2), mutants (25 of 30), and `levels`, since this build's partition is run eco
+  8's. `macros` failed (next item), and `record` failed only on a stale pending row, since removed. Lock, design,
+  size, placement, crossings, grid, structure, bench, equivalence, RTL, coverage, clocks, constraints,
+  exceptions, SDC, gate-level simulation, power, IR drop and goals pass.
+- The `macros` check of run 20 found that the layout carried the abstract of the placed partition's views
+  (obstructions from x 10.08 to 1,242.24 um) instead of the routed one's (1.775 to 1,243.825 um), since the
+  floorplan starts from the database written at synthesis. Commit 16125e3 writes that database again at every
+  floorplan; a build of the top at HEAD starts from it.
+- Own scripts on run 20's layout: scan shift through every chain (2 partition chains of 2,473 flops, 11 top
+  chains) and the four-state reset run of the top's netlist (2,450 samples, no unknown control output) pass; hold
+  buffers are 0.05% of the top's cell area and 0.98% of the partition's, utilization at the start 52.32%, both
+  channels 29.76 um with no cell inside. Flat timing of both levels with the sign-off parasitics of each (`make checks_flat`): setup
+  at slow in func -7.194 ns, every other mode and corner met, hold +0.011 ns at fast; clock insertion 2.864 ns,
+  skew 0.422 ns and taps within 24 ps at slow (`make checks_clock`). Static drop (`make checks_ir`) passes: 0.435% (VDD) and 1.776% (VSS) in all; the
+  partition's VSS at 1.258%, up from 0.362% in run 7's check, was not looked into. On the partition of run eco 9, `make scan_shift_group
+  xcheck_group` passed (both chains flush 0011; 4,800 samples, no unknown output).
+- Earlier whole sign-off of the top: run `swr_top_route_11` (RTL of 913a5b5, ten router passes, 1,097 violations
+  left): SIGNOFF FAIL, 22 passed, setup -2.535 ns at slow on 637 endpoints (records in runs/). Trials since then
+  (runs 12 to 19) raised the estimates' wire capacitance to the extraction's (2e76f19), added the repair on the
+  routed extraction (`eco.tcl`), kept global routes off TopMetal1 over the partitions (ed862f3) and bounded wires
+  at 900 um between repeaters (7c4df17); each is in its run record.
+- `make -k signoff` has not run end to end in one checkout. Its pieces ran in clean checkouts: the partition to its
+  views in 4 h 31 min on 8 threads from an empty build folder (run `swr_port_group_eco_8`), and the top from
+  global placement to GDS in 4 h 44 min (run 20, final route bound at three passes); the top's ten router passes
+  took 3 h 24 min on seven threads in run 11. The own checks, simulations and hand-off views are prerequisites of
+  `signoff`, so that `-k` runs them after a failing sign-off. The whole command needs more than one working day on
+  this machine.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, permutation traffic | 200 Mbit/s on every link | 200.0 Mbit/s (`link_mbps_min`) | `make bench_top`, ec1a9d7 |
 | Header latency without contention | at most 15 cycles | 15 cycles (`header_latency_max`) | `make bench_top`, ec1a9d7 |
-| Setup at 133.3 MHz, slow corner, 5% OCV, 225 ps | slack >= 0 | partition +0.112 ns (sign-off); top -2.535 ns on 637 endpoints (whole sign-off, 1,097 router violations left); top -0.913 ns on 117 endpoints on the raised estimates (`--only slack,electrical`, 3,288 router violations left) | `swr_port_group_eco_8` (70048bb, RTL of df5c6f3), `swr_top_route_11` (8c18c60, RTL of 913a5b5), `swr_top_route_14` (2e76f19, partition views of 913a5b5) |
-| Hold, fast corner, 50 ps | slack >= 0 | partition +0.011 ns, top +0.026 ns in shift mode (sign-off) | `swr_port_group_eco_8`, `swr_top_route_11` |
-| Flat timing across both levels, extracted | slack >= 0 in each mode and corner | func slow -3.186 ns setup; hold +0.044 ns at fast; shift mode met | `make checks_flat` on `swr_top_route_7` |
-| Clock insertion delay | at most 5.1 ns | 2.954 ns slow, 1.417 ns fast (final database, extracted) | `make top_clock_final`, `swr_top_route_7` |
-| Clock skew across the hierarchy | at most 0.6 ns | 0.463 ns slow, 0.262 ns fast | `make top_clock_final`, `swr_top_route_7` |
-| Partition taps at both corners | within 120 ps | 34 ps slow, 27 ps fast | `make top_clock_final`, `swr_top_route_7` |
-| Hold buffers | at most 10% of cell area | partition 1.43%, top 0.09% | `make checks_area` on the final databases |
-| Partition utilization at the start | 52% | 52.33% | `make checks_area` |
-| Channels between partitions | at most 30 um | 29.76 um, no cells inside | `make checks_area` |
-| Static IR drop | 1.5% a level, 3% in all | partition 0.165% VDD, 0.362% VSS; top 0.648% VDD, 1.117% VSS; total 0.813% and 1.479% | `make checks_ir` on the sign-off parasitics |
-| DRC and LVS | clean | partition clean (sign-off); top: 42 shorts in LVS, DRC 106 markers over 6 rules | `swr_port_group_eco_8`, `swr_top_route_11` |
-| Cells | about 74,000 (15,000 a partition, 14,000 top) | 29,346 a partition (run eco 8) and 33,439 top (run 11) at synthesis | sign-off `synth_cells` |
-| Mutants caught (sign-off) | 85% of all, 70% of control | partition 28 of 30, 20 of 20; top 25 of 30 (below the limit), 16 of 20 | `signoff run --only lock,design,bench,coverage,mutants` at each level, 43048e9 (RTL of df5c6f3) |
+| Setup at 133.3 MHz, slow corner, 5% OCV, 225 ps | slack >= 0 | partition +0.155 ns (sign-off); top -7.254 ns on 388 of 3,779 endpoints (whole sign-off, 32,347 router violations left after three passes); the top's repair reached +0.202 ns in its own view on the extraction of its first route | `swr_port_group_eco_9` (30d2faa, RTL of df5c6f3), `swr_top_route_20` (99ca27a and da228d2, partition views of eco 8) |
+| Hold, fast corner, 50 ps | slack >= 0 | partition +0.011 ns, top +0.069 ns (sign-off) | `swr_port_group_eco_9`, `swr_top_route_20` |
+| Flat timing across both levels, extracted | slack >= 0 in each mode and corner | func slow -7.194 ns setup (TNS -1,214 ns); hold +0.011 ns at fast; shift mode met | `make checks_flat` on `swr_top_route_20` |
+| Clock insertion delay | at most 5.1 ns | 2.864 ns slow, 1.344 ns fast (both levels flat, extracted) | `make checks_clock`, `swr_top_route_20` |
+| Clock skew across the hierarchy | at most 0.6 ns | 0.422 ns slow, 0.296 ns fast | `make checks_clock`, `swr_top_route_20` |
+| Partition taps at both corners | within 120 ps | 24.0 ps slow, 13.1 ps fast | `make checks_clock`, `swr_top_route_20` |
+| Hold buffers | at most 10% of cell area | partition 0.98%, top 0.05% | `make checks_area` on the final databases of runs eco 8 and 20 |
+| Partition utilization at the start | 52% | 52.32% | `make checks_area`, run eco 8 |
+| Channels between partitions | at most 30 um | 29.76 um, no cells inside | `make checks_area`, run 20 |
+| Static IR drop | 1.5% a level, 3% in all | partition 0.131% VDD, 1.258% VSS; top 0.304% VDD, 0.518% VSS; total 0.435% and 1.776% | `make checks_ir` on the sign-off parasitics of runs eco 8 and 20 |
+| DRC and LVS | clean | partition clean (sign-off); top: LVS 1,140 shorts and 58 wires on the partitions' inner Metal2, DRC 5,397 markers over 9 rules (3,867 of M2.b, 645 of M4.b, 440 of M5.b and the rest) | `swr_port_group_eco_9`, `swr_top_route_20` |
+| Cells | about 74,000 (15,000 a partition, 14,000 top) | 29,346 a partition and 33,439 top at synthesis | sign-off `synth_cells`, runs eco 9 and 20 |
+| Mutants caught (sign-off) | 85% of all, 70% of control | partition 28 of 30, 20 of 20; top 25 of 30 (below the limit), 16 of 20 | whole sign-off of runs eco 9 and 20 (RTL of df5c6f3) |
 | Coverage (sign-off) | 90% of lines and branches | top 97.6% / 96.3%, partition 97.0% / 95.5% | the same runs, 43048e9 |
-| Scan chains flushed with 0011 | every chain | 2 of 2 partition chains, 11 of 11 top chains (final netlists) | `make sims` |
-| CI (`.ci/run` from a clean clone, empty HOME) | about 20 minutes | 27.6 min (1,659 s), exit 0, beside two detailed routes; the top's mutant check open (pending) | c4bfa13 |
+| Scan chains flushed with 0011 | every chain | 2 of 2 partition chains, 11 of 11 top chains (final netlists) | `make scan_shift_group` on run eco 9, `make scan_shift_top` on run 20 |
+| CI (`.ci/run` from a clean clone, empty HOME) | about 20 minutes | 19.5 min (1,171 s), exit 0; the top's mutant check open (pending) | 99ca27a |
 
 Open items are listed in `signoff/pending`, the open points of doc/floorplan.rst, doc/verification.rst,
-doc/design_review.rst and the run records. In order: the top must be built and signed off on the routed
-partition of the RTL of df5c6f3, through the repair on its routed extraction (`make top_final`), since the
-raised estimates leave it 0.9 ns short at sign-off. The top's detailed router leaves a few thousand violations at
-its bound of ten passes (3,288 in run 14, 1,097 in run 11); the shorts lie mostly on the spine's horizontal layers
-Metal3 and Metal5 (runs 16 and 17), and the antenna rounds after the router are skipped. The top's mutant check is
-one mutant short. The partition has three capacitance pins open, and its hold margin at sign-off is 11 ps. A whole
-`make -k signoff` takes more than a working day: the partition 4 h 31 min to its views (run eco 8), the top about
-45 minutes to global route, 1 h 25 min for the first route's three passes on 7 threads and, from run 14's
-figures, over 6 hours for the final route's ten.
+doc/design_review.rst and the run records. In order: the top must be built again on the partition of run eco 9,
+with the abstract that the floorplan now reads (16125e3), and routed to the end. Its final route leaves tens of
+thousands of violations after three passes, mostly shorts and spacing on Metal2, Metal3 and Metal5 in the spine,
+and the repair's new repeaters left 42 gcells of the spine over at global route, where the router's detours
+made the worst paths of run 20; the spine's horizontal capacity is the top's open physical problem. The antenna
+rounds after the router are skipped while it stops at its bound. The top's mutant check is one mutant short. The
+partition's hold margin at sign-off is 11 ps. A whole `make -k signoff` takes more than a working day: the
+partition 4 h 31 min to its views (run eco 8), the top about 50 minutes to global route, 1 h 10 min for the first
+route's three passes on 12 threads, and for the final route's ten passes 3 h 24 min on seven threads (run 11).
 
 ## Tools
 
