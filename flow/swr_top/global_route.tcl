@@ -100,3 +100,13 @@ set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 100 -congestion_report_iter
 
 # Repair every failing endpoint
 set ::env(TNS_END_PERCENT) 100
+
+# Make the flow's antenna repair add diodes alone. In run swr_top_route_21 it also lifted 201 segments to higher
+# layers (jumpers, GRT-0302), and the incremental global route of post_global_route.tcl then stopped with GRT-0229,
+# a vertical edge usage of 65535, which is an underflow. The repair before the antennas had passed.
+if {[info commands flow_repair_antennas] eq ""} {
+  rename repair_antennas flow_repair_antennas
+  proc ::repair_antennas {args} {
+    flow_repair_antennas -diode_only {*}$args
+  }
+}
