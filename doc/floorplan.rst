@@ -815,6 +815,10 @@ Open points
   (`TOP_FIRST_ROUTE_LAST_PASS`) and serves only as the repair's extraction; the repair's variant `eco` routes to the
   end and holds the top's final results (`top_final`). On run 16 that extraction read -0.711 ns from -0.089 ns at
   global route, and the repair +0.204 ns in its own view. The second detailed route has not run through to GDS.
+- After run 20's three final passes, 4,356 of the 16,803 markers in the spine lay inside a pair of TopMetal1 straps,
+  which covers 12.6% of the spine's width, so the markers are 2.4 times as dense under the via stacks from Metal1 to
+  TopMetal1 as away from them (`drc_map.py`, run `swr_top_route_21`). Narrower via arrays, or fewer straps in the
+  spine within the IR budget, are not yet tried.
 - The resizer bounds no wire length unless asked. One die-edge input of run 15 drove 581 to 644 fF of wire to a
   single gate (2.1 to 2.4 ns at slow). `repair_timing.tcl` now puts repeaters on every wire over the resizer's own
   least-delay length (1,245 um), and the top reads -0.089 ns at global route instead of -0.441 ns (run

@@ -1,0 +1,92 @@
+swr_top route 21: the top at HEAD on the partition views of run eco 9
+======================================================================
+
+This run is the top's flow at commits 7242214 to 4fbca5f in the build folder that holds the partition of run
+`swr_port_group_eco_9`, on that run's routed views. It is the first build of the top whose floorplan reads the
+routed partition's abstract (16125e3), and the first whose first detailed route stops after two passes (7242214).
+The final route, the GDS and the sign-off were not run: the stop below cost the time they needed.
+
+Floorplan to global route
+-------------------------
+
+`make top_grt_repair` ran the floorplan again from a `1_synth.odb` written with the routed abstract, and every later
+stage. The outline, partitions and spine are run 20's (spine 521.64 um, die 8.076 mm2).
+
+.. code-block:: text
+
+   long wires at placement                  607 (run 20: 601)
+   split_crossings after placement          2,101 cells copied, nets across the middle 1,866 -> 1,096
+   split_crossings after the tree           124 cells copied, 1,239 -> 1,140
+   slow setup after the tree's repair       -0.272 ns (run 20: -0.285 ns)
+
+The global route stage then stopped in `post_global_route.tcl`:
+
+.. code-block:: text
+
+   [INFO GRT-0302] Inserted 201 jumpers for 169 nets.
+   [INFO GRT-0015] Inserted 278 diodes.
+   ...
+   [INFO RSZ-0099] Repairing 322 out of 322 (100.00%) violating endpoints...
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (268, 187) usage=65535 limit=3100
+
+The flow's antenna repair had lifted segments of 169 nets to higher layers (jumpers) as well as adding diodes. The
+incremental global route of the repair that follows it then read an edge usage of 65535, an underflow of a
+16-bit count, on its first change. The same repair's incremental global route before the antennas had passed in
+this stage, and run 18, whose repair met 228 jumpers, had passed too, so the jumpers are the likely cause but not a
+proven one.
+
+Commit 4fbca5f makes the flow's antenna repair add diodes alone: `global_route.tcl` wraps `repair_antennas` with
+`-diode_only`. A first try, which left the antennas to `post_global_route.tcl`, stopped there with EST-0104
+(inconsistent parasitics state), since the estimator had been set up on global routing before the diodes went in.
+With the wrapper the stage and `grt_repair.tcl` ran through:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 20
+     - Run 21
+   * - Antenna repair at global route
+     - diodes and jumpers
+     - 604, 29 and 1 diodes in three rounds, no violation left
+   * - Slow setup after `post_global_route.tcl`
+     -
+     - +0.113 ns (233 buffers, 423 cells resized)
+   * - Slow setup and fast hold after `grt_repair.tcl`
+     - -0.057 ns, +0.087 ns
+     - +0.110 ns, +0.086 ns
+   * - Overflow
+     - none
+     - none
+
+The global route stage took 15 to 19 minutes at each of its three starts on six threads.
+
+First detailed route
+--------------------
+
+Two passes (`TOP_FIRST_ROUTE_LAST_PASS` = 1) on fourteen threads, from 13:08:
+
+.. code-block:: text
+
+   pass         0        1
+   violations   FIRST0   FIRST1
+   minutes      FIRSTM0  FIRSTM1
+
+Repair on the routed extraction
+-------------------------------
+
+ECO_SECTION
+
+Where run 20's violations lay
+-----------------------------
+
+`flow/swr_top/drc_map.py` on run 20's final route report (16,832 markers after three passes): 16,803 lie in the
+spine, 9,952 on Metal2. Of those in the spine, 4,356 lie inside a pair of TopMetal1 straps, which covers 9.4 um of
+every 74.54 um (12.6% of the spine's width), and about 700 to 1,200 in each 2 um column elsewhere. The markers are
+2.4 times as dense under the straps' via stacks from Metal1 to TopMetal1 as away from them.
+
+Verdict
+-------
+
+No verdict: the final route, the GDS and the sign-off of this build were not run. The build folder holds the
+repaired database of the stage named last above.

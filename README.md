@@ -24,8 +24,8 @@ next end marker (T2, T3). On that RTL the bench passes at both levels, coverage 
 97.0% and 95.5% (partition), and the partition's mutant check passes (28 of 30), but the top's catches 25 of 30,
 one short of its limit, on five survivors argued equivalent or unreachable (doc/verification.rst, Design fault
 and Mutants). The top was built on the routed partition of run eco 8 to GDS and signed off as a
-whole on this RTL for the first time (run `swr_top_route_20`): SIGNOFF FAIL. No build of the top has yet read run
-eco 9's views. The figures come from the runs named in the table, on commits up to
+whole on this RTL for the first time (run `swr_top_route_20`): SIGNOFF FAIL. A build of the top at HEAD on run eco 9's views (run
+`swr_top_route_21`) has reached the repair on its routed extraction; its final route, GDS and sign-off have not run. The figures come from the runs named in the table, on commits up to
 30d2faa (partition) and 8a30b79 (top; its figures are of run 20 on 99ca27a with da228d2).
 
 - Partition `swr_port_group` (run `swr_port_group_eco_9`, RTL of df5c6f3, commit 30d2faa): clock tree, three
@@ -58,14 +58,18 @@ eco 9's views. The figures come from the runs named in the table, on commits up 
 - The `macros` check of run 20 found that the layout carried the abstract of the placed partition's views
   (obstructions from x 10.08 to 1,242.24 um) instead of the routed one's (1.775 to 1,243.825 um), since the
   floorplan starts from the database written at synthesis. Commit 16125e3 writes that database again at every
-  floorplan; a build of the top at HEAD starts from it.
+  floorplan, and run 21's floorplan read the routed abstract. Its global route then stopped with GRT-0229 (an edge
+  usage underflow in the repair's incremental global route) after the flow's antenna repair had lifted segments of
+  169 nets to higher layers. The antenna repair at global route now adds diodes alone (4fbca5f), and the stage
+  then reads +0.110 ns at slow and hold +0.086 ns at fast with no overflow, against -0.057 ns in run 20.
 - Own scripts on run 20's layout: scan shift through every chain (2 partition chains of 2,473 flops, 11 top
   chains) and the four-state reset run of the top's netlist (2,450 samples, no unknown control output) pass; hold
   buffers are 0.05% of the top's cell area and 0.98% of the partition's, utilization at the start 52.32%, both
   channels 29.76 um with no cell inside. Flat timing of both levels with the sign-off parasitics of each (`make checks_flat`): setup
   at slow in func -7.194 ns, every other mode and corner met, hold +0.011 ns at fast; clock insertion 2.864 ns,
   skew 0.422 ns and taps within 24 ps at slow (`make checks_clock`). Static drop (`make checks_ir`) passes: 0.435% (VDD) and 1.776% (VSS) in all; the
-  partition's VSS at 1.258%, up from 0.362% in run 7's check, was not looked into. On the partition of run eco 9, `make scan_shift_group
+  partition's VSS at 1.258%, up from 0.362% in run 7's check, lies at the end of one Metal1 rail (y 510.3 um, x 753
+  to 782 um), 29 um beyond the last TopMetal1 strap, where clock buffers beside the SRAM of port 3 gather. On the partition of run eco 9, `make scan_shift_group
   xcheck_group` passed (both chains flush 0011; 4,800 samples, no unknown output).
 - Earlier whole sign-off of the top: run `swr_top_route_11` (RTL of 913a5b5, ten router passes, 1,097 violations
   left): SIGNOFF FAIL, 22 passed, setup -2.535 ns at slow on 637 endpoints (records in runs/). Trials since then
@@ -139,7 +143,7 @@ again when the content of one of its inputs changes. The figures above come from
 in a clean checkout. On a 15-core machine the partition took 4 h 49 min to its views on 8 threads, each of its
 four detailed routes about 50 minutes, and the top's detailed router 3 h 24 min on 7 threads for its ten passes
 (run 11; 6 h 15 min in run 14, beside the partition's flow). The top's first detailed route now stops after
-three passes (about 1 h 25 min on 7 threads, run 16) and serves as the extraction for the repair on the routed top
+two passes (about 50 minutes on 14 threads, run 21) and serves as the extraction for the repair on the routed top
 (`make top_eco`); the second, in the flow variant `eco`, routes the repaired top to GDS (`make top_final`).
 
 ## Contents
