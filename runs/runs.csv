@@ -80,3 +80,5 @@ swr_port_group_eco_9,swr_port_group,signoff,0.155,0,0.011,0,0,663254,"SIGNOFF PA
 swr_top_route_20,swr_top,global route,-0.057,-0.068,0.087,0,,,"99ca27a on the views of swr_port_group_eco_8, repeated run 19; first route 52,716 / 31,488 / 29,993 on 12 threads"
 swr_top_route_20,swr_top,eco,0.202,0,0.065,42,,,"extracted -0.811 (TNS -15.613); 469 cells new, resized or moved; global route stopped with GRT-0116 on 42 gcells, then taken by the router (da228d2)"
 swr_top_route_20,swr_top,signoff,-7.254,-1224,,,15665,,"final route bound at pass 2 on the command line: 59,366 / 34,048 / 32,347; SIGNOFF FAIL; placed partition abstract in the layout (fixed in 16125e3)"
+swr_top_route_21,swr_top,global route,0.110,0,0.086,0,,,"7242214 to 4fbca5f on the views of swr_port_group_eco_9; first start stopped with GRT-0229 after the antenna repair's jumpers, diodes alone since; first route 52,590 / 31,148 on 14 threads"
+swr_top_route_21,swr_top,eco,0.136,0,0.065,43,,,"extracted -1.181 (TNS -18.100) after two passes; 518 cells new, resized or moved; 43 gcells over after the repair's global route"

@@ -69,13 +69,46 @@ Two passes (`TOP_FIRST_ROUTE_LAST_PASS` = 1) on fourteen threads, from 13:08:
 .. code-block:: text
 
    pass         0        1
-   violations   FIRST0   FIRST1
-   minutes      FIRSTM0  FIRSTM1
+   violations   52,590   31,148
+   minutes      16.7     13.4       (run 20 on twelve threads: 52,716 and 31,488 in 26.7 and 22.4 minutes)
+
+The two passes and the pin access took 32 minutes, where run 20's three took 70.
 
 Repair on the routed extraction
 -------------------------------
 
-ECO_SECTION
+`make top_eco` from 13:41 to 14:06:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 20 (three passes)
+     - Run 21 (two passes)
+   * - Slow setup on the extraction of the first route
+     - -0.811 ns (TNS -15.613 ns)
+     - -1.181 ns (TNS -18.100 ns)
+   * - repair_design: long wires, buffers
+     - 272, 368 in 314 nets
+     - 281, 428 in 386 nets
+   * - repair_timing setup: endpoints, buffers, resized
+     - 347, 54, 44
+     - 332, 60, 78
+   * - Hold endpoints, buffers
+     - 4, 4
+     - 2, 2
+   * - Slow setup and fast hold in the repair's own view
+     - +0.202 ns, +0.065 ns
+     - +0.136 ns, +0.065 ns
+   * - Cells new, resized or moved
+     - 469
+     - 518 (975 nets touched)
+   * - Gcells over capacity after the repair's global route
+     - 42
+     - 43, of them 1,108 to 1,418 um across the spine's lower edge, and some on the partitions' edges
+
+The repair again adds its repeaters where the router's detours of the first route lie, and its global route again
+leaves the spine's middle one track over in places (GRT-0115, `congestion_eco.rpt`).
 
 Where run 20's violations lay
 -----------------------------
