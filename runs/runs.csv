@@ -82,3 +82,4 @@ swr_top_route_20,swr_top,eco,0.202,0,0.065,42,,,"extracted -0.811 (TNS -15.613);
 swr_top_route_20,swr_top,signoff,-7.254,-1224,,,15665,,"final route bound at pass 2 on the command line: 59,366 / 34,048 / 32,347; SIGNOFF FAIL; placed partition abstract in the layout (fixed in 16125e3)"
 swr_top_route_21,swr_top,global route,0.110,0,0.086,0,,,"7242214 to 4fbca5f on the views of swr_port_group_eco_9; first start stopped with GRT-0229 after the antenna repair's jumpers, diodes alone since; first route 52,590 / 31,148 on 14 threads"
 swr_top_route_21,swr_top,eco,0.136,0,0.065,43,,,"extracted -1.181 (TNS -18.100) after two passes; 518 cells new, resized or moved; 43 gcells over after the repair's global route"
+swr_top_route_21,swr_top,final route,,,,,,,"bound at pass 3 on the command line: 60,516 / 32,227 / 32,440 / 23,802 half way through the fourth pass, then stopped for time; no GDS, no sign-off"

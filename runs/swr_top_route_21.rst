@@ -4,7 +4,8 @@ swr_top route 21: the top at HEAD on the partition views of run eco 9
 This run is the top's flow at commits 7242214 to 4fbca5f in the build folder that holds the partition of run
 `swr_port_group_eco_9`, on that run's routed views. It is the first build of the top whose floorplan reads the
 routed partition's abstract (16125e3), and the first whose first detailed route stops after two passes (7242214).
-The final route, the GDS and the sign-off were not run: the stop below cost the time they needed.
+The final route was stopped half way through its fourth pass, and the GDS and the sign-off were not run: the stop
+at global route below and its two restarts cost the time they needed.
 
 Floorplan to global route
 -------------------------
@@ -110,6 +111,21 @@ Repair on the routed extraction
 The repair again adds its repeaters where the router's detours of the first route lie, and its global route again
 leaves the spine's middle one track over in places (GRT-0115, `congestion_eco.rpt`).
 
+Final route
+-----------
+
+`make top_final TOP_ROUTE_CORES=14 TOP_ROUTE_LAST_PASS=3`, from 14:06, fourteen threads:
+
+.. code-block:: text
+
+   pass         0        1        2        3
+   violations   60,516   32,227   32,440   23,802 half way
+   minutes      27.3     20.2     17.8     24 to half way
+
+The fourth pass stood at 23,802 violations half way, at 15:41, and the run was stopped there so that the working
+day ended between runs; it took twice the time of the first route's passes, so a final route of ten passes needs
+about three hours on fourteen threads. Its database was not written.
+
 Where run 20's violations lay
 -----------------------------
 
@@ -121,5 +137,5 @@ every 74.54 um (12.6% of the spine's width), and about 700 to 1,200 in each 2 um
 Verdict
 -------
 
-No verdict: the final route, the GDS and the sign-off of this build were not run. The build folder holds the
-repaired database of the stage named last above.
+No verdict: the final route was stopped, and the GDS and the sign-off of this build were not run. The build folder
+holds the repaired database of `make top_eco` (`eco.done`), so the next build starts at the final route.

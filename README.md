@@ -22,11 +22,14 @@ freeze at 913a5b5. A port disabled and enabled again around single headers overr
 packet (T3). Since df5c6f3 the receive port discards the rest of a packet that a disable cuts, up to the far end's
 next end marker (T2, T3). On that RTL the bench passes at both levels, coverage stays at 97.6% and 96.3% (top) and
 97.0% and 95.5% (partition), and the partition's mutant check passes (28 of 30), but the top's catches 25 of 30,
-one short of its limit, on five survivors argued equivalent or unreachable (doc/verification.rst, Design fault
-and Mutants). The top was built on the routed partition of run eco 8 to GDS and signed off as a
-whole on this RTL for the first time (run `swr_top_route_20`): SIGNOFF FAIL. A build of the top at HEAD on run eco 9's views (run
-`swr_top_route_21`) has reached the repair on its routed extraction; its final route, GDS and sign-off have not run. The figures come from the runs named in the table, on commits up to
-30d2faa (partition) and 8a30b79 (top; its figures are of run 20 on 99ca27a with da228d2).
+one short of its limit, on five survivors argued equivalent or unreachable (doc/verification.rst, Design fault and
+Mutants). The top was built on the routed partition of run eco 8 to GDS and signed off as a whole on this RTL for
+the first time (run `swr_top_route_20`): SIGNOFF FAIL. A build of the top at HEAD on run eco 9's views (run
+`swr_top_route_21`) went through the repair on its routed extraction (+0.136 ns in the repair's own view) into its
+final route, which was stopped half way through its fourth pass for time (23,802 violations); its GDS and sign-off
+have not run. The figures come from the runs named in the table, on commits up to 30d2faa (partition) and 8a30b79
+(top; its figures are of run 20 on 99ca27a with da228d2). Run 21's figures, on commits 7242214 to 4fbca5f, are in
+its record.
 
 - Partition `swr_port_group` (run `swr_port_group_eco_9`, RTL of df5c6f3, commit 30d2faa): clock tree, three
   rounds of timing repair with extracted parasitics, routing with no violation left, fill, GDS and a whole
@@ -112,8 +115,9 @@ and the repair's new repeaters left 42 gcells of the spine over at global route,
 made the worst paths of run 20; the spine's horizontal capacity is the top's open physical problem. The antenna
 rounds after the router are skipped while it stops at its bound. The top's mutant check is one mutant short. The
 partition's hold margin at sign-off is 11 ps. A whole `make -k signoff` takes more than a working day: the
-partition 4 h 31 min to its views (run eco 8), the top about 50 minutes to global route, 1 h 10 min for the first
-route's three passes on 12 threads, and for the final route's ten passes 3 h 24 min on seven threads (run 11).
+partition 4 h 31 min to its views (run eco 8), the top about 45 minutes to global route, 32 minutes for the first
+route's two passes and 25 minutes for the repair on 14 threads (run 21), and for the final route's ten passes
+3 h 24 min on seven threads (run 11).
 
 ## Tools
 
@@ -143,7 +147,7 @@ again when the content of one of its inputs changes. The figures above come from
 in a clean checkout. On a 15-core machine the partition took 4 h 49 min to its views on 8 threads, each of its
 four detailed routes about 50 minutes, and the top's detailed router 3 h 24 min on 7 threads for its ten passes
 (run 11; 6 h 15 min in run 14, beside the partition's flow). The top's first detailed route now stops after
-two passes (about 50 minutes on 14 threads, run 21) and serves as the extraction for the repair on the routed top
+two passes (32 minutes on 14 threads, run 21) and serves as the extraction for the repair on the routed top
 (`make top_eco`); the second, in the flow variant `eco`, routes the repaired top to GDS (`make top_final`).
 
 ## Contents
