@@ -134,8 +134,43 @@ spine, 9,952 on Metal2. Of those in the spine, 4,356 lie inside a pair of TopMet
 every 74.54 um (12.6% of the spine's width), and about 700 to 1,200 in each 2 um column elsewhere. The markers are
 2.4 times as dense under the straps' via stacks from Metal1 to TopMetal1 as away from them.
 
+Final route, second start
+-------------------------
+
+`make top_final TOP_ROUTE_CORES=14`, with the flow's bound of ten passes (numbered 0 to 9), from 16:10 on the same
+repaired database. Its first three passes repeat the first start's counts exactly, as a fixed thread count
+should. Beside it a build of a clean clone ran at nice 19: unbound on eight threads during passes 0 and 1, then
+held to one processor, and to four during passes 2 to 5.
+
+.. code-block:: text
+
+   pass         0        1        2        3        4        5        6        7
+   violations   60,516   32,227   32,440   15,116   11,073   9,140    8,404    7,521
+   minutes      35.0     33.9     25.8     45.7     28.7     61.0     37.9     43.1
+
+After pass 7 the router's table reads, by layer:
+
+.. code-block:: text
+
+   Viol/Layer      Metal2   Via2 Metal3   Via3 Metal4 Metal5 To..l1 To..a2 To..l2
+   Cut Spacing          0      0      0      0      0      0      0      2      0
+   Metal Spacing      982      0    111      0    279    168      3      0      2
+   Short             2304      1   1124      2    860   1623     46      0     14
+
+Pass 8 started at 21:27; passes 8 and 9, fill, the final report and the GDS were still to come when this record
+was written. From pass 5 on, each pass removes only 8 to 18% of the violations left.
+
+The passes took 26 to 61 minutes, against 18 to 27 in the first start: the first two ran beside the clean build's
+own detailed route, and from the fourth on the work ends in a few tiles of the spine's middle, and in pass 5 three and a
+half of the fourteen threads were busy on average (3 h 34 min of processor time in 61 minutes). A final route of ten passes at this design takes about six and a half hours on this machine, not the three that
+the first start's passes suggested.
+
 Verdict
 -------
 
-No verdict: the final route was stopped, and the GDS and the sign-off of this build were not run. The build folder
-holds the repaired database of `make top_eco` (`eco.done`), so the next build starts at the final route.
+No verdict yet: the final route's last two passes, its GDS and the sign-off of this build had not run when this
+record was written. With the flow's bound the antenna rounds after the router are skipped, so the 185 nets of run
+20's antenna miss are expected again. About 7,500 violations after eight passes, against 1,097 after ten in run 11
+(before the repeaters every 900 um and the repair on the routed extraction), show that the spine's middle is
+still too full for the router; `flow/swr_top/drc_map.py` on this route's report is the next step, together with
+narrower via arrays under the spine's TopMetal1 straps (doc/floorplan.rst, open points).

@@ -26,8 +26,10 @@ one short of its limit, on five survivors argued equivalent or unreachable (doc/
 Mutants). The top was built on the routed partition of run eco 8 to GDS and signed off as a whole on this RTL for
 the first time (run `swr_top_route_20`): SIGNOFF FAIL. A build of the top at HEAD on run eco 9's views (run
 `swr_top_route_21`) went through the repair on its routed extraction (+0.136 ns in the repair's own view) into its
-final route, which was stopped half way through its fourth pass for time (23,802 violations); its GDS and sign-off
-have not run. The figures come from the runs named in the table, on commits up to 30d2faa (partition) and 8a30b79
+final route. A first start of that route was stopped half way through its fourth pass; the second, with the
+flow's bound of ten passes, had 7,521 violations left after eight (passes of 26 to 61 minutes on 14 threads) when
+this status was written, and its GDS and sign-off had not run. The figures come from the runs named in the table,
+on commits up to 30d2faa (partition) and 8a30b79
 (top; its figures are of run 20 on 99ca27a with da228d2). Run 21's figures, on commits 7242214 to 4fbca5f, are in
 its record.
 
@@ -84,7 +86,10 @@ its record.
   global placement to GDS in 4 h 44 min (run 20, final route bound at three passes); the top's ten router passes
   took 3 h 24 min on seven threads in run 11. The own checks, simulations and hand-off views are prerequisites of
   `signoff`, so that `-k` runs them after a failing sign-off. The whole command needs more than one working day on
-  this machine.
+  this machine. A `make -k signoff` in a clean clone of a87d7ae, at nice 19 beside run 21's final route, had
+  synthesized, placed and routed the partition (2,034,704 um of wire and no violation, the same as in the build of
+  run eco 8 on the same eight threads) and repaired it once when this status was written; it goes on from its
+  stamps and has not yet ended.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -105,19 +110,19 @@ its record.
 | Mutants caught (sign-off) | 85% of all, 70% of control | partition 28 of 30, 20 of 20; top 25 of 30 (below the limit), 16 of 20 | whole sign-off of runs eco 9 and 20 (RTL of df5c6f3) |
 | Coverage (sign-off) | 90% of lines and branches | top 97.6% / 96.3%, partition 97.0% / 95.5% | the same runs, 43048e9 |
 | Scan chains flushed with 0011 | every chain | 2 of 2 partition chains, 11 of 11 top chains (final netlists) | `make scan_shift_group` on run eco 9, `make scan_shift_top` on run 20 |
-| CI (`.ci/run` from a clean clone, empty HOME) | about 20 minutes | 19.5 min (1,171 s), exit 0; the top's mutant check open (pending) | 99ca27a |
+| CI (`.ci/run` from a clean clone, empty HOME) | about 20 minutes | 20.9 min (1,253 s), exit 0; the top's mutant check open (pending) | a87d7ae |
 
 Open items are listed in `signoff/pending`, the open points of doc/floorplan.rst, doc/verification.rst,
-doc/design_review.rst and the run records. In order: the top must be built again on the partition of run eco 9,
-with the abstract that the floorplan now reads (16125e3), and routed to the end. Its final route leaves tens of
-thousands of violations after three passes, mostly shorts and spacing on Metal2, Metal3 and Metal5 in the spine,
-and the repair's new repeaters left 42 gcells of the spine over at global route, where the router's detours
-made the worst paths of run 20; the spine's horizontal capacity is the top's open physical problem. The antenna
-rounds after the router are skipped while it stops at its bound. The top's mutant check is one mutant short. The
+doc/design_review.rst and the run records. In order: run 21's final route must end and its GDS be signed off as a
+whole. That route still had 7,521 violations after eight of its ten passes, each pass removing only 8 to 18% of
+them: after pass 7, shorts on Metal2 (2,304), Metal5 (1,623), Metal3 (1,124) and Metal4 (860) and 982 spacing
+violations on Metal2, and the repair's new repeaters left 43
+gcells of the spine over at global route, where the router's detours made the worst paths of run 20; the spine's
+horizontal capacity is the top's open physical problem. The antenna rounds after the router are skipped while it stops at its bound. The top's mutant check is one mutant short. The
 partition's hold margin at sign-off is 11 ps. A whole `make -k signoff` takes more than a working day: the
 partition 4 h 31 min to its views (run eco 8), the top about 45 minutes to global route, 32 minutes for the first
 route's two passes and 25 minutes for the repair on 14 threads (run 21), and for the final route's ten passes
-3 h 24 min on seven threads (run 11).
+about six and a half hours on 14 threads (run 21: eight passes in 5 h 11 min).
 
 ## Tools
 
