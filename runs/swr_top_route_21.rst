@@ -144,9 +144,9 @@ held to one processor, and to four during passes 2 to 5.
 
 .. code-block:: text
 
-   pass         0        1        2        3        4        5        6        7
-   violations   60,516   32,227   32,440   15,116   11,073   9,140    8,404    7,521
-   minutes      35.0     33.9     25.8     45.7     28.7     61.0     37.9     43.1
+   pass         0        1        2        3        4        5        6        7        8
+   violations   60,516   32,227   32,440   15,116   11,073   9,140    8,404    7,521    6,935
+   minutes      35.0     33.9     25.8     45.7     28.7     61.0     37.9     43.1     84.3
 
 After pass 7 the router's table reads, by layer:
 
@@ -157,20 +157,21 @@ After pass 7 the router's table reads, by layer:
    Metal Spacing      982      0    111      0    279    168      3      0      2
    Short             2304      1   1124      2    860   1623     46      0     14
 
-Pass 8 started at 21:27; passes 8 and 9, fill, the final report and the GDS were still to come when this record
-was written. From pass 5 on, each pass removes only 8 to 18% of the violations left.
+Pass 9 started at 22:51; it, fill, the final report and the GDS were still to come when this record was written,
+and at the pace of pass 8 they end after the working day. From pass 5 on, each pass removes only 8 to 18% of the
+violations left.
 
-The passes took 26 to 61 minutes, against 18 to 27 in the first start: the first two ran beside the clean build's
+The passes took 26 to 84 minutes, against 18 to 27 in the first start: the first two ran beside the clean build's
 own detailed route, and from the fourth on the work ends in a few tiles of the spine's middle, and in pass 5 three and a
-half of the fourteen threads were busy on average (3 h 34 min of processor time in 61 minutes). A final route of ten passes at this design takes about six and a half hours on this machine, not the three that
+half of the fourteen threads were busy on average (3 h 34 min of processor time in 61 minutes). A final route of ten passes at this design takes about seven and a half hours on this machine, not the three that
 the first start's passes suggested.
 
 Verdict
 -------
 
-No verdict yet: the final route's last two passes, its GDS and the sign-off of this build had not run when this
+No verdict yet: the final route's last pass, its GDS and the sign-off of this build had not run when this
 record was written. With the flow's bound the antenna rounds after the router are skipped, so the 185 nets of run
-20's antenna miss are expected again. About 7,500 violations after eight passes, against 1,097 after ten in run 11
+20's antenna miss are expected again. About 6,900 violations after nine passes, against 1,097 after ten in run 11
 (before the repeaters every 900 um and the repair on the routed extraction), show that the spine's middle is
 still too full for the router; `flow/swr_top/drc_map.py` on this route's report is the next step, together with
 narrower via arrays under the spine's TopMetal1 straps (doc/floorplan.rst, open points).

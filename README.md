@@ -27,7 +27,7 @@ Mutants). The top was built on the routed partition of run eco 8 to GDS and sign
 the first time (run `swr_top_route_20`): SIGNOFF FAIL. A build of the top at HEAD on run eco 9's views (run
 `swr_top_route_21`) went through the repair on its routed extraction (+0.136 ns in the repair's own view) into its
 final route. A first start of that route was stopped half way through its fourth pass; the second, with the
-flow's bound of ten passes, had 7,521 violations left after eight (passes of 26 to 61 minutes on 14 threads) when
+flow's bound of ten passes, had 6,935 violations left after nine (passes of 26 to 84 minutes on 14 threads) when
 this status was written, and its GDS and sign-off had not run. The figures come from the runs named in the table,
 on commits up to 30d2faa (partition) and 8a30b79
 (top; its figures are of run 20 on 99ca27a with da228d2). Run 21's figures, on commits 7242214 to 4fbca5f, are in
@@ -114,7 +114,7 @@ its record.
 
 Open items are listed in `signoff/pending`, the open points of doc/floorplan.rst, doc/verification.rst,
 doc/design_review.rst and the run records. In order: run 21's final route must end and its GDS be signed off as a
-whole. That route still had 7,521 violations after eight of its ten passes, each pass removing only 8 to 18% of
+whole. That route still had 6,935 violations after nine of its ten passes, each pass removing only 8 to 18% of
 them: after pass 7, shorts on Metal2 (2,304), Metal5 (1,623), Metal3 (1,124) and Metal4 (860) and 982 spacing
 violations on Metal2, and the repair's new repeaters left 43
 gcells of the spine over at global route, where the router's detours made the worst paths of run 20; the spine's
@@ -122,7 +122,8 @@ horizontal capacity is the top's open physical problem. The antenna rounds after
 partition's hold margin at sign-off is 11 ps. A whole `make -k signoff` takes more than a working day: the
 partition 4 h 31 min to its views (run eco 8), the top about 45 minutes to global route, 32 minutes for the first
 route's two passes and 25 minutes for the repair on 14 threads (run 21), and for the final route's ten passes
-about six and a half hours on 14 threads (run 21: eight passes in 5 h 11 min).
+about seven and a half hours on 14 threads (run 21: nine passes in 6 h 35 min), more than a working day with its
+sign-off.
 
 ## Tools
 
