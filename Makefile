@@ -64,7 +64,7 @@ signoff_group: port_group_final
 signoff_top: top_final signoff_group
 	signoff run signoff/swr_top.toml -j $(SIGNOFF_JOBS)
 
-signoff: signoff_top checks sims handoff
+signoff: signoff_top checks sims mutant_proofs handoff
 
 # Timing views and abstract of the routed top, one session a corner, with the partitions by their views
 TOP_HANDOFF_VIEWS := build/swr_top/views

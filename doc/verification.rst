@@ -310,7 +310,7 @@ The mutant check of `signoff` runs at both levels. At the partition (`signoff ru
        216 characters (the hold level, 56 of credit and the 32 characters of the packet that holds the other
        output)
 
-The two partition survivors left are thought to be equivalent with `PLANES` = 2:
+The two partition survivors left are equivalent with `PLANES` = 2:
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +321,9 @@ The two partition survivors left are thought to be equivalent with `PLANES` = 2:
    * - `take_spare` stuck at 0, and a bit of `spare_char` stuck at 0
      - The spare register is loaded only when a launch holds a character in the data register while a read is
        in flight. The launching slot is the only other slot and did not read in the cycle before, so the spare
-       register is never loaded and `spare_char` reaches no output. The proof did not finish in its time limit.
+       register is never loaded and `spare_char` reaches no output. The proof did not finish in its time limit,
+       and the proof `spare_register` of `make mutant_proofs`, described for the top below, shows that
+       `spare_valid` is never set.
 
 The release offsets of the end-marker test are tuned to the pipeline and the 7.5 ns rate pattern. A change of
 either needs new offsets, which the testbench does not detect by itself. The bench now takes about 77 s on a loaded
@@ -335,43 +337,136 @@ changes with every RTL change. Directed tests were added for each earlier surviv
 round robin after a plane-1 grant on every input and output, complete packets behind an arriving packet that may
 not request, output links stopping mid-packet, and lone end markers held behind a stopped output. For this draw
 the last round of `core_reset` was added, a reset while ports are disabled. It does not catch the mutant of
-`port_enable` that it was written for. None of the five survivors of the draw over all modules can be shown at a
-port with `PLANES` = 2, and the proof did not settle any of them in its time limit on the top. The top's twelve
-runs take 70 s in all.
+`port_enable` that it was written for.
+
+None of the five survivors of the draw over all modules changes a port with `PLANES` = 2, a FIFO of 16 words and a
+stop level of 8, so no test can catch them. A reset in mid-run does not help either, because each of the two lost
+resets is on a register that is used only while another register, which is reset, is set. The proof of `signoff`
+gives each mutant 20 CPU seconds on the miter of the whole top and settled none of the five, so they still count
+as survivors and the top's mutant check still fails at 25 of 30. Four of them are proved on their own module
+instead, by the property checks of `make mutant_proofs` described below. For the fifth, the argument below counts
+cycles, and a copy of the RTL with monitors ran the twelve runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 24 46 30
 
    * - Mutant
-     - Status
+     - Reason
+     - Check
    * - `port_enable` of partition 0 without reset
-     - `port_enable` acts only through `link_up`, together with the link state register `running`, which is reset
-       and is loaded at the same edge. Every cycle in which `running` is 1 therefore sees a value loaded after the
-       reset. The last round of `core_reset` passes with this mutant applied to a copy of the RTL.
+     - `port_enable` acts only through `link_up`, together with the link state register `running`. That register is
+       reset and is loaded at the same edge as `port_enable`, so in every cycle in which `running` is 1 both hold
+       values loaded after the reset.
+     - The proof `port_enable` on `swr_port_group` shows that `link_up` always equals `running` and a copy of
+       `port_enable` without reset. The last round of `core_reset` also passes with the mutant applied to a copy
+       of the RTL.
    * - Lock release on an end marker without valid, output 7
-     - The plane masks each input's character with its valid bit and registers data and valid from the same lock,
-       so bit 8 of the plane output is never set while its valid bit is low.
+     - Each plane masks an input's character with its valid bit and registers data and valid from the same lock.
+       The merged output is the OR of the planes, so its bit 8 is never set while its valid bit is low.
+     - The proof `plane_end_marker` shows it on both planes of `swr_crossbar_plane` for every output. The
+       monitor saw no such cycle.
    * - `step_queue` of an input buffer without reset
-     - `step_queue` is used only while `step_pending` is set, which is reset and is loaded at the same edge. Its
-       reset value never reaches a port, and no order at the ports depends on it, so no test is written for it.
+     - `step_queue` is used only while `step_pending` is set. That register is reset and is loaded at the same
+       edge, so every use sees a value loaded after the reset.
+     - The proof `step_queue` on `swr_input_buffer` shows that `step_queue` equals a copy without reset while
+       `step_pending` is set.
    * - The spare register of an input buffer never loaded, and control: `take_spare` stuck at 0
-     - As at the partition, the spare register is never loaded with two planes. A monitor in a copy of the RTL
-       counted no load in any of the twelve runs.
+     - The spare register is loaded when a launch holds a character of one slot in the data register while a read
+       is in flight. The launching slot is the other one. In the cycle before it was free, waited for its fetched
+       header or waited for its grant, and none of these reads. The slot that owns the character did not
+       read either. Its character was read the cycle before, or was held there by an earlier launch, which left no
+       slot to launch now.
+     - The proof `spare_register` on `swr_input_buffer` shows that `spare_valid` is never set, so `take_spare`
+       is always 0. With `PLANES` = 3 the proof fails, as it should. The same check of `data_stays`, run once outside
+       `make mutant_proofs`, fails in step 19, so a launch that holds the data register is reached. The monitor
+       counted no load in the twelve runs.
    * - Second slot of the elastic buffer, output 10
-     - A request slot never reads in two consecutive cycles, so one path brings at most one character every other
-       cycle after its header, and an arbiter makes no decision while its output is stopped. The FIFO therefore
-       never fills and the second slot is never loaded. A monitor in a copy of the RTL saw at most 11 of the 16
-       FIFO words in use, and no load of the slot, over the twelve runs.
+     - A character is written into the FIFO six edges after its SRAM read, or four edges after its launch from a
+       header register. The read needs the input's `fwd_stop` register low, which is two registers behind
+       `out_stop`. The launch comes two or three cycles after a decision, which needs the top's copy of `out_stop`
+       low. Either way `out_stop` was low, and the FIFO held at most 7 words, in a cycle that ends at most eight
+       edges before the write, counting the write's own edge. At most one word is written an edge, so the FIFO
+       never holds more than 15 of its 16 words, `fifo_room` never falls while the link is up, and the second slot
+       is never loaded.
+     - The monitor saw at most 11 FIFO words in use (`credit`), and no load of the slot, over the twelve runs.
    * - Control: the clear of an age counter when its request drops
      - The grant clears the count a cycle before the request drops, and requests are never withdrawn, so no port
        event is known to reach it.
+     -
    * - Control: the clock gate of the link of segment 62, and the free-list push at a free count of zero
      - Free segments are handed out lowest first and the credit rule keeps segments free, so the last segments
        never get a successor and the free list is never empty. Only the design fault emptied it. With the discard
        the runs do not reach a free count of zero (see Coverage).
+     -
 
 Two of these point at logic that serves no function at the chosen sizes: the spare register of each input buffer
-and the second slot of each elastic buffer. The argument for the spare register rests on two planes, and with a third plane, which the
-specification accepts, it no longer holds. The second slot would take a character only if the stop level or the
-FIFO changed. Both are listed as a weakness of the design. They were not removed to raise the mutant figure.
+and the second slot of each elastic buffer. The argument for the spare register rests on two planes, and with a
+third plane, which the specification accepts, it no longer holds. The second slot would take a character only if
+the stop level or the FIFO changed. Both are listed as a weakness of the design. They were not removed to raise
+the mutant figure.
+
+The monitors ran on copies of the RTL outside the repository. The testbench and the RTL are unchanged, so the
+mutant check was not run again and its draw and verdicts stand. `signoff run signoff/swr_top.toml --only
+design,bench` passes 16 of 16 items, and its twelve runs take 69 s in all on a loaded machine, over the 40 s that
+sign-off recommends. `--only coverage` passes with the figures given under Coverage.
+
+Property checks of the survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+`make mutant_proofs` (scripts/mutant_proofs.py) runs the four proofs with SymbiYosys and stands in for the
+equivalence proof of `signoff`, which cannot settle these mutants on the whole top. The RTL is not copied into the
+repository. For each proof the script copies the modules that it needs from rtl/ into build/proofs/NAME/, together
+with the proof's own files in tb/proofs/:
+
+- NAME.sv, a checker module with one assertion, which is bound into the unchanged RTL module with `bind`.
+- NAME.sby, the SymbiYosys script. It reads the sources with `read_slang` and runs the engines `abc pdr` and
+  `smtbmc yices` side by side with a time-out of 300 s.
+- free_macros.v, which replaces the SRAMs and clock gates with models whose outputs are free.
+- crossbar_planes.sv, for `plane_end_marker` only, which drives both planes from the same free inputs.
+
+The port units of the partition are cut free as well, and each checker asserts `rst_n` in the first cycle, so a
+pass holds for any inputs. A proof passes only when SymbiYosys reports PASS. A failed or undecided proof, a
+time-out, an error, a missing tool (`sby`, `yosys`, the solver) or file, or a result that the script cannot read
+fails the check. A signal that the bind names and the RTL no longer has stops the elaboration, so it fails too. The
+script prints one line for each proof, the figure `mutant_proofs_proved` and a final PASS or FAIL. `make signoff`
+runs it with the other checks of the project. CI does not run it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 32 26 10 10
+
+   * - Proof
+     - Module
+     - Checker
+     - Result
+     - Time
+   * - `port_enable`
+     - `swr_port_group`
+     - port_enable.sv
+     - PASS
+     - 17 s
+   * - `plane_end_marker`
+     - `swr_crossbar_plane`, both planes
+     - plane_end_marker.sv
+     - PASS
+     - 12 s
+   * - `step_queue`
+     - `swr_input_buffer`
+     - step_queue.sv
+     - PASS
+     - 9 s
+   * - `spare_register`
+     - `swr_input_buffer`
+     - spare_register.sv
+     - PASS
+     - 15 s
+
+The figures come from one run of `make mutant_proofs` on a loaded machine, which took 53 s in all and gave
+`mutant_proofs_proved` 4. `abc pdr` decided every proof. Its schedule depends on run time, and on a loaded
+machine it once searched for 20 minutes without finding the counterexample of three planes that it had found in 2
+minutes before, so the bounded check of `smtbmc` runs beside it.
+
+`make mutant_proofs_selftest` runs `spare_register` with a third plane, which
+tests/cases/own_proofs/three_planes.patch sets in the copy of swr_pkg.sv, and requires it to fail on its
+assertion. It passed in 9 s, with the assertion of spare_register.sv failing in step 13 of the bounded check.

@@ -96,12 +96,12 @@ checks_ir_placed:
 CHECKS_CASES = tests/cases/own_checks
 CHECKS_SELFTEST = $(CHECKS_OUT)/selftest
 define checks_expect_failure
-	@echo "checks_selftest: $(1) on its bad case"
+	@echo "$@: $(1) on its bad case"
 	@if $(2) > $(CHECKS_SELFTEST)/$(1).log 2>&1; then \
-	  cat $(CHECKS_SELFTEST)/$(1).log; echo "checks_selftest: FAIL: $(1) passed its bad case"; exit 1; fi
+	  cat $(CHECKS_SELFTEST)/$(1).log; echo "$@: FAIL: $(1) passed its bad case"; exit 1; fi
 	@grep -q -e '$(3)' $(CHECKS_SELFTEST)/$(1).log || { cat $(CHECKS_SELFTEST)/$(1).log; \
-	  echo "checks_selftest: FAIL: $(1) failed without the line '$(3)'"; exit 1; }
-	@echo "checks_selftest: PASS: $(1) failed with: $$(grep -m1 -e '$(3)' $(CHECKS_SELFTEST)/$(1).log)"
+	  echo "$@: FAIL: $(1) failed without the line '$(3)'"; exit 1; }
+	@echo "$@: PASS: $(1) failed with: $$(grep -m1 -e '$(3)' $(CHECKS_SELFTEST)/$(1).log)"
 endef
 
 .PHONY: checks_selftest
@@ -136,3 +136,20 @@ checks_selftest:
 	$(call checks_expect_failure,net_caps,NET_CAPS_ODB=$(CHECKS_CASES)/missing.odb \
 	  openroad -no_init -exit -threads 1 flow/swr_top/net_caps.tcl,NET_CAPS_SDC is not set)
 	@echo "checks_selftest: PASS"
+
+# Property checks of the top's mutant survivors
+PROOFS_OUT ?= build/proofs
+PROOFS_CASES = tests/cases/own_proofs
+
+.PHONY: mutant_proofs mutant_proofs_selftest
+mutant_proofs:
+	scripts/mutant_proofs.py --out $(PROOFS_OUT)
+
+# With a third plane the spare register is loaded, so its proof must fail
+mutant_proofs_selftest: CHECKS_SELFTEST = $(PROOFS_OUT)/selftest
+mutant_proofs_selftest:
+	@mkdir -p $(CHECKS_SELFTEST)
+	$(call checks_expect_failure,spare_register_three_planes,scripts/mutant_proofs.py --proof spare_register \
+	  --patch $(PROOFS_CASES)/three_planes.patch \
+	  --out $(CHECKS_SELFTEST),^FAIL  spare_register: assertion failed at spare_register.sv)
+	@echo "mutant_proofs_selftest: PASS"
