@@ -535,7 +535,7 @@ the H-tree of a later step. `flow/swr_top/pdn.tcl` builds the grid:
 
 - Metal1 rails under the rows;
 - TopMetal1 straps, 2.2 um wide in VDD and VSS pairs 5 um apart, upright across the spine, the strips, the channels
-  and the foot, with one pair centred in each channel;
+  and the foot, with one pair centred in each channel, joined to the rails by via arrays of at most two columns;
 - TopMetal2 straps of the same size across the whole die, with one pair centred in each edge strip;
 - vias from TopMetal2 to the partitions' TopMetal1 supply pins, by a macro grid that only connects.
 
@@ -817,8 +817,11 @@ Open points
   global route, and the repair +0.204 ns in its own view. The second detailed route has not run through to GDS.
 - After run 20's three final passes, 4,356 of the 16,803 markers in the spine lay inside a pair of TopMetal1 straps,
   which covers 12.6% of the spine's width, so the markers are 2.4 times as dense under the via stacks from Metal1 to
-  TopMetal1 as away from them (`drc_map.py`, run `swr_top_route_21`). Narrower via arrays, or fewer straps in the
-  spine within the IR budget, are not yet tried.
+  TopMetal1 as away from them (`drc_map.py`, run `swr_top_route_21`). The arrays from Metal1 to Metal5 had five
+  columns, 1.93 um wide. With two (0.61 um on Metal2), the first two passes on run 21's repaired database left
+  57,627 and 28,983 violations against 60,516 and 32,227, with fewer on every layer, and the top's static VSS drop
+  estimate rose from 0.513% to 0.541% (runs/swr_top_via_columns.rst). The grid now uses two columns; no build has
+  yet routed with them from its floorplan.
 - The resizer bounds no wire length unless asked. One die-edge input of run 15 drove 581 to 644 fF of wire to a
   single gate (2.1 to 2.4 ns at slow). `repair_timing.tcl` now puts repeaters on every wire over the resizer's own
   least-delay length (1,245 um), and the top reads -0.089 ns at global route instead of -0.441 ns (run

@@ -17,7 +17,9 @@ add_pdn_stripe -grid top -layer TopMetal1 -width $floorplan(strap_width) -spacin
   -pitch $floorplan(tm1_pitch) -offset $floorplan(tm1_offset) -extend_to_boundary -allow_out_of_core
 add_pdn_stripe -grid top -layer TopMetal2 -width $floorplan(strap_width) -spacing $floorplan(strap_spacing) \
   -pitch $floorplan(tm2_pitch) -offset $floorplan(tm2_offset) -extend_to_boundary -allow_out_of_core
-add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+# Keep the via stacks from the rails to TopMetal1 two columns wide. The kit's five columns block about five Metal2
+# and Metal4 tracks under every strap across the spine (runs/swr_top_via_columns.rst).
+add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # Keep the top's TopMetal1 off the partitions while the grid is built, whatever their abstract declares there. The

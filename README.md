@@ -22,8 +22,10 @@ freeze at 913a5b5. A port disabled and enabled again around single headers overr
 packet (T3). Since df5c6f3 the receive port discards the rest of a packet that a disable cuts, up to the far end's
 next end marker (T2, T3). On that RTL the bench passes at both levels, coverage stays at 97.6% and 96.3% (top) and
 97.0% and 95.5% (partition), and the partition's mutant check passes (28 of 30), but the top's catches 25 of 30,
-one short of its limit, on five survivors argued equivalent or unreachable (doc/verification.rst, Design fault and
-Mutants). The top was built on the routed partition of run eco 8 to GDS and signed off as a whole on this RTL for
+one short of its limit. Its proof gives each mutant 20 s of processor time on the whole top and settles none of the
+five survivors, so the miss stands in `signoff/pending` as a fault of the command (a 'tool:' row). In its place,
+`make mutant_proofs` proves four of them equivalent on their own module, and the fifth is unreachable by a cycle
+count (doc/verification.rst, Design fault and Mutants). The top was built on the routed partition of run eco 8 to GDS and signed off as a whole on this RTL for
 the first time (run `swr_top_route_20`): SIGNOFF FAIL. A build of the top at HEAD on run eco 9's views (run
 `swr_top_route_21`) went through the repair on its routed extraction (+0.136 ns in the repair's own view) into its
 final route. A first start of that route was stopped half way through its fourth pass; the second, with the
@@ -135,17 +137,19 @@ The project needs the tools of this machine kind, used where they lie:
   `$PDK_ROOT`.
 - Verilator 5, Icarus Verilog, OpenSTA (`sta`), KLayout and Python 3.
 - Rumur (Debian package `rumur`) for `make model`.
+- SymbiYosys (`sby`) with Yices 2 and Yosys's ABC for `make mutant_proofs`.
 
 ## Use
 
 ```sh
-make ci          # the test command of CI: bench, coverage and mutants, partition flow, checks, self-tests
-make place       # both levels through detailed placement
-make bench       # testbench, coverage and mutants at both levels
-make -k signoff  # both levels to GDS, sign-off of each, own checks and simulations, hand-off views (hours)
-make handoff     # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff
-make model       # Murphi models of the flow control (outside CI)
-make cases       # regenerate tests/cases from the reference model
+make ci             # the test command of CI: bench, coverage and mutants, partition flow, checks, self-tests
+make place          # both levels through detailed placement
+make bench          # testbench, coverage and mutants at both levels
+make -k signoff     # both levels to GDS, sign-off of each, own checks and simulations, hand-off views (hours)
+make handoff        # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff
+make mutant_proofs  # property checks of the top's mutant survivors, on their own modules
+make model          # Murphi models of the flow control (outside CI)
+make cases          # regenerate tests/cases from the reference model
 ```
 
 `.ci/run` installs what it uses and calls `make ci`. Build results go to `build/`, and each stage of the flows runs
