@@ -83,5 +83,6 @@ swr_top_route_20,swr_top,signoff,-7.254,-1224,,,15665,,"final route bound at pas
 swr_top_route_21,swr_top,global route,0.110,0,0.086,0,,,"7242214 to 4fbca5f on the views of swr_port_group_eco_9; first start stopped with GRT-0229 after the antenna repair's jumpers, diodes alone since; first route 52,590 / 31,148 on 14 threads"
 swr_top_route_21,swr_top,eco,0.136,0,0.065,43,,,"extracted -1.181 (TNS -18.100) after two passes; 518 cells new, resized or moved; 43 gcells over after the repair's global route"
 swr_top_route_21,swr_top,final route,,,,,,,"bound at pass 3 on the command line: 60,516 / 32,227 / 32,440 / 23,802 half way through the fourth pass, then stopped for time; no GDS, no sign-off"
-swr_top_route_21,swr_top,final route (second start),,,,,,,"flow bound of ten passes, 14 threads: 60,516 / 32,227 / 32,440 / 15,116 / 11,073 / 9,140 / 8,404 / 7,521 / 6,935 after nine passes (26 to 84 minutes each); pass 9, GDS and sign-off still to come when recorded"
+swr_top_route_21,swr_top,final route (second start),,,,,,,"flow bound of ten passes, 14 threads: 60,516 / 32,227 / 32,440 / 15,116 / 11,073 / 9,140 / 8,404 / 7,521 / 6,935 after nine passes (26 to 84 minutes each); pass 9 lost when the machine stopped, no database"
 swr_top_via_columns_2,swr_top,first route (study),,,,,28983,,"two passes on run 21's repaired database with Metal1 to TopMetal1 via stacks of two columns, 6 threads: 57,627 / 28,983 against 60,516 / 32,227 with five; adopted in f02aed8"
+swr_top_route_21,swr_top,signoff,-5.650,-1137,0.038,,1328,565783,"final route bound at pass 5 on the command line: 60,516 / 32,227 / 32,440 / 15,116 / 11,073 / 9,140 in 4 h 38 min on 14 threads; SIGNOFF OPEN, 23 passed; routing 8,677, LVS 205 shorts"

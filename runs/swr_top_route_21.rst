@@ -157,21 +157,91 @@ After pass 7 the router's table reads, by layer:
    Metal Spacing      982      0    111      0    279    168      3      0      2
    Short             2304      1   1124      2    860   1623     46      0     14
 
-Pass 9 started at 22:51; it, fill, the final report and the GDS were still to come when this record was written,
-and at the pace of pass 8 they end after the working day. From pass 5 on, each pass removes only 8 to 18% of the
-violations left.
+Pass 9 started at 22:51 and was lost with every other run when the machine stopped; its database was not
+written. From pass 5 on, each pass removes only 8 to 18% of the violations left.
 
 The passes took 26 to 84 minutes, against 18 to 27 in the first start: the first two ran beside the clean build's
 own detailed route, and from the fourth on the work ends in a few tiles of the spine's middle, and in pass 5 three and a
 half of the fourteen threads were busy on average (3 h 34 min of processor time in 61 minutes). A final route of ten passes at this design takes about seven and a half hours on this machine, not the three that
 the first start's passes suggested.
 
+Final route, third start
+------------------------
+
+`make top_final TOP_ROUTE_CORES=14 TOP_ROUTE_LAST_PASS=5`, from 23:15 on the same repaired database, so that the
+route, its GDS and a whole sign-off end within the working day. Passes 0 to 2 again repeat the counts above
+exactly. For its first two passes a study of narrower via arrays (runs/swr_top_via_columns.rst) ran beside it on
+six threads.
+
+.. code-block:: text
+
+   pass         0        1        2        3        4        5
+   violations   60,516   32,227   32,440   15,116   11,073   9,140
+   minutes      44.6     42.2     32.5     53.9     32.0     73.0
+
+The route and its pin access took 4 h 38 min, and fill, the final report and the GDS ended at 03:59. The
+passes repeat the second start's counts exactly. After pass 5 the router's table reads:
+
+.. code-block:: text
+
+   Viol/Layer      Metal2   Via2 Metal3   Via3 Metal4 Metal5 To..l1 To..l2
+   Metal Spacing     1332      0    136      0    323    185      4      2
+   Short             2837      1   1488      2   1012   1756     48     14
+
+Where the last violations lie
+-----------------------------
+
+`flow/swr_top/drc_map.py` on this route's report: 9,030 of the 9,140 markers lie in the spine, 4,169 on Metal2.
+2,734 of those in the spine lie inside a pair of TopMetal1 straps (12.6% of the spine's width), so the markers are
+3.0 times as dense under the straps' via stacks as away from them, against 2.4 times after run 20's three passes:
+the router clears the rest of the spine faster than the columns under the straps. By distance from the nearer
+partition edge, 1,520 lie 115 to 125 um from it, just inside the arbiter bands' inner edge
+(runs/swr_top_via_columns.rst).
+
 Verdict
 -------
 
-No verdict yet: the final route's last pass, its GDS and the sign-off of this build had not run when this
-record was written. With the flow's bound the antenna rounds after the router are skipped, so the 185 nets of run
-20's antenna miss are expected again. About 6,900 violations after nine passes, against 1,097 after ten in run 11
-(before the repeaters every 900 um and the repair on the routed extraction), show that the spine's middle is
-still too full for the router; `flow/swr_top/drc_map.py` on this route's report is the next step, together with
-narrower via arrays under the spine's TopMetal1 straps (doc/floorplan.rst, open points).
+`signoff run signoff/swr_top.toml --record -j 12` from 04:00 to 04:51: **SIGNOFF OPEN** (every miss is on the
+pending list), 23 checks passed, not signed off. Against run 20:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 20 (three final passes)
+     - Run 21 (six final passes)
+   * - Setup at slow, func
+     - -7.254 ns, 388 endpoints, TNS -1,224 ns
+     - -5.650 ns, 362 endpoints, TNS -1,137 ns
+   * - Setup at typical
+     - -1.984 ns
+     - -0.583 ns
+   * - Hold at fast
+     - +0.069 ns
+     - +0.038 ns
+   * - Slew and capacitance at slow
+     - 83 and 8 pins
+     - 70 and 11 pins
+   * - Routing
+     - 15,665
+     - 8,677
+   * - Antenna
+     - 185 nets
+     - 198 nets
+   * - LVS
+     - 1,140 shorts, 58 wires on the partitions' Metal2
+     - 205 shorts
+   * - DRC
+     - 5,397 markers
+     - 1,328 markers
+   * - macros, levels
+     - fail, open
+     - pass, pass
+
+The worst setup path now runs from `spine_output[95]` to `g_age[31].u_age/age[3]`, and `rebuffer8249` drives
+1,021 fF of wire: the misses still sit on the spine's detoured wires. Mutants stay at 25 of 30, now a 'tool:' row
+(README, Status). `make checks_area checks_ir` passed on this layout (hold buffers 0.04% of the top's cell area,
+top drop 0.271% and 0.311%). A first `make checks_flat` stopped on 238,930 warnings: both levels name their SPEF
+after the corner, and the flat timer's converted copy of the top's SPEF was read again for the partitions.
+`scripts/flat_timing.tcl` now keeps one converted copy a source file; its run on this layout had not ended when
+this record was written.

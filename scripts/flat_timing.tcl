@@ -26,18 +26,21 @@ foreach instance $instances {
 }
 progress "linked [llength [get_cells -hierarchical *]] instances"
 
-# Read the parasitics of the top, then of each partition instance
+# Read the parasitics of the top, then of each partition instance. Converted copies are kept by source file,
+# because both levels name their SPEF after the corner.
+set ::converted [dict create]
 proc read_level {file args} {
   set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
 
   # A flat netlist whose names hold a slash comes with a SPEF that divides by another character. Escape the slashes
   # and make the divider a slash, so that the names meet the netlist's escaped names.
   if {$divider ne "/"} {
-    set converted $::out/[file rootname [file tail $file]]_slash.spef
-    if {![file exists $converted]} {
+    if {![dict exists $::converted $file]} {
+      set converted $::out/level[dict size $::converted]_[file rootname [file tail $file]]_slash.spef
       exec sed -e {1,/^\*NAME_MAP/{s|^\*DIVIDER .*|*DIVIDER /|;b}} -e {s|/|\\/|g} -e "s#\[$divider\]#/#g" $file > $converted
+      dict set ::converted $file $converted
     }
-    set file $converted
+    set file [dict get $::converted $file]
   }
   read_spef {*}$args $file
 }
