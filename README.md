@@ -57,8 +57,9 @@ which no build has yet routed from its floorplan.
 - Own scripts on run 21's layout: hold buffers 0.04% of the top's cell area and 0.98% of the partition's,
   utilization at the start 52.32%, both channels 29.76 um with no cell inside (`make checks_area`); static drop
   (`make checks_ir`) 0.271% (VDD) and 0.311% (VSS) at the top, 0.131% and 1.258% in the partition, 0.402% and
-  1.569% in all.
-  Flat timing, the clock figures and the scan and four-state runs of the table are run 20's.
+  1.569% in all. The scan shift through all 11 top
+  chains and the four-state reset run of the top's netlist (2,450 samples, no unknown control output) pass. Flat
+  timing and the clock figures of the table are run 20's.
 - Earlier whole sign-offs of the top: run `swr_top_route_20` (three final passes, 32,347 router violations left):
   SIGNOFF FAIL, 21 passed, setup -7.254 ns; run `swr_top_route_11` (RTL of 913a5b5, ten passes, 1,097 left):
   SIGNOFF FAIL, 22 passed, setup -2.535 ns (records in runs/).
@@ -88,7 +89,7 @@ which no build has yet routed from its floorplan.
 | Cells | about 74,000 (15,000 a partition, 14,000 top) | 29,346 a partition and 33,439 top at synthesis | sign-off `synth_cells`, runs eco 9 and 21 |
 | Mutants caught (sign-off) | 85% of all, 70% of control | partition 28 of 30, 20 of 20; top 25 of 30 (below the limit; four survivors proved equivalent by `make mutant_proofs`), 16 of 20 | whole sign-off of runs eco 9 and 21 (RTL of df5c6f3), 94c7a3b |
 | Coverage (sign-off) | 90% of lines and branches | top 97.6% / 96.3%, partition 97.0% / 95.5% | the same runs, 43048e9 |
-| Scan chains flushed with 0011 | every chain | 2 of 2 partition chains, 11 of 11 top chains (final netlists) | `make scan_shift_group` on run eco 9, `make scan_shift_top` on run 20 |
+| Scan chains flushed with 0011 | every chain | 2 of 2 partition chains, 11 of 11 top chains (final netlists) | `make scan_shift_group` on run eco 9, `make scan_shift_top` on run 21 |
 | CI (`.ci/run` from a clean clone, empty HOME) | about 20 minutes | 20.9 min (1,253 s), exit 0; the top's mutant check open (pending) | a87d7ae |
 
 Open items are listed in `signoff/pending`, the open points of doc/floorplan.rst, doc/verification.rst,
