@@ -243,5 +243,6 @@ The worst setup path now runs from `spine_output[95]` to `g_age[31].u_age/age[3]
 (README, Status). `make checks_area checks_ir` passed on this layout (hold buffers 0.04% of the top's cell area,
 top drop 0.271% and 0.311%). A first `make checks_flat` stopped on 238,930 warnings: both levels name their SPEF
 after the corner, and the flat timer's converted copy of the top's SPEF was read again for the partitions.
-`scripts/flat_timing.tcl` now keeps one converted copy a source file; its run on this layout had not ended when
-this record was written.
+`scripts/flat_timing.tcl` now keeps one converted copy a source file, and its run then reads -5.650 ns (TNS
+-1,132 ns) at slow in func and meets the rest; `make checks_clock` passes (insertion 2.876 ns, skew 0.428 ns,
+taps within 42.4 ps at slow). The scan shift through the 11 top chains and the four-state run of the netlist pass.

@@ -58,8 +58,9 @@ which no build has yet routed from its floorplan.
   utilization at the start 52.32%, both channels 29.76 um with no cell inside (`make checks_area`); static drop
   (`make checks_ir`) 0.271% (VDD) and 0.311% (VSS) at the top, 0.131% and 1.258% in the partition, 0.402% and
   1.569% in all. The scan shift through all 11 top
-  chains and the four-state reset run of the top's netlist (2,450 samples, no unknown control output) pass. Flat
-  timing and the clock figures of the table are run 20's.
+  chains and the four-state reset run of the top's netlist (2,450 samples, no unknown control output) pass. Flat timing
+  (`make checks_flat`) misses setup at slow in func by 5.650 ns (TNS -1,132 ns) and meets every other mode and
+  corner; the clock figures pass (`make checks_clock`).
 - Earlier whole sign-offs of the top: run `swr_top_route_20` (three final passes, 32,347 router violations left):
   SIGNOFF FAIL, 21 passed, setup -7.254 ns; run `swr_top_route_11` (RTL of 913a5b5, ten passes, 1,097 left):
   SIGNOFF FAIL, 22 passed, setup -2.535 ns (records in runs/).
@@ -77,10 +78,10 @@ which no build has yet routed from its floorplan.
 | Header latency without contention | at most 15 cycles | 15 cycles (`header_latency_max`) | `make bench_top`, ec1a9d7 |
 | Setup at 133.3 MHz, slow corner, 5% OCV, 225 ps | slack >= 0 | partition +0.155 ns (sign-off); top -5.650 ns on 362 of 3,779 endpoints (whole sign-off, 9,140 router violations left after six passes); the top's repair reached +0.136 ns in its own view on the extraction of its first route | `swr_port_group_eco_9` (30d2faa, RTL of df5c6f3), `swr_top_route_21` (7242214 to 4fbca5f, partition views of eco 9) |
 | Hold, fast corner, 50 ps | slack >= 0 | partition +0.011 ns, top +0.038 ns (sign-off) | `swr_port_group_eco_9`, `swr_top_route_21` |
-| Flat timing across both levels, extracted | slack >= 0 in each mode and corner | func slow -7.194 ns setup (TNS -1,214 ns); hold +0.011 ns at fast; shift mode met | `make checks_flat` on `swr_top_route_20` |
-| Clock insertion delay | at most 5.1 ns | 2.864 ns slow, 1.344 ns fast (both levels flat, extracted) | `make checks_clock`, `swr_top_route_20` |
-| Clock skew across the hierarchy | at most 0.6 ns | 0.422 ns slow, 0.296 ns fast | `make checks_clock`, `swr_top_route_20` |
-| Partition taps at both corners | within 120 ps | 24.0 ps slow, 13.1 ps fast | `make checks_clock`, `swr_top_route_20` |
+| Flat timing across both levels, extracted | slack >= 0 in each mode and corner | func slow -5.650 ns setup (TNS -1,132 ns); hold +0.011 ns at fast; shift mode met | `make checks_flat` on `swr_top_route_21` |
+| Clock insertion delay | at most 5.1 ns | 2.876 ns slow, 1.361 ns fast (both levels flat, extracted) | `make checks_clock`, `swr_top_route_21` |
+| Clock skew across the hierarchy | at most 0.6 ns | 0.428 ns slow, 0.300 ns fast | `make checks_clock`, `swr_top_route_21` |
+| Partition taps at both corners | within 120 ps | 42.4 ps slow, 26.2 ps fast | `make checks_clock`, `swr_top_route_21` |
 | Hold buffers | at most 10% of cell area | partition 0.98%, top 0.04% | `make checks_area` on the final databases of runs eco 9 and 21 |
 | Partition utilization at the start | 52% | 52.32% | `make checks_area`, run eco 8 |
 | Channels between partitions | at most 30 um | 29.76 um, no cells inside | `make checks_area`, run 21 |
