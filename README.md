@@ -24,7 +24,7 @@ cuts, up to the far end's next end marker (T2, T3). On that RTL the bench passes
 97.6% and 96.3% (top) and 97.0% and 95.5% (partition), and the partition's mutant check passes (28 of 30), but the
 top's catches 25 of 30, one short of its limit. Its proof gives each mutant 20 s of processor time on the whole top
 and settles none of the five survivors, so the miss stands in `signoff/pending` as a fault of the command (a
-'tool:' row). In its place, `make mutant_proofs` proves four of them equivalent on their own module, and the fifth
+'tool:' row). Run again with signoff 1.6d (`--only mutants`), the check kept the same limit and result. In its place, `make mutant_proofs` proves four of them equivalent on their own module, and the fifth
 is unreachable by a cycle count (doc/verification.rst, Design fault and Mutants).
 
 The figures below come from the runs named in the table: the partition on commits up to 30d2faa, the top's run 21
