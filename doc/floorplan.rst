@@ -378,10 +378,13 @@ and the foot's height f, so that the notch is a quarter of the bounding box:
 
    u = aH / (3H - 4f)
 
-The spine is at least 300 um high, tall enough for the 1,860 nets that cross its middle on Metal3 and Metal5 with a
-quarter of those tracks left to local nets, and taller still if the top's cells would fill more than half of it.
-The table gives the figures of `floorplan.py` for the partition abstract of 1252.80 x 1254.96 um (run
-`swr_top_route_8`). The plan's first estimate assumed a partition of 1.14 mm, which gives 6.3 mm2.
+The spine is at least 300 um high, and tall enough for the buses that run its length on Metal3 and Metal5 to take
+60% of those layers' tracks at its busiest cut. Routed in a spine of 521.64 um, they crossed the cut at x = 1,450 um
+2,033 times, 82% of the tracks, and the detailed router left 9,030 of its 9,140 markers in the spine (run
+`swr_top_route_21`, `flow/swr_top/studies/spine_crossings.py`). It is taller still if the top's cells would fill
+more than half of it. The table gives the figures of `floorplan.py` for the routed partition's abstract (run
+`swr_port_group_eco_9`). The plan's first estimate assumed a partition of 1.14 mm and a spine of 300 um, which gives
+6.3 mm2.
 
 .. list-table::
    :header-rows: 1
@@ -390,7 +393,7 @@ The table gives the figures of `floorplan.py` for the partition abstract of 1252
      - Value
      - Rule
    * - Partition outline
-     - 1252.80 x 1254.96 um
+     - 1252.32 x 1254.96 um
      - From the partition's LEF
    * - Channel between the partitions
      - 29.76 um
@@ -400,24 +403,27 @@ The table gives the figures of `floorplan.py` for the partition abstract of 1252
      - 20 um
      - The top's port buffers along the top and bottom edges
    * - Spine
-     - 521.64 um
-     - 1,860 crossing nets on 4.76 horizontal tracks a micron, at 75% of them, up to whole rows. The top's
-       347,779 um2 of synthesized cells fill 26%
+     - 714.42 um
+     - 2,033 crossings on 4.76 horizontal tracks a micron, at 60% of them, up to whole rows. The top's
+       347,779 um2 of synthesized cells fill 19.3%
    * - Left arm a x height H
-     - 2535.36 x 3071.56 um
-     - a = 2 x 1252.80 + 29.76, H = 2 x 1254.96 + 521.64 + 2 x 20
+     - 2534.40 x 3264.34 um
+     - a = 2 x 1252.32 + 29.76, H = 2 x 1254.96 + 714.42 + 2 x 20
    * - Foot f
      - 300 um
      - Grid only
    * - Notch u
-     - 972.00 um
-     - u = aH / (3H - 4f), rounded up to the site, 25.01% of the bounding box
+     - 962.88 um
+     - u = aH / (3H - 4f), rounded up to the site, 25.00% of the bounding box
    * - Bounding box W x H
-     - 3507.36 x 3071.56 um
+     - 3497.28 x 3264.34 um
      -
    * - Die area
-     - 8.08 mm2
+     - 8.56 mm2
      - WH - u(H - f)
+
+Run `swr_top_route_21` and those before it used the earlier rule, 1,860 nets across the middle at 75% of the
+tracks, which gave a spine of 521.64 um and a die of 8.08 mm2.
 
 Die and core
 ~~~~~~~~~~~~
@@ -822,6 +828,11 @@ Open points
   57,627 and 28,983 violations against 60,516 and 32,227, with fewer on every layer, and the top's static VSS drop
   estimate rose from 0.513% to 0.541% (runs/swr_top_via_columns.rst). The grid now uses two columns; no build has
   yet routed with them from its floorplan.
+- In run 21's final layout, the wires on Metal3, Metal5 and TopMetal2 crossed the spine's busiest cut, at
+  x = 1,450 um just east of the channel, 2,033 times, 82% of the 2,484 tracks of Metal3 and Metal5 there, and more
+  than 75% over 800 um of the spine's length (`flow/swr_top/studies/spine_crossings.py`). The global router held
+  back 5% of Metal3 and none of Metal5. The spine is now sized for 60% of the tracks at that count (714.42 um, die
+  8.56 mm2), and the global router holds back 20% of Metal3 and 15% of Metal5.
 - The resizer bounds no wire length unless asked. One die-edge input of run 15 drove 581 to 644 fF of wire to a
   single gate (2.1 to 2.4 ns at slow). `repair_timing.tcl` now puts repeaters on every wire over the resizer's own
   least-delay length (1,245 um), and the top reads -0.089 ns at global route instead of -0.441 ns (run

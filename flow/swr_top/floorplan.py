@@ -15,12 +15,13 @@ STRIP = 20.0
 SPINE_MIN = 300.0
 SPINE_UTILISATION = 0.5
 
-# The crossbar's request, character and grant buses run the spine's full length, and about 1,860 nets cross its
-# middle. Only Metal3 and Metal5 run across, 4.76 tracks a micron, and the global router needs a quarter of them for
-# the local nets there, so the wiring sets the spine's height rather than the cell area.
-SPINE_CROSSING_NETS = 1860
+# The crossbar's request, character and grant buses run the spine's full length, and only Metal3 and Metal5 run
+# across it, 4.76 tracks a micron. Routed in a spine of 521.64 um, they crossed its busiest cut (x = 1,450 um) 2,033
+# times, 82% of the tracks, and the detailed router left 9,030 of its 9,140 markers in the spine (run
+# swr_top_route_21). Size it so that they take 60%, which leaves the rest to the local nets and the grid's vias.
+SPINE_CROSSING_NETS = 2033
 HORIZONTAL_TRACKS_PER_UM = 2 / 0.42
-SPINE_CROSSING_SHARE = 0.75
+SPINE_CROSSING_SHARE = 0.6
 FOOT = 300.0
 
 CORE_INSET = 1.0

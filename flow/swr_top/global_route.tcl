@@ -86,11 +86,13 @@ puts "Placed $::partition_diodes antenna diodes at the partitions' edges"
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_ROUTING_LAYER)-TopMetal2
 
 # Leave room on Metal2, where the cells' pins crowd the detailed router. The request, character and grant buses run
-# the spine's full length, so the horizontal layers Metal3 and Metal5 keep most of their tracks.
+# the spine's full length on Metal3 and Metal5. With 5% and none held back there, the global routes filled 82% of
+# their tracks at the spine's busiest cut and the detailed router left Metal3 and Metal5 shorts all along it (run
+# swr_top_route_21). The taller spine leaves room to hold back a share.
 set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.05
+set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.2
-set_global_routing_layer_adjustment Metal5 0.0
+set_global_routing_layer_adjustment Metal5 0.15
 
 source $::env(TOP_FLOW)/grt_partitions.tcl
 
