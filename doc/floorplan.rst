@@ -449,13 +449,13 @@ Partitions, channels and strips
      - 0, 20
      - N
    * - `u_group1`
-     - 1282.56, 20
+     - 1282.08, 20
      - N
    * - `u_group2`
-     - 0, 1796.60
+     - 0, 1989.38
      - FS
    * - `u_group3`
-     - 1282.56, 1796.60
+     - 1282.08, 1989.38
      - FS
 
 The rows under the partitions are cut in the tapcell step. The channel rows stay through global placement and are
@@ -501,7 +501,7 @@ plane output registers `out_data` and `out_valid` of those outputs in both plane
 and the fan-in of the partition's `out_` pins. A cell claimed by two groups stays free. Each group's cells form a
 placement region, a band along the partition's spine edge that is as high as the cells need at 32% density
 (`SPINE_REGION_DENSITY`). The rest of the spine is left to the registers, the request ages, the bus bridge and the
-shared plane logic. The figures are those of run `swr_top_route_8`.
+shared plane logic. The figures are those of run `swr_top_route_22`.
 
 .. list-table::
    :header-rows: 1
@@ -510,16 +510,16 @@ shared plane logic. The figures are those of run `swr_top_route_8`.
      - Band (um)
      - Cells
    * - `spine_group0`
-     - 0 to 1252.80 across, 1274.96 to 1403.48 up
+     - 0 to 1252.32 across, 1274.96 to 1403.48 up
      - 5,490
    * - `spine_group1`
-     - 1282.56 to 2535.36 across, 1274.96 to 1403.48 up
+     - 1282.08 to 2534.40 across, 1274.96 to 1403.48 up
      - 5,471
    * - `spine_group2`
-     - 0 to 1252.80 across, 1668.08 to 1796.60 up
+     - 0 to 1252.32 across, 1860.86 to 1989.38 up
      - 5,468
    * - `spine_group3`
-     - 1282.56 to 2535.36 across, 1664.30 to 1796.60 up
+     - 1282.08 to 2534.40 across, 1857.08 to 1989.38 up
      - 5,508
 
 633 cells serve several groups and are free. The regions are dropped before detailed placement, because this
