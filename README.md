@@ -28,8 +28,9 @@ and settles none of the five survivors, so the miss stands in `signoff/pending` 
 is unreachable by a cycle count (doc/verification.rst, Design fault and Mutants).
 
 The figures below come from the runs named in the table: the partition on commits up to 30d2faa, the top's run 21
-on commits 7242214 to 4fbca5f, signed off with the configuration of 9c04213. HEAD adds the two-column via stacks of f02aed8,
-which no build has yet routed from its floorplan.
+on commits 7242214 to 4fbca5f, signed off with the configuration of 9c04213. HEAD adds the two-column via stacks of f02aed8 and a spine
+of 714.42 um instead of 521.64 um (9c52d71, 68ffafa). Run `swr_top_route_22` routes that floorplan; its final route
+had not ended when these figures were written, so it has no GDS or sign-off yet (runs/swr_top_route_22.rst).
 
 - Partition `swr_port_group` (run `swr_port_group_eco_9`, RTL of df5c6f3, commit 30d2faa): clock tree, three
   rounds of timing repair with extracted parasitics, routing with no violation left, fill, GDS and a whole
@@ -61,6 +62,13 @@ which no build has yet routed from its floorplan.
   chains and the four-state reset run of the top's netlist (2,450 samples, no unknown control output) pass. Flat timing
   (`make checks_flat`) misses setup at slow in func by 5.650 ns (TNS -1,132 ns) and meets every other mode and
   corner; the clock figures pass (`make checks_clock`).
+- Top `swr_top`, run `swr_top_route_22` (HEAD's floorplan, partition views of run eco 9): the spine is sized for
+  the horizontal buses at 60% of the Metal3 and Metal5 tracks at its busiest cut, where run 21's routed wires took
+  82% (2,033 crossings, `flow/swr_top/studies/spine_crossings.py`), and the global routes hold back 20% of Metal3 and
+  15% of Metal5. The die grows from 8.08 to 8.56 mm2. Global route has no overflow (-0.050 ns at slow after its
+  repair, hold +0.079 ns), the first route leaves 34,188 and 17,739 violations after its two passes (run 21: 52,590
+  and 31,148), and the repair on its extraction reaches +0.081 ns from -0.702 ns. The final route's passes leave
+  41,250, 18,315, 17,226 and 5,868 violations (run 21: 60,516, 32,227, 32,440 and 15,116), 60% of them on Metal2.
 - Earlier whole sign-offs of the top: run `swr_top_route_20` (three final passes, 32,347 router violations left):
   SIGNOFF FAIL, 21 passed, setup -7.254 ns; run `swr_top_route_11` (RTL of 913a5b5, ten passes, 1,097 left):
   SIGNOFF FAIL, 22 passed, setup -2.535 ns (records in runs/).
@@ -70,7 +78,8 @@ which no build has yet routed from its floorplan.
   property checks and hand-off views are prerequisites of `signoff`, so that `-k` runs them after a failing
   sign-off. With the flow's bound of ten final passes (about seven and a half hours on 14 threads, run 21) the whole
   command needs more than one working day on this machine. A `make -k signoff` in a clean clone (build folder
-  under /var/cache) has routed the partition and its first repair rounds, and goes on from its stamps.
+  under /var/cache), restarted from its stamps, has built the partition to its GDS and views, and the top, restarted
+  at 68ffafa, has reached its first detailed route.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -94,16 +103,16 @@ which no build has yet routed from its floorplan.
 | CI (`.ci/run` from a clean clone, empty HOME) | about 20 minutes | 20.9 min (1,253 s), exit 0; the top's mutant check open (pending) | a87d7ae |
 
 Open items are listed in `signoff/pending`, the open points of doc/floorplan.rst, doc/verification.rst,
-doc/design_review.rst and the run records. The top's open problem is the spine's routing: after six final passes
-9,030 of the router's 9,140 violations lie there, three times as dense under the TopMetal1 straps' via stacks as
-away from them, and gathered just inside the arbiter bands' inner edge, where the placer packs the bands' cells.
-The setup, slew, capacitance, LVS and DRC misses sit on those wires, and the antenna rounds after the router are
-skipped while it stops at its bound. Via stacks of two columns (f02aed8) took the first two passes from 60,516 and
-32,227 to 57,627 and 28,983 violations on run 21's repaired database (runs/swr_top_via_columns.rst); the next build
-of the top starts from its floorplan with them. The partition's hold margin at sign-off is 11 ps. A whole
-`make -k signoff` takes more than a working day: the partition 4 h 31 min to its views (run eco 8), the top about
-45 minutes to global route, 32 minutes for the first route's two passes and 25 minutes for the repair on 14 threads
-(run 21), and about seven and a half hours for the final route's ten passes.
+doc/design_review.rst and the run records. The top's open problem is the spine's routing. In run 21 the
+horizontal buses filled 82% of the spine's Metal3 and Metal5 tracks at its busiest cut, and after six final passes
+9,030 of the router's 9,140 violations lay in the spine, with the setup, slew, capacitance, LVS and DRC misses on
+those wires. Run 22's taller spine and narrower via stacks leave 40 to 60% fewer violations after each pass, and
+Metal2, where the cells' pins crowd, now holds most of the rest. Its final route, GDS and sign-off are the next
+step. The antenna rounds after the router are skipped while it stops at its bound. The partition's hold margin at
+sign-off is 11 ps. A whole `make -k signoff` takes more than a working day: the partition 4 h 31 min to its views
+(run eco 8), the top about an hour to global route and its repair, 52 minutes for the first route's two passes
+(its first pass shared the processors) and 10 minutes for the repair on 14 threads (run 22), and more than two
+and a half hours for the final route's six passes.
 
 ## Tools
 
