@@ -88,6 +88,11 @@ After pass 1 the router's table reads:
 Against run 21's first route, Metal3 shorts fall from 12,678 to 2,628 after pass 0 and Metal5 shorts from 11,243
 to 3,500. Metal2, where the cells' pins are, is now most of what is left.
 
+`flow/swr_top/drc_map.py` on the first route's report (14,728 markers, all in the spine, 10,051 on Metal2): 5,329
+lie 20 to 60 um from the nearer partition edge, among the arbiter bands' densest cells and the partition pins'
+buffers and diodes, and 684 at 120 to 125 um, just inside the bands' inner edge at 128 um. Beyond 130 um, in the
+spine's middle, each 5 um strip holds 32 to 164.
+
 Repair on the routed extraction
 -------------------------------
 
