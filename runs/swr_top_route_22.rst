@@ -126,10 +126,10 @@ same bound as run 21's:
 
 .. code-block:: text
 
-   pass         0        1        2        3
-   violations   41,250   18,315   17,226   5,868
-   minutes      24.4     19.0     20.5     44.9
-   run 21       60,516   32,227   32,440   15,116
+   pass         0        1        2        3        4
+   violations   41,250   18,315   17,226   5,868    4,090
+   minutes      24.4     19.0     20.5     44.9     34.9
+   run 21       60,516   32,227   32,440   15,116   11,073
 
 After pass 2 the router's table reads:
 
@@ -139,5 +139,15 @@ After pass 2 the router's table reads:
    Metal Spacing     3654      0    146    352    188     66     83
    Short             6694      1   2722   1662   1480      9    168
 
-Every pass leaves 40 to 60% fewer violations than run 21's. Metal2, where the cells' pins are, holds 60% of what is
-left, so the spine's height is no longer what binds.
+After pass 4:
+
+.. code-block:: text
+
+   Viol/Layer      Metal2   Via2 Metal3   Via3 Metal4 Metal5 To..l1 To..l2
+   Metal Spacing      529      0     68      0    109     34     45     33
+   Short             1607      2    754      1    374    464      9     61
+
+Every pass leaves 32 to 63% fewer violations than run 21's, and after pass 4 fewer than run 21 left after its sixth
+(9,140). Pass 5 started at 10:35 and had not ended when this record was written, so the run has no GDS or
+sign-off yet. Metal2, where the cells' pins are, holds 60% of what is left after pass 2 and 52% after pass 4, so the
+spine's height is no longer what binds.

@@ -68,7 +68,8 @@ had not ended when these figures were written, so it has no GDS or sign-off yet 
   15% of Metal5. The die grows from 8.08 to 8.56 mm2. Global route has no overflow (-0.050 ns at slow after its
   repair, hold +0.079 ns), the first route leaves 34,188 and 17,739 violations after its two passes (run 21: 52,590
   and 31,148), and the repair on its extraction reaches +0.081 ns from -0.702 ns. The final route's passes leave
-  41,250, 18,315, 17,226 and 5,868 violations (run 21: 60,516, 32,227, 32,440 and 15,116), 60% of them on Metal2.
+  41,250, 18,315, 17,226, 5,868 and 4,090 violations (run 21: 60,516, 32,227, 32,440, 15,116 and 11,073), half of
+  them on Metal2. After five passes it holds fewer than run 21 held after six (9,140).
 - Earlier whole sign-offs of the top: run `swr_top_route_20` (three final passes, 32,347 router violations left):
   SIGNOFF FAIL, 21 passed, setup -7.254 ns; run `swr_top_route_11` (RTL of 913a5b5, ten passes, 1,097 left):
   SIGNOFF FAIL, 22 passed, setup -2.535 ns (records in runs/).
@@ -106,7 +107,7 @@ Open items are listed in `signoff/pending`, the open points of doc/floorplan.rst
 doc/design_review.rst and the run records. The top's open problem is the spine's routing. In run 21 the
 horizontal buses filled 82% of the spine's Metal3 and Metal5 tracks at its busiest cut, and after six final passes
 9,030 of the router's 9,140 violations lay in the spine, with the setup, slew, capacitance, LVS and DRC misses on
-those wires. Run 22's taller spine and narrower via stacks leave 40 to 60% fewer violations after each pass, and
+those wires. Run 22's taller spine and narrower via stacks leave 32 to 63% fewer violations after each pass, and
 Metal2, where the cells' pins crowd, now holds most of the rest. Its final route, GDS and sign-off are the next
 step. The antenna rounds after the router are skipped while it stops at its bound. The partition's hold margin at
 sign-off is 11 ps. A whole `make -k signoff` takes more than a working day: the partition 4 h 31 min to its views
