@@ -834,8 +834,8 @@ Open points
   back 5% of Metal3 and none of Metal5. The spine is now sized for 60% of the tracks at that count (714.42 um, die
   8.56 mm2), and the global router holds back 20% of Metal3 and 15% of Metal5. On that floorplan, with the
   two-column via stacks, the first route's two passes leave 34,188 and 17,739 violations and the final route's first
-  five 41,250, 18,315, 17,226, 5,868 and 4,090, 32 to 63% fewer than run 21's at each pass, and Metal2 holds half
-  of those left (run `swr_top_route_22`).
+  six 41,250, 18,315, 17,226, 5,868, 4,090 and 3,556, 32 to 63% fewer than run 21's at each pass, and Metal2 holds
+  half of those left (run `swr_top_route_22`).
 - The resizer bounds no wire length unless asked. One die-edge input of run 15 drove 581 to 644 fF of wire to a
   single gate (2.1 to 2.4 ns at slow). `repair_timing.tcl` now puts repeaters on every wire over the resizer's own
   least-delay length (1,245 um), and the top reads -0.089 ns at global route instead of -0.441 ns (run

@@ -88,4 +88,4 @@ swr_top_via_columns_2,swr_top,first route (study),,,,,28983,,"two passes on run 
 swr_top_route_21,swr_top,signoff,-5.650,-1137,0.038,,1328,565783,"final route bound at pass 5 on the command line: 60,516 / 32,227 / 32,440 / 15,116 / 11,073 / 9,140 in 4 h 38 min on 14 threads; SIGNOFF OPEN, 23 passed; routing 8,677, LVS 205 shorts"
 swr_top_route_22,swr_top,global route,-0.050,-0.215,0.079,0,,,"9c52d71: spine 714.42 um (die 8.56 mm2), Metal3 and Metal5 held back 20% and 15%, two-column via stacks; first route 34,188 / 17,739 on 14 threads"
 swr_top_route_22,swr_top,eco,0.081,0,0.050,,,,"68ffafa; extracted -0.702 (TNS -8.916) after two passes; 618 cells new, resized or moved"
-swr_top_route_22,swr_top,final route,,,,,,,"68ffafa; bound at pass 5 on the command line, 14 threads: 41,250 / 18,315 / 17,226 / 5,868 / 4,090 after five passes (19 to 45 minutes each); not ended when recorded, no GDS or sign-off yet"
+swr_top_route_22,swr_top,final route,,,,,,,"68ffafa; bound at pass 5 on the command line, 14 threads: 41,250 / 18,315 / 17,226 / 5,868 / 4,090 / 3,556 in 2 h 58 min; GDS at 11:12"

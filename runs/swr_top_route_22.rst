@@ -126,10 +126,10 @@ same bound as run 21's:
 
 .. code-block:: text
 
-   pass         0        1        2        3        4
-   violations   41,250   18,315   17,226   5,868    4,090
-   minutes      24.4     19.0     20.5     44.9     34.9
-   run 21       60,516   32,227   32,440   15,116   11,073
+   pass         0        1        2        3        4        5
+   violations   41,250   18,315   17,226   5,868    4,090    3,556
+   minutes      24.4     19.0     20.5     44.9     34.9     33.8
+   run 21       60,516   32,227   32,440   15,116   11,073   9,140
 
 After pass 2 the router's table reads:
 
@@ -147,7 +147,15 @@ After pass 4:
    Metal Spacing      529      0     68      0    109     34     45     33
    Short             1607      2    754      1    374    464      9     61
 
-Every pass leaves 32 to 63% fewer violations than run 21's, and after pass 4 fewer than run 21 left after its sixth
-(9,140). Pass 5 started at 10:35 and had not ended when this record was written, so the run has no GDS or
-sign-off yet. Metal2, where the cells' pins are, holds 60% of what is left after pass 2 and 52% after pass 4, so the
-spine's height is no longer what binds.
+After pass 5:
+
+.. code-block:: text
+
+   Viol/Layer      Metal2   Via2 Metal3 Metal4 Metal5 To..l1 To..l2
+   Metal Spacing      439      0     54    108     28     21     10
+   Short             1347      1    724    344    447      0     33
+
+The route took 2 h 58 min (run 21: 4 h 38 min), and fill, the final report and the GDS ended at 11:12. Every pass
+leaves 32 to 63% fewer violations than run 21's, and 3,556 are left after six passes against 9,140. Metal2, where
+the cells' pins are, holds 60% of what is left after pass 2 and half after pass 5, so the spine's height is no
+longer what binds. `drc_map.py` on the final report puts 3,551 of the 3,556 markers in the spine.

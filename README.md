@@ -9,7 +9,7 @@ input buffers of 16 virtual output queues. The design holds 20 SRAMs.
 
 <img src="doc/images/swr_top_route.png" width="400" alt="Routed top level from its GDS: four partitions around the spine, notch at the top right">
 
-The top level from its GDS (run `swr_top_route_21`): the four partitions, the spine between them and the notch for
+The top level from its GDS (run `swr_top_route_22`): the four partitions, the spine between them and the notch for
 the processor cluster at the top right. The routed partition is in `doc/images/swr_port_group_route.png` (run
 `swr_port_group_eco_8`; run eco 9 differs from it by 19 buffers).
 
@@ -29,8 +29,8 @@ is unreachable by a cycle count (doc/verification.rst, Design fault and Mutants)
 
 The figures below come from the runs named in the table: the partition on commits up to 30d2faa, the top's run 21
 on commits 7242214 to 4fbca5f, signed off with the configuration of 9c04213. HEAD adds the two-column via stacks of f02aed8 and a spine
-of 714.42 um instead of 521.64 um (9c52d71, 68ffafa). Run `swr_top_route_22` routes that floorplan; its final route
-had not ended when these figures were written, so it has no GDS or sign-off yet (runs/swr_top_route_22.rst).
+of 714.42 um instead of 521.64 um (9c52d71, 68ffafa). Run `swr_top_route_22` routed that floorplan to GDS; its whole
+sign-off had not run when these figures were written (runs/swr_top_route_22.rst).
 
 - Partition `swr_port_group` (run `swr_port_group_eco_9`, RTL of df5c6f3, commit 30d2faa): clock tree, three
   rounds of timing repair with extracted parasitics, routing with no violation left, fill, GDS and a whole
@@ -68,8 +68,9 @@ had not ended when these figures were written, so it has no GDS or sign-off yet 
   15% of Metal5. The die grows from 8.08 to 8.56 mm2. Global route has no overflow (-0.050 ns at slow after its
   repair, hold +0.079 ns), the first route leaves 34,188 and 17,739 violations after its two passes (run 21: 52,590
   and 31,148), and the repair on its extraction reaches +0.081 ns from -0.702 ns. The final route's passes leave
-  41,250, 18,315, 17,226, 5,868 and 4,090 violations (run 21: 60,516, 32,227, 32,440, 15,116 and 11,073), half of
-  them on Metal2. After five passes it holds fewer than run 21 held after six (9,140).
+  41,250, 18,315, 17,226, 5,868, 4,090 and 3,556 violations (run 21: 60,516, 32,227, 32,440, 15,116, 11,073 and
+  9,140), half of them on Metal2, in 2 h 58 min on 14 threads (run 21: 4 h 38 min). The GDS is written; the whole
+  sign-off and the own scripts have not yet run on it.
 - Earlier whole sign-offs of the top: run `swr_top_route_20` (three final passes, 32,347 router violations left):
   SIGNOFF FAIL, 21 passed, setup -7.254 ns; run `swr_top_route_11` (RTL of 913a5b5, ten passes, 1,097 left):
   SIGNOFF FAIL, 22 passed, setup -2.535 ns (records in runs/).
@@ -108,12 +109,12 @@ doc/design_review.rst and the run records. The top's open problem is the spine's
 horizontal buses filled 82% of the spine's Metal3 and Metal5 tracks at its busiest cut, and after six final passes
 9,030 of the router's 9,140 violations lay in the spine, with the setup, slew, capacitance, LVS and DRC misses on
 those wires. Run 22's taller spine and narrower via stacks leave 32 to 63% fewer violations after each pass, and
-Metal2, where the cells' pins crowd, now holds most of the rest. Its final route, GDS and sign-off are the next
-step. The antenna rounds after the router are skipped while it stops at its bound. The partition's hold margin at
+Metal2, where the cells' pins crowd, now holds half of the 3,556 left after six passes. Its whole sign-off is the
+next step. The antenna rounds after the router are skipped while it stops at its bound. The partition's hold margin at
 sign-off is 11 ps. A whole `make -k signoff` takes more than a working day: the partition 4 h 31 min to its views
 (run eco 8), the top about an hour to global route and its repair, 52 minutes for the first route's two passes
-(its first pass shared the processors) and 10 minutes for the repair on 14 threads (run 22), and more than two
-and a half hours for the final route's six passes.
+(its first pass shared the processors) and 10 minutes for the repair on 14 threads (run 22), and about three
+hours for the final route's six passes.
 
 ## Tools
 
