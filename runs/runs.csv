@@ -89,3 +89,4 @@ swr_top_route_21,swr_top,signoff,-5.650,-1137,0.038,,1328,565783,"final route bo
 swr_top_route_22,swr_top,global route,-0.050,-0.215,0.079,0,,,"9c52d71: spine 714.42 um (die 8.56 mm2), Metal3 and Metal5 held back 20% and 15%, two-column via stacks; first route 34,188 / 17,739 on 14 threads"
 swr_top_route_22,swr_top,eco,0.081,0,0.050,,,,"68ffafa; extracted -0.702 (TNS -8.916) after two passes; 618 cells new, resized or moved"
 swr_top_route_22,swr_top,final route,,,,,,,"68ffafa; bound at pass 5 on the command line, 14 threads: 41,250 / 18,315 / 17,226 / 5,868 / 4,090 / 3,556 in 2 h 58 min; GDS at 11:12"
+swr_top_route_22,swr_top,signoff (partial),-0.149,-0.382,0.057,,,,"--only slack,electrical on the GDS: 3 of 3,779 endpoints miss setup at slow, 8 slew pins over (worst 2.564 ns), no capacitance pin over; whole sign-off not yet run"

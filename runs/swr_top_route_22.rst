@@ -159,3 +159,34 @@ The route took 2 h 58 min (run 21: 4 h 38 min), and fill, the final report and t
 leaves 32 to 63% fewer violations than run 21's, and 3,556 are left after six passes against 9,140. Metal2, where
 the cells' pins are, holds 60% of what is left after pass 2 and half after pass 5, so the spine's height is no
 longer what binds. `drc_map.py` on the final report puts 3,551 of the 3,556 markers in the spine.
+
+Partial sign-off
+----------------
+
+`signoff run signoff/swr_top.toml --only slack,electrical --out build/signoff/top22_quick -j 12` on the GDS, from
+11:12 to 11:18 (SIGNOFF PARTIAL, both checks open):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 21 (whole sign-off)
+     - Run 22 (partial)
+   * - Setup at slow, func
+     - -5.650 ns, 362 of 3,779 endpoints, TNS -1,137 ns
+     - -0.149 ns, 3 of 3,779 endpoints, TNS -0.382 ns
+   * - Worst path
+     - spine_output[95] to g_age[31].u_age/age[3]
+     - u_group3/out_stop[2] to g_plane[1].u_plane/path_stop[6]
+   * - Hold
+     - +0.038 ns
+     - +0.057 ns
+   * - Pins over the slew limit at slow
+     - 70 (worst 6.902 ns against 2.507)
+     - 8 in func and shift (worst g_plane[0].u_plane/_13684_/A1, 2.564 ns)
+   * - Pins over the capacitance limit
+     - 11
+     - none
+
+The whole sign-off, with routing, antenna, DRC and LVS, and the project's own checks had not run on this layout when
+this record was written.

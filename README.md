@@ -69,8 +69,10 @@ sign-off had not run when these figures were written (runs/swr_top_route_22.rst)
   repair, hold +0.079 ns), the first route leaves 34,188 and 17,739 violations after its two passes (run 21: 52,590
   and 31,148), and the repair on its extraction reaches +0.081 ns from -0.702 ns. The final route's passes leave
   41,250, 18,315, 17,226, 5,868, 4,090 and 3,556 violations (run 21: 60,516, 32,227, 32,440, 15,116, 11,073 and
-  9,140), half of them on Metal2, in 2 h 58 min on 14 threads (run 21: 4 h 38 min). The GDS is written; the whole
-  sign-off and the own scripts have not yet run on it.
+  9,140), half of them on Metal2, in 2 h 58 min on 14 threads (run 21: 4 h 38 min). A partial sign-off on its GDS
+  (`--only slack,electrical`) reads setup -0.149 ns at slow on 3 of 3,779 endpoints (run 21: -5.650 ns on 362),
+  hold +0.057 ns, 8 pins over the slew limit (worst 2.564 ns against 2.507) and none over the capacitance limit.
+  The whole sign-off and the own scripts have not yet run on it.
 - Earlier whole sign-offs of the top: run `swr_top_route_20` (three final passes, 32,347 router violations left):
   SIGNOFF FAIL, 21 passed, setup -7.254 ns; run `swr_top_route_11` (RTL of 913a5b5, ten passes, 1,097 left):
   SIGNOFF FAIL, 22 passed, setup -2.535 ns (records in runs/).
