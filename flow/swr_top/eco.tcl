@@ -79,9 +79,31 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set unlocked [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+    dict set unlocked [$inst getName] [$inst getLocation]
+  }
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+
+# Name the cells that legalisation moved furthest. In runs swr_top_route_21 and _22 one cell moved about 700 um.
+set dbu [$block getDbUnitsPerMicron]
+set moves {}
+dict for {name location} $unlocked {
+  set inst [$block findInst $name]
+  lassign $location x0 y0
+  lassign [$inst getLocation] x1 y1
+  lappend moves [list [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}] $name \
+    [[$inst getMaster] getName] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+    [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+}
+puts "Cells moved furthest by legalisation (um; cell; master; from x y; to x y)"
+foreach move [lrange [lsort -real -decreasing -index 0 $moves] 0 9] {
+  puts [format "  %8.2f %s %s (%.2f %.2f) -> (%.2f %.2f)" {*}$move]
 }
 check_placement -verbose
 global_connect
