@@ -130,11 +130,7 @@ foreach inst [$block getInsts] {
 puts "Cells new, resized or moved: $changed_cells"
 
 # Route every net globally again, with the layers and adjustments of the flow's global route
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_ROUTING_LAYER)-TopMetal2
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4 0.2
-set_global_routing_layer_adjustment Metal5 0.15
+source $::env(TOP_FLOW)/grt_layers.tcl
 source $::env(TOP_FLOW)/grt_partitions.tcl
 # The detailed router takes what overflow is left: after 100 rounds 42 gcells of the spine stayed one track over (35
 # vertical ones with no vertical track left, 7 horizontal ones with 1 to 5), beside the 368 repeaters of this

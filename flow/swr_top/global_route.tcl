@@ -79,20 +79,8 @@ detailed_placement
 check_placement -verbose
 puts "Placed $::partition_diodes antenna diodes at the partitions' edges"
 
-# Open TopMetal1 and TopMetal2 to the clock nets that drive no register, the H-tree and the upper levels of the local
-# trees. Restricted to TopMetal alone, the local trees found no way to their pins and overflowed by 300 tracks a tile,
-# and kept on Metal2 to Metal5 with the signals, they left the spine's middle overflowing after every pass. The H's
-# own routes are drawn on the top metals after global routing.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_ROUTING_LAYER)-TopMetal2
-
-# Leave room on Metal2, where the cells' pins crowd the detailed router. The request, character and grant buses run
-# the spine's full length on Metal3 and Metal5. With 5% and none held back there, the global routes filled 82% of
-# their tracks at the spine's busiest cut and the detailed router left Metal3 and Metal5 shorts all along it (run
-# swr_top_route_21). The taller spine leaves room to hold back a share.
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4 0.2
-set_global_routing_layer_adjustment Metal5 0.15
+# Layers and shares of every global route of the top
+source $::env(TOP_FLOW)/grt_layers.tcl
 
 source $::env(TOP_FLOW)/grt_partitions.tcl
 

@@ -10,7 +10,15 @@ source $::env(TOP_FLOW)/report_corners.tcl
 
 # Repair setup and hold on the routed estimates, with the global routes of all other nets kept. A second round, or
 # a margin of 0.35 ns, left the slow corner no better after the changed cells were legalised and routed again.
+source $::env(TOP_FLOW)/grt_layers.tcl
 source $::env(TOP_FLOW)/grt_partitions.tcl
+
+# Route every net globally again in this session, with the flow's layers, shares and passes, before the incremental
+# route starts. Started on the routes read from the database, the incremental route stopped with GRT-0228 (a
+# horizontal edge usage of 65535, an underflow) once the global route held back 65% of Metal2, while the same
+# incremental route ran through in the global route's own session.
+global_route -congestion_iterations 100 -verbose
+estimate_parasitics -global_routing
 global_route -start_incremental
 set ::env(TNS_END_PERCENT) 100
 set ::env(SETUP_SLACK_MARGIN) 0.1
