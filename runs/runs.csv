@@ -90,3 +90,6 @@ swr_top_route_22,swr_top,global route,-0.050,-0.215,0.079,0,,,"9c52d71: spine 71
 swr_top_route_22,swr_top,eco,0.081,0,0.050,,,,"68ffafa; extracted -0.702 (TNS -8.916) after two passes; 618 cells new, resized or moved"
 swr_top_route_22,swr_top,final route,,,,,,,"68ffafa; bound at pass 5 on the command line, 14 threads: 41,250 / 18,315 / 17,226 / 5,868 / 4,090 / 3,556 in 2 h 58 min; GDS at 11:12"
 swr_top_route_22,swr_top,signoff (partial),-0.149,-0.382,0.057,,,,"--only slack,electrical on the GDS: 3 of 3,779 endpoints miss setup at slow, 8 slew pins over (worst 2.564 ns), no capacitance pin over; whole sign-off not yet run"
+swr_top_trial_metal2,swr_top,global route,-0.600,-58.010,0.005,0,,,"89a0daa with 65% of Metal2 held back, on the partition views after its tree; timing not comparable with run 22's; grt_repair.tcl stopped with GRT-0228"
+swr_top_trial_metal2,swr_top,first route,,,,,10255,,"two passes on 8 threads, 31,983 / 10,255 (run 22: 34,188 / 17,739); Metal2 4,542 (run 22: 11,618); on the GRT stage's database"
+swr_top_trial_metal2,swr_top,grt_repair,-0.070,-0.085,-0.019,0,,,"grt_repair.tcl with a full global route in its own session first: ran through; adopted in 0721efb"
