@@ -750,9 +750,9 @@ Routing
 Before global routing, `flow/swr_top/global_route.tcl` puts a buffer beside every partition output on the spine
 edge, because those nets run up to 2.5 mm, and an `sg13g2_antennanp` beside every partition input and beside
 every gate that a partition drives, because the partition's abstract states no antenna area. The spine's signals
-route on Metal2 to Metal5. Metal2 keeps half its tracks for the cells' pins, Metal4 gives up a fifth of its tracks, and the horizontal
-layers keep nearly all of theirs (0.05 on Metal3, none on Metal5), because about 1,860 nets cross the spine's
-middle. Clock nets that drive no register may also use TopMetal1 and TopMetal2. After the global router's own
+route on Metal2 to Metal5. Every global route of the top takes its layers and shares from
+`flow/swr_top/grt_layers.tcl`: the global router leaves 65% of Metal2 to the cells' pins, as the partition's does,
+and holds back 20% of Metal3 and Metal4 and 15% of Metal5, the horizontal layers that carry the spine's buses. Clock nets that drive no register may also use TopMetal1 and TopMetal2. After the global router's own
 repair and antenna repair, `flow/swr_top/post_global_route.tcl` repairs setup (with 0.3 ns of margin) and hold
 again, and `flow/swr_top/htree_route.tcl` replaces the guides of the H's eight nets by a TopMetal2 run along the
 driver's row and TopMetal1 columns to each pin, so that the detailed router puts the trunk, bar, legs and hub
@@ -836,6 +836,12 @@ Open points
   two-column via stacks, the first route's two passes leave 34,188 and 17,739 violations and the final route's first
   six 41,250, 18,315, 17,226, 5,868, 4,090 and 3,556, 32 to 63% fewer than run 21's at each pass, and Metal2 holds
   half of those left (run `swr_top_route_22`).
+- With 65% of Metal2 held back instead of 50%, a trial's first route left 10,255 violations after two passes
+  against run 22's 17,739, and 4,542 on Metal2 against 11,618; Metal4 and Metal5 shorts rose by 11% and 25%
+  (runs/swr_top_trial_metal2.rst, on the partition's clock-tree views). Its repair after global routing stopped with
+  an edge usage underflow (GRT-0228) in an incremental route started on the routes read from the database, and ran
+  through once `grt_repair.tcl` routed every net again in its own session first. Both are in the flow from 0721efb;
+  run `swr_top_route_23` is the first on the routed partition's views.
 - The resizer bounds no wire length unless asked. One die-edge input of run 15 drove 581 to 644 fF of wire to a
   single gate (2.1 to 2.4 ns at slow). `repair_timing.tcl` now puts repeaters on every wire over the resizer's own
   least-delay length (1,245 um), and the top reads -0.089 ns at global route instead of -0.441 ns (run
