@@ -93,3 +93,4 @@ swr_top_route_22,swr_top,signoff (partial),-0.149,-0.382,0.057,,,,"--only slack,
 swr_top_trial_metal2,swr_top,global route,-0.600,-58.010,0.005,0,,,"89a0daa with 65% of Metal2 held back, on the partition views after its tree; timing not comparable with run 22's; grt_repair.tcl stopped with GRT-0228"
 swr_top_trial_metal2,swr_top,first route,,,,,10255,,"two passes on 8 threads, 31,983 / 10,255 (run 22: 34,188 / 17,739); Metal2 4,542 (run 22: 11,618); on the GRT stage's database"
 swr_top_trial_metal2,swr_top,grt_repair,-0.070,-0.085,-0.019,0,,,"grt_repair.tcl with a full global route in its own session first: ran through; adopted in 0721efb"
+swr_port_group_eco_10,swr_port_group,signoff,0.155,0,0.011,,0,663254,"89a0daa from an empty build folder, 10 threads, 2 h 17 min to the views; SIGNOFF PASS, 28 passed, figures equal to eco 9"
