@@ -94,3 +94,6 @@ swr_top_trial_metal2,swr_top,global route,-0.600,-58.010,0.005,0,,,"89a0daa with
 swr_top_trial_metal2,swr_top,first route,,,,,10255,,"two passes on 8 threads, 31,983 / 10,255 (run 22: 34,188 / 17,739); Metal2 4,542 (run 22: 11,618); on the GRT stage's database"
 swr_top_trial_metal2,swr_top,grt_repair,-0.070,-0.085,-0.019,0,,,"grt_repair.tcl with a full global route in its own session first: ran through; adopted in 0721efb"
 swr_port_group_eco_10,swr_port_group,signoff,0.155,0,0.011,,0,663254,"89a0daa from an empty build folder, 10 threads, 2 h 17 min to the views; SIGNOFF PASS, 28 passed, figures equal to eco 9"
+swr_top_route_23,swr_top,global route,-1.177,-2.296,0.078,0,,,"0721efb: 65% of Metal2 held back; after grt_repair.tcl with its full global route (-11.545 ns at the end of the global route stage)"
+swr_top_route_23,swr_top,first route,,,,,9576,,"0721efb; two passes on 14 threads: 28,491 / 9,576 (run 22: 34,188 / 17,739) in 15.8 min"
+swr_top_route_23,swr_top,eco,-0.200,-0.248,0.051,,,,"0721efb; extracted -1.699 (TNS -16.585); 637 cells new, resized or moved; stops at g_plane[1].u_plane/path_stop[6]"
