@@ -145,11 +145,12 @@ make cases          # regenerate tests/cases from the reference model
 
 `.ci/run` installs what it uses and calls `make ci`. Build results go to `build/`, and each stage of the flows runs
 again when the content of one of its inputs changes. The figures above come from the stages of `make -k signoff`
-in a clean checkout. On a 15-core machine the partition took 4 h 49 min to its views on 8 threads, each of its
-four detailed routes about 50 minutes, and the top's detailed router 3 h 24 min on 7 threads for its ten passes
-(run 11; 6 h 15 min in run 14, beside the partition's flow). The top's first detailed route now stops after
-two passes (32 minutes on 14 threads, run 21) and serves as the extraction for the repair on the routed top
-(`make top_eco`); the second, in the flow variant `eco`, routes the repaired top to GDS (`make top_final`).
+in a clean checkout. On a 15-core machine the partition took 2 h 17 min from an empty build folder to its views on
+10 threads, each of its four routing rounds 24 to 40 minutes (run `swr_port_group_eco_10`). The top's first
+detailed route stops after two passes (16 minutes on 14 threads, run 23) and serves as the extraction for the
+repair on the routed top (`make top_eco`); the second, in the flow variant `eco`, routes the repaired top to GDS
+(`make top_final`). `TOP_ROUTE_LAST_PASS` bounds that route (the flow's default is ten passes); runs 21 to 23 ran
+six.
 
 ## Contents
 
