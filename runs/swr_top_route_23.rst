@@ -97,3 +97,22 @@ Final route
 -----------
 
 `TOP_ROUTE_LAST_PASS=5`, fourteen threads, from 15:03 by the machine's clock.
+
+.. code-block:: text
+
+   pass         0        1        2        3        4        5
+   violations   37,672   12,394   11,967   2,868    1,506    1,225
+   minutes      15.6     10.3     9.4      13.3     9.8      8.6
+   run 22       41,250   18,315   17,226   5,868    4,090    3,556
+
+After pass 5:
+
+.. code-block:: text
+
+   Viol/Layer      Metal2 Metal3   Via3 Metal4 Metal5 To..l1 To..l2
+   Metal Spacing      222     22      0     40     27      1     13
+   Short              391    187      1    127    162      0     32
+
+The route took 1 h 07 min (run 22: 2 h 58 min, run 21: 4 h 38 min, each on fourteen threads), and fill, the final
+report and the GDS ended at 16:15. 1,225 violations are left after six passes, a third of run 22's 3,556; Metal2
+still holds half of them (613).
