@@ -9,7 +9,7 @@ input buffers of 16 virtual output queues. The design holds 20 SRAMs.
 
 <img src="doc/images/swr_top_route.png" width="400" alt="Routed top level from its GDS: four partitions around the spine, notch at the top right">
 
-The top level from its GDS (run `swr_top_route_22`): the four partitions, the spine between them and the notch for
+The top level from its GDS (run `swr_top_route_23`): the four partitions, the spine between them and the notch for
 the processor cluster at the top right. The routed partition is in `doc/images/swr_port_group_route.png` (run
 `swr_port_group_eco_8`; run eco 9 differs from it by 19 buffers).
 
