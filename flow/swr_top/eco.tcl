@@ -58,6 +58,8 @@ foreach inst [$block getInsts] {
 set max_wire_length 900
 puts "Maximum wire length $max_wire_length um"
 repair_design -max_wire_length $max_wire_length -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+source $::env(TOP_FLOW)/drive_loads.tcl
+drive_loads $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib sg13g2_buf_8
 set ::env(TNS_END_PERCENT) 100
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 repair_timing_helper -setup
