@@ -19,16 +19,16 @@ swr_top,bench_header_latency_max,15
 swr_top,bench_link_mbps_min,200
 swr_top,bench_workload_end_ns,26100
 swr_top,bench_workload_start_ns,6000
-swr_top,cell_area_um2,565783
-swr_top,core_area_um2,7.76058e+06
-swr_top,die_area_um2,1.07686e+07
-swr_top,excepted_endpoints,5670
+swr_top,cell_area_um2,613028
+swr_top,core_area_um2,8.2486e+06
+swr_top,die_area_um2,1.14163e+07
+swr_top,excepted_endpoints,5676
 swr_top,exceptions,20
-swr_top,hold_slack_ns,0.038135
+swr_top,hold_slack_ns,0.05315
 swr_top,max_delays_ns,67.5
 swr_top,period_ns,7.5
-swr_top,power_mw,156.771
-swr_top,setup_slack_ns,-5.64978
+swr_top,power_mw,157.037
+swr_top,setup_slack_ns,-1.62548
 swr_top,synth_cells,33439
-swr_top,timed_endpoints,10989
-swr_top,wire_length_um,4.89353e+06
+swr_top,timed_endpoints,10992
+swr_top,wire_length_um,5.43055e+06

@@ -116,3 +116,70 @@ After pass 5:
 The route took 1 h 07 min (run 22: 2 h 58 min, run 21: 4 h 38 min, each on fourteen threads), and fill, the final
 report and the GDS ended at 16:15. 1,225 violations are left after six passes, a third of run 22's 3,556; Metal2
 still holds half of them (613).
+
+Sign-off
+--------
+
+`signoff run signoff/swr_top.toml --record -j 12` on the GDS, from 16:15 to 16:57 by the machine's clock, beside
+`make checks sims` (the partition's views and sign-off of run `swr_port_group_eco_10`):
+
+.. code-block:: text
+
+   SIGNOFF OPEN swr_top (not signed off): 23 passed; open: mutants, routing, antenna, drc, lvs, slack, electrical;
+   not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 21 (whole sign-off)
+     - Run 23
+   * - Setup at slow, func
+     - -5.650 ns, 362 of 3,779 endpoints, TNS -1,137 ns
+     - -1.626 ns, 19 of 3,779 endpoints, TNS -3.629 ns
+   * - Setup at typical
+     - -0.583 ns
+     - +1.736 ns
+   * - Hold, worst corner and mode (fast)
+     - +0.038 ns
+     - +0.053 ns
+   * - Pins over the slew limit at slow
+     - 70 (worst 6.902 ns)
+     - 10 (worst 4.979 ns against 2.507)
+   * - Pins over the capacitance limit at slow
+     - 11 (worst 1,021 fF)
+     - 4 (worst 395.2 fF against 300)
+   * - Routing
+     - 8,677 over 14 rules
+     - 1,123 over 12 rules (537 on Metal2)
+   * - Antenna
+     - 198 nets
+     - 251 nets (worst 650.47 against 200); the rounds after the router are skipped at its bound
+   * - LVS
+     - 205 shorts
+     - 49 shorts, among them VDD with VSS at `_035_`
+   * - DRC
+     - 1,328 markers over 9 rules
+     - 214 over 7 rules (128 of M2.b)
+   * - Mutants
+     - 25 of 30 (the 'tool:' row)
+     - 25 of 30 (the same)
+   * - Cell area, wire length, power
+     - 565,783 um2, 4.89 m, 156.8 mW
+     - 613,028 um2, 5.43 m, 157.0 mW
+
+The worst path, `g_arbiter[9].u_arbiter/lock_requester[3]` to `g_plane[0].u_plane/path_stop[7]`, spends 3.59 ns
+in one gate, `g_plane[0].u_plane/_07941_` (sg13g2_a22oi_1), which drives 385.6 fF with a slew of 4.94 ns. Its net,
+`_00388_`, joins cells 390 um apart (1236, 1814 to 1247, 1428 um), and its global route runs some 630 um east
+(to x = 1,865 um) and back across the spine's middle. The net `_05909_` of `_13445_` (sg13g2_nor2_2) beside it runs
+the same way (395.2 fF). The repair's own view of the first route's extraction had shown both over the
+capacitance limit. Why the global router detoured them there was not traced.
+
+Next run
+--------
+
+Commit 90d2125 buffers, in the repair on the routed extraction, every signal net whose extracted capacitance stays
+over the repair's target at its driver with an `sg13g2_buf_8` (`flow/swr_top/drive_loads.tcl`). On run 23's first
+route it buffered six nets, both of the above among them, and the repair's own view then read -0.200 ns (TNS
+-0.200 ns). The final route of that database (run `swr_top_route_24`) was started at 16:48 without a bound on its
+passes, so that the antenna rounds after it run too.
