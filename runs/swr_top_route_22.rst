@@ -190,3 +190,6 @@ Partial sign-off
 
 The whole sign-off, with routing, antenna, DRC and LVS, and the project's own checks had not run on this layout when
 this record was written.
+
+The whole sign-off started on this GDS did not finish, and the run's build folder no longer exists, so its whole
+sign-off was never recorded. Run `swr_top_route_23` is the next top with a whole sign-off.

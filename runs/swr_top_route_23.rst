@@ -183,3 +183,21 @@ over the repair's target at its driver with an `sg13g2_buf_8` (`flow/swr_top/dri
 route it buffered six nets, both of the above among them, and the repair's own view then read -0.200 ns (TNS
 -0.200 ns). The final route of that database (run `swr_top_route_24`) was started at 16:48 without a bound on its
 passes, so that the antenna rounds after it run too.
+
+Own scripts
+-----------
+
+`make -k checks CHECKS_THREADS=3` on the sign-off's netlists and parasitics of this run and of run
+`swr_port_group_eco_10`, and `make sims` on the final netlists:
+
+.. code-block:: text
+
+   FAIL  setup func slow: worst slack -1.625 ns, total -3.435 ns      (flat, both levels)
+   PASS  hold func fast: worst slack 0.011 ns; shift mode met at both corners
+   PASS  insertion delay 2.720 ns slow, 1.257 ns fast; skew 0.557 ns slow, 0.355 ns fast (at most 0.6 ns)
+   PASS  taps 12.8 ps slow, 3.8 ps fast between the partitions' clock pins
+   PASS  hold buffers 0.04% (top), 0.98% (partition); utilization at the start 52.32%; channels 29.76 um, no cell
+   PASS  static drop: top 0.301% VDD, 0.344% VSS; partition 0.131%, 1.258%; total 0.432%, 1.603%
+   SCAN SHIFT PASS swr_top (11 chains), swr_port_group (2 chains); XCHECK PASS on the RTL and both netlists
+
+The skew at slow rose from run 21's 0.428 ns to 0.557 ns, 43 ps inside its limit; its cause was not traced.
