@@ -840,8 +840,12 @@ Open points
   against run 22's 17,739, and 4,542 on Metal2 against 11,618; Metal4 and Metal5 shorts rose by 11% and 25%
   (runs/swr_top_trial_metal2.rst, on the partition's clock-tree views). Its repair after global routing stopped with
   an edge usage underflow (GRT-0228) in an incremental route started on the routes read from the database, and ran
-  through once `grt_repair.tcl` routed every net again in its own session first. Both are in the flow from 0721efb;
-  run `swr_top_route_23` is the first on the routed partition's views.
+  through once `grt_repair.tcl` routed every net again in its own session first. Both are in the flow from 0721efb.
+  On the routed partition's views (run `swr_top_route_23`) the first route's two passes left 28,491 and 9,576
+  violations and the final route's six 1,225, in 1 h 07 min on 14 threads; sign-off counted 1,123 routing
+  violations, 214 DRC markers and 49 LVS shorts, and setup missed by 1.626 ns on 19 endpoints, most of it on two nets
+  of plane 0 that the global route took 630 um east and back across the spine's middle. `drive_loads.tcl` now puts
+  a buffer at the driver of each net whose extracted capacitance stays over the repair's target (90d2125).
 - The resizer bounds no wire length unless asked. One die-edge input of run 15 drove 581 to 644 fF of wire to a
   single gate (2.1 to 2.4 ns at slow). `repair_timing.tcl` now puts repeaters on every wire over the resizer's own
   least-delay length (1,245 um), and the top reads -0.089 ns at global route instead of -0.441 ns (run
