@@ -99,3 +99,4 @@ swr_top_route_23,swr_top,first route,,,,,9576,,"0721efb; two passes on 14 thread
 swr_top_route_23,swr_top,eco,-0.200,-0.248,0.051,,,,"0721efb; extracted -1.699 (TNS -16.585); 637 cells new, resized or moved; stops at g_plane[1].u_plane/path_stop[6]"
 swr_top_route_23,swr_top,final route,,,,,1225,,"0721efb; bound at pass 5 on the command line, 14 threads: 37,672 / 12,394 / 11,967 / 2,868 / 1,506 / 1,225 in 1 h 07 min (run 22: 3,556 in 2 h 58 min); GDS at 16:15"
 swr_top_route_23,swr_top,signoff,-1.626,-3.629,0.053,,214,613028,"whole signoff run --record on the GDS of 0721efb: SIGNOFF OPEN, 23 passed; open: slack (19 of 3,779 endpoints), electrical (10 slew, 4 capacitance pins), routing 1,123, antenna 251 nets, LVS 49 shorts, DRC 214, mutants (tool: row)"
+swr_top_route_24,swr_top,eco,-0.200,-0.200,0.051,,,,"90d2125: drive_loads.tcl buffered 6 nets at their drivers on run 23's first route (extracted -1.699); final route started 16:48 without a bound, 12 threads; not ended at this record"
