@@ -69,7 +69,10 @@ Runs
        so empty the free list as the single headers of T1 did (see Results). A character must be
        accepted within 200 cycles of each enable. When the codec has no credit left, the outputs are released
        and the input is enabled so that it can release a token. Every packet must leave whole once the outputs
-       run again.
+       run again. Then, on two input and output pairs, a packet of a header and an EOP, 3, 4 or 5 idle cycles, a
+       lone end marker (logical address 48+x with the header deleted, or path address 1+x) and a packet of a
+       header and two data characters arrive at one character a cycle, each taken in its planned cycle. The
+       output must transmit the lone end marker before the next header.
    * - `deadlock`
      - The crossed queues of R1, long packets ahead of and behind queued packets (S2), and one input against a
        stalled output, each within a bound. Complete packets queued behind an arriving packet that may not request
@@ -96,7 +99,11 @@ Runs
        must read old or new in all partitions, never a mixture. `rst_n` during a write's data phase, and in the last
        cycle of a read, so that it reaches the bus side just after the write behind the read is accepted. That write
        must end with ERROR. `hresetn` during a table read that waits for the clearing after a core reset, then a
-       read of `ID` or a table write in the first cycle after it.
+       read of `ID` or a table write in the first cycle after it. Last, a word write of 0x0000_0F0F to
+       `PORT_ENABLE` across an `rst_n` pulse of 1, 5, 12 or 20 ns, at 21 starts from 18.5 ns before to 2 ns after
+       the `hclk` edge that samples its address phase. After an ERROR response `PORT_ENABLE` must read
+       0x0000_FFFF, after OKAY 0x0000_0F0F. Reads of `ID` around pulses of 120 ns print the last `hclk` edges
+       after each edge of `rst_n` at which a transfer gets the response of the other side.
    * - `registers`
      - Reset values, read-only and stored bits, ERROR cases, `PORT_ENABLE`, counter clears under traffic,
        `LINK_STATUS`. Path and logical addresses for three pairs of disabled ports from every enabled input, with
@@ -115,13 +122,32 @@ Runs
        characters of the tail must be accepted within 8 + 7n cycles of the enable, and the next packet of m
        characters, for idle output 9, must be delivered within a further 7(m + 2) + 15 cycles (its characters at
        the link rate, the latency limit of 15, and two transmit slots). The tail and the next packet must fit in
-       the kept credit, or the testbench stops with a message of its own.
+       the kept credit, or the testbench stops with a message of its own. Then output cuts: an output is disabled
+       after it has transmitted 5 characters of a packet, or 3 with the rest held in its FIFO, and must transmit
+       an EEP as its first character after the enable and then the next packet whole. A packet whose header the
+       codec held off is lost whole, with no EEP, and so is the rest of a packet after a falling `link_running`,
+       also when the link stops and starts again while the port is disabled.
 
 Results
 -------
 
-The partition is tested where it stands, through the top's testbench, with all four copies. On the RTL of the
-discard after a cut, `signoff run signoff/NAME.toml --only lock,design,bench -j 3` passes every run at both
+The partition is tested where it stands, through the top's testbench, with all four copies. On the current RTL,
+`signoff run signoff/NAME.toml --only lock,design,bench -j 4` passes every run at both levels, 15 of 15 bench
+items for `swr_port_group` and 16 of 16 for `swr_top`, in 59 s of runs. On the RTL of commit f931e5e, before the
+fast path waited for the write stage, the output ended a cut packet and the core waited for the bus side's view of
+its reset, `credit`, `cut` and `bus_reset` fail at both levels:
+
+.. code-block:: text
+
+   credit: output 9: unexpected packet (lost, duplicated, corrupted or reordered): 029 EOP / next expected from input 2 sequence 105 (1 characters: EOP)
+   cut: output 3: unexpected packet ...: 043 060 000 045 0ad 0db ... EOP (10 characters) / next expected from input 6 sequence 0 (7 characters: 043 060 000 045 0ad 0db ... EEP)
+   bus_reset: PORT_ENABLE is 00000f0f after a write of 00000f0f answered ERROR across a 1.0 ns core reset from -18.500 ns at its address phase, expected 0000ffff
+
+Every write of the `rst_n` sweep is answered ERROR on the current RTL, so its check of the value after an OKAY
+response is never exercised. The sweep reads `PORT_ENABLE` back with the first read that is answered OKAY, during
+the clearing of the tables.
+
+On the RTL of the discard after a cut, `signoff run signoff/NAME.toml --only lock,design,bench -j 3` passes every run at both
 levels: 15 of 15 bench items for `swr_port_group` (runs of 52 s) and 16 of 16 for `swr_top` (68 s). The table
 below gives `signoff run signoff/NAME.toml --only lock,design,bench -j 4` at both levels, on the RTL of
 the T1 fix below, which still holds `rx_ready` low after a cut and takes the tail for a new packet. Both levels

@@ -22,6 +22,7 @@ ADDRESS_TABLE = 0x400
 FLAG_MEASURE = 0x1
 FLAG_SOLO = 0x2
 FLAG_DELETED = 0x4
+FLAG_OUTPUT_CUT = 0x8
 FLAG_ALT_SHIFT = 4
 
 # Characters an input may accept while held: the buffer up to the hold level of 32 segments, 56 of outstanding
@@ -53,6 +54,36 @@ CUT_RUN = 15
 CUT_HELD_LENGTH = 190
 CUT_HELD_TAIL = 12
 CUT_HELD_KEEP = 48
+
+# Output cut modes: the codec holds off from the cut, so that the rest of the packet waits in the output, and a link
+# stop inside the disable
+TX_CUT_STALL = 1
+TX_CUT_LINK_DISABLED = 2
+
+# Packets cut at an output: data characters, enough that a disable after 5 lands before the end at one character a
+# rate slot, and the cycles for which the output stays disabled
+OUTPUT_CUT_LENGTH = 16
+OUTPUT_CUT_DOWN = 20
+
+# Idle cycles between a packet and the lone end marker behind it, stepped across the cycle in which the next header
+# would find its queue empty while the end marker is still being written
+OVERTAKE_GAPS = [3, 4, 5]
+
+# Core reset pulses across a PORT_ENABLE write: widths, and the first and last start against the hclk edge that
+# samples the address phase, in ps. The widths reach one cycle of a reset generator on the 50 MHz fabric clock.
+PULSE_WIDTHS = [1000, 5000, 12000, 20000]
+PULSE_EARLIEST = -18500
+PULSE_LATEST = 2000
+PULSE_POSITIONS = 21
+PULSE_VALUE = 0x00000F0F
+
+# Long core resets timed against reads of ID: rst_n stays low for six hclk cycles, its fall follows the first read's
+# address phase by the listed cycles and a phase stepped through the cycle, and a second read is timed 4 to 6 hclk
+# edges after rst_n rises
+EDGE_PULSE_WIDTH = 120000
+EDGE_FALL_CYCLES = [-2, -1, 0, 1, 2, 3, 4]
+EDGE_RISE_EDGES = [4, 5, 6]
+EDGE_PULSES = 21
 
 GENERATOR = "python3 model/swr_model.py generate tests/cases"
 
@@ -223,6 +254,24 @@ class Case:
         if delete:
             flags |= FLAG_DELETED
         self.expect.append((output, port, sequence, flags, body))
+
+    def output_cut(self, output, port, sequence, count, down, mode=0):
+        """Disable an output once count characters of a packet are transmitted. A packet that has started ends in an
+        EEP, one that never started is lost whole, and after a link stop inside the disable the far end's restart
+        ends it."""
+        self.stop("tx_cut", output, port, sequence, count | down << 8 | mode << 16)
+        if mode & TX_CUT_LINK_DISABLED:
+            return
+        for index, (at, source, number, flags, body) in enumerate(self.expect):
+            if (source, number) != (port, sequence):
+                continue
+            assert at == output
+            if count == 0:
+                del self.expect[index]
+            else:
+                self.expect[index] = (at, source, number, flags | FLAG_OUTPUT_CUT, body)
+            return
+        raise ValueError(f"{self.name}: no packet of input {port} sequence {sequence} to cut")
 
     def packet_alternatives(self, port, entry, values, length=8):
         """Queue a packet whose entry may hold either of two values; both outputs are expected."""
@@ -526,8 +575,29 @@ def case_credit():
     case.counters()
 
     cut_by_disable(case)
+    end_marker_overtaken(case)
     case.end()
     return case
+
+
+def end_marker_overtaken(case):
+    """A packet, idle cycles, then a packet of a deleted header and its end marker with a packet to the same output
+    right behind it, all from the codec's buffer at one character a cycle. The lone end marker reaches its queue
+    through the write stage while the first packet still holds the queue, and the header behind it must not pass it.
+    The gap steps that across one cycle, for a logical and a path address of the lone marker."""
+    pairs = ((2, 9), (13, 12))
+    for port, output in pairs:
+        case.write(table_address(32 + output), entry_value(1 << output))
+        case.write(table_address(48 + output), entry_value(1 << output, delete=True))
+    for gap in OVERTAKE_GAPS:
+        for (port, output), lone in zip(pairs, (48, 1)):
+            case.stop("fast", 1 << output)
+            case.characters(port, [32 + output, case.marker()])
+            case.characters(port, [lone + output, case.marker()])
+            case.characters(port, [32 + output, 0x1E, 0x00, case.marker()])
+            case.stop("burst", port, 3, gap)
+            case.idle()
+            case.stop("fast", 0)
 
 
 def cut_by_disable(case):
@@ -592,7 +662,8 @@ def cut_tails(case):
     case.counters()
 
 
-# A packet that holds a stopped output and has filled the buffer, cut by a disable with credit outstanding
+# Packets cut by a disable: at an input whose packet holds a stopped output and has filled the buffer, with credit
+# outstanding, and at outputs in the middle of a packet
 def case_cut():
     case = Case("cut", 1)
     port = 0
@@ -605,8 +676,42 @@ def case_cut():
     case.stop("stall", 0)
     case.idle()
     case.counters()
+    output_cuts(case)
     case.end()
     return case
+
+
+def output_cuts(case):
+    """Cut packets while outputs transmit them, the codec taking one character a rate slot, and send the next packet
+    to the same output from another input once it is enabled again. A disable after the first character must leave
+    an EEP as the output's first character after the enable, also with the rest of the packet held in the output. A
+    packet that the codec never started is lost whole. A link stop, alone or inside the disable, needs no EEP. Each
+    cut has its own ports, so the next one starts while the packet behind the last is still on its way."""
+
+    # Disable after 5 characters
+    cut = case.packet(6, CUT_ENTRY + 3, OUTPUT_CUT_LENGTH)
+    case.output_cut(3, 6, cut, 5, OUTPUT_CUT_DOWN)
+    case.packet(11, CUT_ENTRY + 3, 2)
+
+    # Disable with the rest of the packet in the output's FIFO
+    cut = case.packet(1, CUT_ENTRY + 14, OUTPUT_CUT_LENGTH)
+    case.output_cut(14, 1, cut, 3, OUTPUT_CUT_DOWN, TX_CUT_STALL)
+    case.packet(8, CUT_ENTRY + 14, 2)
+
+    # Disable while the codec holds off the header
+    case.stop("stall", 1 << 9)
+    cut = case.packet(12, CUT_ENTRY + 9, OUTPUT_CUT_LENGTH)
+    case.output_cut(9, 12, cut, 0, OUTPUT_CUT_DOWN, TX_CUT_STALL)
+    case.packet(4, CUT_ENTRY + 9, 2)
+
+    # Link stop, alone and inside a disable
+    case.packet(10, CUT_ENTRY + 5, OUTPUT_CUT_LENGTH)
+    case.stop("tx_drop", 5, 5, OUTPUT_CUT_DOWN)
+    case.packet(2, CUT_ENTRY + 5, 2)
+    cut = case.packet(15, CUT_ENTRY + 13, OUTPUT_CUT_LENGTH)
+    case.output_cut(13, 15, cut, 5, OUTPUT_CUT_DOWN, TX_CUT_LINK_DISABLED)
+    case.packet(7, CUT_ENTRY + 13, 2)
+    case.idle()
 
 
 def held_without_output(case):
@@ -1126,8 +1231,30 @@ def case_bus_reset():
             mixed_traffic(case, range(0, PORTS, 3), list(range(1, 17)), 2)
             case.idle()
             case.counters()
+    reset_pulses(case)
     case.end()
     return case
+
+
+def reset_pulses(case):
+    """Short core resets across a PORT_ENABLE write, which both sides must agree was performed or not, then long
+    ones timed against reads of ID for the hclk cycles in which a transfer still gets the response of the other side
+    of an rst_n edge."""
+    for width in PULSE_WIDTHS:
+        for position in range(PULSE_POSITIONS):
+            offset = PULSE_EARLIEST + (PULSE_LATEST - PULSE_EARLIEST) * position // (PULSE_POSITIONS - 1)
+            case.stop("pulse_write", width, offset, PULSE_VALUE, EDGE_RISE_EDGES[position % len(EDGE_RISE_EDGES)])
+    for pulse in range(EDGE_PULSES):
+        fall = EDGE_FALL_CYCLES[pulse % len(EDGE_FALL_CYCLES)]
+        phase = 500 + (pulse * 7 % 20) * 950
+        rise = EDGE_RISE_EDGES[pulse % len(EDGE_RISE_EDGES)]
+        case.stop("pulse_read", fall, phase, rise, EDGE_PULSE_WIDTH)
+    case.stop("pulse_figures")
+    case.core_reset()
+    case.write(ADDRESS_PORT_ENABLE, 0xFFFF)
+    case.stop("wait_ready")
+    case.read(ADDRESS_PORT_ENABLE)
+    case.read(ADDRESS_STATUS)
 
 
 # Register map and bus responses

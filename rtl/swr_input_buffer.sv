@@ -134,6 +134,8 @@ module swr_input_buffer
   logic [PLANE_BITS-1:0]   last_read_slot;
   logic [PORT_BITS-1:0]    last_fetch_queue;
 
+  logic                    write_enable;
+  logic [QUEUES-1:0]       write_select;
   logic                    write_in_packet;
   logic [PORT_BITS-1:0]    write_queue;
   logic [ADDRESS_BITS-1:0] write_first_address;
@@ -242,10 +244,14 @@ module swr_input_buffer
     end
   end
 
+  // A character in the write stage is not yet counted by queue_empty, and a header must not pass it
+  logic [QUEUES-1:0] queue_writing;
+
+  assign queue_writing = write_enable ? write_select : '0;
   assign fast_slot = lowest_slot(slot_free);
   assign fast_path = store_valid
                    && store_first
-                   && |(store_select & queue_empty & ~queue_held)
+                   && |(store_select & queue_empty & ~queue_held & ~queue_writing)
                    && |slot_free
                    && request_space;
 
@@ -364,10 +370,8 @@ module swr_input_buffer
   assign free_push_segment = read_address[ADDRESS_BITS-1:2];
 
   // Write stage, one cycle after the output choice, which the header launch does not wait for
-  logic                    write_enable;
   logic [CHAR_BITS-1:0]    write_char;
   logic [PORT_BITS-1:0]    write_index;
-  logic [QUEUES-1:0]       write_select;
   logic                    write_priority;
   logic                    write_first;
   logic                    write_allocate;

@@ -16,7 +16,8 @@ module swr_output_port
   output logic [CHAR_BITS-1:0] tx_data,
   output logic                 tx_valid,
   input  logic                 tx_ready,
-  input  logic                 link_up
+  input  logic                 link_up,
+  input  logic                 running
 );
 
   localparam int POINTER_BITS = $clog2(FIFO_DEPTH);
@@ -115,8 +116,34 @@ module swr_output_port
     assign fifo_char[i] = stored;
   end
 
+  // A packet cut by a disable after its header was transmitted is ended with an EEP once the port is enabled again,
+  // before any other character. After a stopped link the far end's link restart ends it instead.
+  logic tx_open;
+  logic end_owed;
+  logic end_load;
+
   assign tx_taken = tx_valid && tx_ready;
-  assign tx_load = link_up && fifo_level != '0 && (!tx_valid || tx_ready);
+  assign end_load = link_up && end_owed && (!tx_valid || tx_ready);
+  assign tx_load = link_up && !end_owed && fifo_level != '0 && (!tx_valid || tx_ready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_open <= 1'b0;
+      end_owed <= 1'b0;
+    end else if (!running) begin
+      tx_open <= 1'b0;
+      end_owed <= 1'b0;
+    end else begin
+      if (tx_taken) begin
+        tx_open <= !tx_data[8];
+      end
+      if (!link_up) begin
+        end_owed <= tx_taken ? !tx_data[8] : tx_open;
+      end else if (end_load) begin
+        end_owed <= 1'b0;
+      end
+    end
+  end
   assign fifo_pop = tx_load;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -164,7 +191,10 @@ module swr_output_port
       if (tx_taken) begin
         last_sent <= tx_data;
       end
-      if (tx_load) begin
+      if (end_load) begin
+        tx_valid <= 1'b1;
+        tx_data <= CHAR_EEP;
+      end else if (tx_load) begin
         tx_valid <= 1'b1;
         tx_data <= fifo_char[fifo_read];
       end else if (tx_taken) begin

@@ -169,7 +169,8 @@ module swr_port_group
       .tx_data        (tx_data[p*CHAR_BITS +: CHAR_BITS]),
       .tx_valid       (tx_valid[p]),
       .tx_ready       (tx_ready[p]),
-      .link_up        (link_up[p])
+      .link_up        (link_up[p]),
+      .running        (running[p])
     );
   end
 

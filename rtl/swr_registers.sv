@@ -7,6 +7,7 @@ module swr_registers
   input  logic                  rst_n,
   input  logic                  bridge_request_n,
   input  logic                  bus_active,
+  input  logic                  bus_view_running,
   input  logic [9:0]            bridge_index,
   input  logic                  bridge_write,
   input  logic [31:0]           bridge_wdata,
@@ -101,8 +102,9 @@ module swr_registers
     end else begin
       rt_valid <= 1'b0;
       case (state)
+        // After reset, wait for the request to be idle and for the bus side to have seen the reset
         RELEASE_WAIT: begin
-          if (bridge_request_n) begin
+          if (bridge_request_n && bus_view_running) begin
             state <= IDLE;
           end
         end

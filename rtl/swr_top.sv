@@ -74,6 +74,8 @@ module swr_top
   logic [PORTS-1:0]                stat_discard;
 
   logic                            core_running_caught;
+  logic                            core_running_told;
+  logic                            bus_view_running;
   logic                            core_in_reset;
   logic                            bus_active;
   logic                            bus_request_n;
@@ -403,6 +405,23 @@ module swr_top
     .data_out (core_in_reset)
   );
 
+  // The bus side's view of a core reset has settled once the caught level has stood for two more hclk edges: both
+  // stages of u_core_reset_sync then hold it. The core acts on no request until it has seen that, so that it never
+  // performs a request that the bus side answers ERROR.
+  swr_synchroniser u_core_reset_told (
+    .clk      (hclk),
+    .rst_n    (core_rst_n),
+    .data_in  (core_running_caught),
+    .data_out (core_running_told)
+  );
+
+  swr_synchroniser u_bus_view_sync (
+    .clk      (clk),
+    .rst_n    (core_rst_n),
+    .data_in  (core_running_told),
+    .data_out (bus_view_running)
+  );
+
   // The bus side resets its view of the acknowledge to asserted, and the core side its view of the request, so that
   // neither side starts before it has seen the other side idle.
   swr_synchroniser u_acknowledge_sync (
@@ -433,6 +452,7 @@ module swr_top
     .rst_n                (core_rst_n),
     .bridge_request_n     (core_request_n),
     .bus_active           (bus_active),
+    .bus_view_running     (bus_view_running),
     .bridge_index         (bridge_index),
     .bridge_write         (bridge_write),
     .bridge_wdata         (bridge_wdata),

@@ -26,6 +26,9 @@ module swr_tb;
   localparam longint MAX_CYCLES = 250000;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
   localparam real CHAR_NS = 50.0;
+  localparam real HCLK_HALF_NS = 9.993;
+  localparam real HCLK_NS = 2.0 * HCLK_HALF_NS;
+  localparam int PULSE_READ_TRIES = 20;
 
   // Register map
   localparam logic [11:0] ADDRESS_ID = 12'h000;
@@ -41,6 +44,7 @@ module swr_tb;
   localparam int FLAG_MEASURE = 1;
   localparam int FLAG_SOLO = 2;
   localparam int FLAG_DELETED = 4;
+  localparam int FLAG_OUTPUT_CUT = 8;
   localparam int PENDING = 0;
   localparam int DELIVERED = 1;
   localparam int REMOVED = 2;
@@ -53,6 +57,10 @@ module swr_tb;
   localparam int REQUEST_TRANSFER = 0;
   localparam int REQUEST_NO_DATA = 1;
   localparam int REQUEST_RELEASE = 2;
+
+  // Output cut modes
+  localparam int TX_CUT_STALL = 1;
+  localparam int TX_CUT_LINK_DISABLED = 2;
 
   // Design ports
   logic clk = 1'b0;
@@ -308,6 +316,33 @@ module swr_tb;
   bit sampled_hresp;
   logic [31:0] sampled_hrdata;
 
+  // Core reset pulses timed against the bus, and the hclk edges around them
+  bit request_pulse [MAX_REQUESTS];
+  real request_pulse_offset [MAX_REQUESTS];
+  real request_pulse_width [MAX_REQUESTS];
+  int request_after_rise [MAX_REQUESTS];
+  longint request_address_edge [MAX_REQUESTS];
+  realtime request_address_time [MAX_REQUESTS];
+  longint request_done_edge [MAX_REQUESTS];
+  longint hclk_edges;
+  realtime hclk_edge_time;
+  longint fall_edge;
+  longint rise_edge;
+  realtime fall_time;
+  realtime rise_time;
+  bit pulse_armed;
+  bit pulse_risen;
+  int pulse_defer;
+  real pulse_delay;
+  real pulse_width;
+  event pulse_start;
+  bit edge_figures;
+  int rise_error_edges;
+  int rise_error_response_edges;
+  int fall_okay_edges;
+  int fall_okay_response_edges;
+  int pulse_count;
+
   // Reporting
   function automatic void note(string message);
     if (failed)
@@ -357,6 +392,8 @@ module swr_tb;
     text = $sformatf("input %0d sequence %0d (%0d characters:", expect_port[e], expect_sequence[e], n);
     for (int i = 0; i < n && i < 6; i++)
       text = {text, " ", char_text(expected_char(e, i))};
+    if (n > 6)
+      text = {text, " ... ", char_text(expected_char(e, n - 1))};
     return {text, ")"};
   endfunction
 
@@ -876,6 +913,8 @@ module swr_tb;
     reset_assert_cycle = cycle;
     in_reset = 1;
     reset_event = 1;
+    fall_edge = hclk_edges;
+    fall_time = $realtime;
   endfunction
 
   function automatic void core_reset_release();
@@ -883,6 +922,8 @@ module swr_tb;
     in_reset = 0;
     release_time = $realtime;
     release_event = 1;
+    rise_edge = hclk_edges;
+    rise_time = $realtime;
   endfunction
 
   // Conditions in which a link output must be low
@@ -1113,7 +1154,12 @@ module swr_tb;
   // Run hclk slightly off 20 ns from an odd offset, so that its phase against clk sweeps through every value
   initial begin
     #3.3;
-    forever #9.993 hclk = ~hclk;
+    forever #(HCLK_HALF_NS) hclk = ~hclk;
+  end
+
+  always @(posedge hclk) begin
+    hclk_edges++;
+    hclk_edge_time = $realtime;
   end
 
   always @(posedge clk)
@@ -1130,7 +1176,31 @@ module swr_tb;
     request_error[bus_current] = error;
     request_rdata[bus_current] = data;
     request_done_cycle[bus_current] = cycle;
+    request_done_edge[bus_current] = hclk_edges;
     bus_state = BUS_IDLE;
+    if (edge_figures && request_kind[bus_current] == REQUEST_TRANSFER)
+      edge_record(bus_current, error);
+  endfunction
+
+  // Count hclk edges from each edge of rst_n to the address phase and to the response of a transfer that still got
+  // the response of the other side of that edge
+  function automatic void edge_record(int id, bit error);
+    longint address_edge;
+    realtime address_time;
+    bit after_rise;
+    bit after_fall;
+    address_edge = request_address_edge[id];
+    address_time = request_address_time[id];
+    after_rise = rise_time > fall_time && address_time > rise_time;
+    after_fall = address_time > fall_time && !after_rise;
+    if (error && after_rise && address_edge - rise_edge > rise_error_edges)
+      rise_error_edges = int'(address_edge - rise_edge);
+    if (error && rise_time > fall_time && request_done_edge[id] - rise_edge > rise_error_response_edges)
+      rise_error_response_edges = int'(request_done_edge[id] - rise_edge);
+    if (!error && after_fall && address_edge - fall_edge > fall_okay_edges)
+      fall_okay_edges = int'(address_edge - fall_edge);
+    if (!error && address_time < fall_time && request_done_edge[id] - fall_edge > fall_okay_response_edges)
+      fall_okay_response_edges = int'(request_done_edge[id] - fall_edge);
   endfunction
 
   function automatic void ahb_step();
@@ -1144,6 +1214,8 @@ module swr_tb;
           if (!sampled_hreadyout)
             fail("AHB: hreadyout low when a transfer started with no transfer in progress");
           request_issue_cycle[bus_current] = cycle;
+          request_address_edge[bus_current] = hclk_edges;
+          request_address_time[bus_current] = hclk_edge_time;
           bus_state = request_kind[bus_current] == REQUEST_TRANSFER ? BUS_DATA : BUS_NO_DATA;
           bus_waits = 0;
           bus_error_first = 0;
@@ -1220,6 +1292,30 @@ module swr_tb;
         request_head++;
       end
     end
+
+    // Arm a core reset pulse that is timed from the address phase, and hold the request until that phase. A
+    // request timed from the end of the pulse waits for its hclk edge.
+    if (startable && request_head < request_tail && request_pulse[request_head]) begin
+      if (!pulse_armed) begin
+        pulse_armed = 1;
+        pulse_risen = 0;
+        pulse_defer = 1;
+        while (pulse_defer * HCLK_NS + HCLK_HALF_NS + request_pulse_offset[request_head] < 0.5)
+          pulse_defer++;
+        pulse_delay = pulse_defer * HCLK_NS + HCLK_HALF_NS + request_pulse_offset[request_head];
+        pulse_width = request_pulse_width[request_head];
+        ->pulse_start;
+      end
+      if (pulse_defer > 0) begin
+        pulse_defer--;
+        startable = 0;
+      end else begin
+        pulse_armed = 0;
+      end
+    end
+    if (startable && request_head < request_tail && request_after_rise[request_head] >= 0)
+      if (!pulse_risen || hclk_edges + 1 < rise_edge + request_after_rise[request_head])
+        startable = 0;
     if (startable && request_head < request_tail) begin
       bus_current = request_head;
       request_head++;
@@ -1261,6 +1357,17 @@ module swr_tb;
     hresetn = 1'b0;
   end
 
+  // Core reset pulse armed by the bus master
+  initial forever begin
+    @(pulse_start);
+    #(pulse_delay);
+    core_reset_assert();
+    #(pulse_width);
+    core_reset_release();
+    pulse_risen = 1;
+    pulse_count++;
+  end
+
   // Bus requests
   function automatic int ahb_submit(int kind, logic [11:0] address, bit write, logic [31:0] data,
                                     logic [2:0] size = 3'd2, logic [1:0] trans = 2'b10, bit sel = 1,
@@ -1281,6 +1388,8 @@ module swr_tb;
     request_hreset_at[id] = hreset_at;
     request_hreset_delay[id] = hreset_delay;
     request_rst_at[id] = rst_at;
+    request_pulse[id] = 0;
+    request_after_rise[id] = -1;
     request_tail++;
     return id;
   endfunction
@@ -1665,6 +1774,16 @@ module swr_tb;
       step_cut_at(int'(a), packet_of[a][b], int'(c), int'(d));
     else if (name == "cut_held")
       step_cut_held(int'(a), packet_of[a][b], packet_of[a][c], int'(d[7:0]), int'(d[15:8]));
+    else if (name == "burst")
+      step_burst(int'(a), int'(b), int'(c));
+    else if (name == "tx_cut")
+      step_tx_cut(int'(a), packet_of[b][c], int'(d[7:0]), int'(d[15:8]), int'(d[23:16]));
+    else if (name == "pulse_write")
+      step_pulse_write(real'(a) / 1000.0, real'(int'(b)) / 1000.0, 32'(c), int'(d));
+    else if (name == "pulse_read")
+      step_pulse_read(int'(a), real'(b) / 1000.0, int'(c), real'(d) / 1000.0);
+    else if (name == "pulse_figures")
+      step_pulse_figures();
     else
       fail({"unknown step ", name});
   endtask
@@ -1944,6 +2063,134 @@ module swr_tb;
     ready_context[p] = "";
   endtask
 
+  // Send the last count packets queued at input p from its codec's buffer at one character a cycle, as a codec does
+  // when it empties its buffer, with gap idle cycles after the first packet. Every character must be taken in its
+  // planned cycle, or the case is not the one intended.
+  task automatic step_burst(int p, int count, int gap);
+    int ids [$];
+    int offsets [$];
+    int total;
+    int last;
+    longint start;
+    longint first_cycle;
+    if (send_queue[p].size() != count || far_packet[p] >= 0 || fifo_packet[p].size() > 0) begin
+      fail($sformatf("bench: burst of %0d packets at input %0d, which has other packets to send", count, p));
+      return;
+    end
+
+    // Plan the cycles
+    total = 0;
+    for (int k = 0; k < count; k++) begin
+      ids.push_back(send_queue[p].pop_front());
+      offsets.push_back(total);
+      total += packet_length[ids[k]] + (k == 0 ? gap : 0);
+    end
+    last = ids[count - 1];
+
+    // Wait for the codec's credit
+    start = cycle;
+    while (far_credit[p] < total && !failed) begin
+      tick(1);
+      if (cycle - start > IDLE_STALL_LIMIT)
+        fail($sformatf("bench: input %0d has %0d characters of credit for a burst of %0d", p, far_credit[p], total));
+    end
+
+    // Fill the codec's buffer a character a cycle
+    start = cycle;
+    for (int k = 0; k < count; k++)
+      for (int i = 0; i < packet_length[ids[k]]; i++) begin
+        while (cycle - start < offsets[k] + i)
+          tick(1);
+        fifo_packet[p].push_back(ids[k]);
+        fifo_index[p].push_back(i);
+        far_credit[p]--;
+      end
+
+    // Check the cycles of the transfers
+    while (packet_accepted[last] < packet_length[last] && !failed) begin
+      tick(1);
+      if (cycle - start > 200)
+        fail($sformatf("bench: burst at input %0d not taken within 200 cycles", p));
+    end
+    first_cycle = packet_header_cycle[ids[0]];
+    for (int k = 1; k < count; k++)
+      if (packet_header_cycle[ids[k]] - first_cycle != offsets[k])
+        fail($sformatf("bench: header %0d of the burst at input %0d taken %0d cycles after the first, planned %0d", k,
+                       p, packet_header_cycle[ids[k]] - first_cycle, offsets[k]));
+    if (cycle - first_cycle != offsets[count - 1] + packet_length[last] - 1)
+      fail($sformatf("bench: burst at input %0d took %0d cycles, planned %0d", p, cycle - first_cycle + 1,
+                     offsets[count - 1] + packet_length[last]));
+    note($sformatf("burst of %0d packets at input %0d, %0d idle cycles after the first", count, p, gap));
+  endtask
+
+  // Cut packet id while output x transmits it, once count of its characters are transmitted: by a disable of x for
+  // down cycles, with the codec holding off from there if asked, or by a disable with a stop of x's link inside it.
+  // After a disable alone, a packet whose first character was transmitted must be ended by an EEP, which is the
+  // first character that x transmits after its enable. A packet that never started is lost whole, and after a link
+  // stop the far end's link restart ends the packet, so no EEP may follow.
+  task automatic step_tx_cut(int x, int id, int count, int down, int mode);
+    int e;
+    int sent;
+    longint start;
+    string how;
+    e = expect_of[packet_port[id]][packet_sequence[id]][0];
+
+    // Wait for the packet at the output
+    start = cycle;
+    while (!(packet_accepted[id] > 0 && (count > 0 ? assembly[x].size() >= count : sampled_tx_valid[x]))
+           && !failed) begin
+      tick(1);
+      if (cycle - start > 2000)
+        fail($sformatf("tx_cut: output %0d did not start the packet of input %0d sequence %0d", x, packet_port[id],
+                       packet_sequence[id]));
+    end
+    if (mode & TX_CUT_STALL) begin
+      tx_stall[x] = 1;
+      tick(40);
+    end
+    if (e >= 0 && expect_state[e] != PENDING) begin
+      fail($sformatf("bench: packet of input %0d sequence %0d left output %0d whole before its cut", packet_port[id],
+                     packet_sequence[id], x));
+      return;
+    end
+
+    // Disable, with the link stopped inside the disable if asked
+    port_enable_write(port_enable_value() & ~(32'(1) << x));
+    if (mode & TX_CUT_LINK_DISABLED) begin
+      link_down_request[x] = 1;
+      tick(1);
+      tick(down);
+      link_up_at[x] = cycle;
+      tick(LOSSY_MARGIN);
+    end else begin
+      tick(down);
+    end
+    sent = assembly[x].size();
+    how = "";
+    if (mode & TX_CUT_LINK_DISABLED)
+      how = ", link stopped meanwhile";
+    else if (mode & TX_CUT_STALL)
+      how = ", the rest held in the output";
+    note($sformatf("tx_cut: output %0d disabled with %0d characters of input %0d sequence %0d transmitted%s", x, sent,
+                   packet_port[id], packet_sequence[id], how));
+
+    // Check the model's view of the cut
+    if (!(mode & TX_CUT_LINK_DISABLED)) begin
+      if (sent > 0 && (e < 0 || !(expect_flags[e] & FLAG_OUTPUT_CUT)))
+        fail($sformatf("bench: the model does not expect the packet of input %0d sequence %0d to be cut at output %0d",
+                       packet_port[id], packet_sequence[id], x));
+      else if (sent == 0 && e >= 0)
+        fail($sformatf("bench: the model expects the packet of input %0d sequence %0d, which output %0d never started",
+                       packet_port[id], packet_sequence[id], x));
+      else if (sent > 0)
+        expect_cut[e] = sent;
+    end
+
+    // Enable with the codec taking characters again
+    tx_stall[x] = 0;
+    port_enable_write(port_enable_value() | (32'(1) << x));
+  endtask
+
   function automatic logic [31:0] port_enable_value();
     logic [31:0] value;
     value = '0;
@@ -2211,6 +2458,98 @@ module swr_tb;
     port_enable_write(32'h0000_FFFF);
   endtask
 
+  // Read PORT_ENABLE once the bus side answers again after a core reset pulse, the first read timed probe hclk edges
+  // after rst_n rises
+  task automatic pulse_read_enable(int probe, output logic [31:0] value);
+    int id;
+    id = ahb_submit(REQUEST_TRANSFER, ADDRESS_PORT_ENABLE, 0, 0);
+    request_after_rise[id] = probe;
+    ahb_wait(id);
+    for (int i = 0; i < PULSE_READ_TRIES && request_error[id] && !failed; i++) begin
+      id = ahb_submit(REQUEST_TRANSFER, ADDRESS_PORT_ENABLE, 0, 0);
+      ahb_wait(id);
+    end
+    if (request_error[id])
+      fail($sformatf("AHB: %0d reads of PORT_ENABLE answered ERROR after a core reset pulse", PULSE_READ_TRIES + 1));
+    value = request_rdata[id];
+  endtask
+
+  // Write PORT_ENABLE across a core reset pulse of the given width, which starts offset ns after the hclk edge that
+  // samples the write's address phase. Both sides must agree on whether the write was performed: an ERROR response
+  // leaves the reset value, and an OKAY response the written value.
+  task automatic step_pulse_write(real width, real offset, logic [31:0] value, int probe);
+    int id;
+    logic [31:0] found;
+    logic [31:0] expected;
+    edge_figures = 1;
+
+    // Write with the pulse armed, then read back
+    port_enable_unknown(ADDRESS_PORT_ENABLE, value);
+    id = ahb_submit(REQUEST_TRANSFER, ADDRESS_PORT_ENABLE, 1, value);
+    request_pulse[id] = 1;
+    request_pulse_offset[id] = offset;
+    request_pulse_width[id] = width;
+    ahb_wait(id);
+    pulse_read_enable(probe, found);
+
+    // Check the register against the response
+    expected = request_error[id] ? 32'h0000_FFFF : value;
+    note($sformatf("pulse_write: %0.1f ns core reset from %0.3f ns at the address phase, %s, PORT_ENABLE %08h", width,
+                   offset, request_error[id] ? "ERROR" : "OKAY", found));
+    if (found != expected)
+      fail($sformatf("PORT_ENABLE is %08h after a write of %08h answered %s across a %0.1f ns core reset %s, %s %08h",
+                     found, value, request_error[id] ? "ERROR" : "OKAY", width,
+                     $sformatf("from %0.3f ns at its address phase", offset), "expected", expected));
+    for (int p = 0; p < PORTS; p++) begin
+      enable_state[p] = found[p];
+      enable_unknown[p] = 0;
+      enable_change[p] = cycle;
+    end
+  endtask
+
+  // Read ID across a long core reset whose fall follows the hclk edge that samples the read's address phase by
+  // phase ns and fall_edges cycles, with a second read of ID timed rise_edges hclk edges after rst_n rises. Only the
+  // data of OKAY reads is checked, and the responses feed the figures.
+  task automatic step_pulse_read(int fall_edges, real phase, int rise_edges, real width);
+    int first;
+    int second;
+    edge_figures = 1;
+
+    // Queue both reads, the first with the pulse armed
+    first = ahb_submit(REQUEST_TRANSFER, ADDRESS_ID, 0, 0);
+    request_pulse[first] = 1;
+    request_pulse_offset[first] = fall_edges * HCLK_NS + phase;
+    request_pulse_width[first] = width;
+    second = ahb_submit(REQUEST_TRANSFER, ADDRESS_ID, 0, 0);
+    request_after_rise[second] = rise_edges;
+    ahb_wait(second);
+
+    // Check the timing and the read data
+    if (request_address_edge[second] - rise_edge != rise_edges)
+      fail($sformatf("bench: read timed %0d hclk edges after rst_n rose started at %0d", rise_edges,
+                     request_address_edge[second] - rise_edge));
+    if (!request_error[first] && request_rdata[first] != ID_VALUE)
+      fail($sformatf("AHB read of ID before a core reset returned %08h", request_rdata[first]));
+    if (!request_error[second] && request_rdata[second] != ID_VALUE)
+      fail($sformatf("AHB read of ID after a core reset returned %08h", request_rdata[second]));
+    note($sformatf("pulse_read: rst_n fell %0d cycles and %0.2f ns after a read (%s), rose %0d edges before one (%s)",
+                   fall_edges, phase, request_error[first] ? "ERROR" : "OKAY", rise_edges,
+                   request_error[second] ? "ERROR" : "OKAY"));
+  endtask
+
+  // Print the edge figures. An edge count of 0 means that no transfer got the other side's response.
+  task automatic step_pulse_figures();
+    edge_figures = 0;
+    note($sformatf("%0d core reset pulses: ERROR up to the address phase at hclk edge %0d after rst_n rose, %s %0d",
+                   pulse_count, rise_error_edges, "ERROR responses up to edge", rise_error_response_edges));
+    note($sformatf("OKAY up to the address phase at hclk edge %0d after rst_n fell, OKAY responses up to edge %0d",
+                   fall_okay_edges, fall_okay_response_edges));
+    $display("FIGURE reset_rise_error_hclk %0d", rise_error_edges);
+    $display("FIGURE reset_rise_error_response_hclk %0d", rise_error_response_edges);
+    $display("FIGURE reset_fall_okay_hclk %0d", fall_okay_edges);
+    $display("FIGURE reset_fall_okay_response_hclk %0d", fall_okay_response_edges);
+  endtask
+
   task automatic step_early();
     bit error;
     logic [31:0] data;
@@ -2342,6 +2681,23 @@ module swr_tb;
     sampled_hreadyout = 1;
     sampled_hresp = 0;
     sampled_hrdata = 0;
+    hclk_edges = 0;
+    hclk_edge_time = 0;
+    fall_edge = 0;
+    rise_edge = 0;
+    fall_time = 0;
+    rise_time = 0;
+    pulse_armed = 0;
+    pulse_risen = 0;
+    pulse_defer = 0;
+    pulse_delay = 0.0;
+    pulse_width = 0.0;
+    edge_figures = 0;
+    rise_error_edges = 0;
+    rise_error_response_edges = 0;
+    fall_okay_edges = 0;
+    fall_okay_response_edges = 0;
+    pulse_count = 0;
     sampled_rx_ready = 0;
     sampled_rx_credit = 0;
     sampled_tx_valid = 0;
@@ -2368,6 +2724,8 @@ module swr_tb;
       request_error[i] = 0;
       request_aborted[i] = 0;
       request_rdata[i] = 0;
+      request_pulse[i] = 0;
+      request_after_rise[i] = -1;
     end
     for (int p = 0; p < PORTS; p++) begin
       for (int s = 0; s < 4096; s++) begin
