@@ -40,8 +40,9 @@ set_input_delay {*}$core_outside -min 0.0 $link_inputs
 set_output_delay {*}$core_outside -max 3.75 $link_outputs
 set_output_delay {*}$core_outside -min 0.0 $link_outputs
 
-# AHB-Lite slave
-set bus_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+# AHB-Lite slave. hresetn is released on an hclk edge, as AHB-Lite requires, and resets the slave's registers
+# directly, so its release is a bus input too: its recovery and removal checks at those registers use the budget.
+set bus_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hresetn}]
 set bus_outputs [get_ports {hrdata[*] hreadyout hresp}]
 set_input_delay {*}$bus_outside -max 8.0 $bus_inputs
 set_input_delay {*}$bus_outside -min 0.0 $bus_inputs
@@ -70,9 +71,20 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
-# rst_n and hresetn are asserted asynchronously and released through their reset synchronisers. Each is bounded to
-# one period of its synchroniser's clock, and has no hold check because the release is timed after the synchroniser.
+# rst_n is asserted asynchronously and released through the core reset synchroniser, and hresetn also reaches the
+# bus reset synchroniser, whose copy clears the rest of the hclk side. The paths into the two synchronisers are
+# bounded to one period of the synchroniser's clock and have no hold check, because the release that the registers
+# behind them see is timed from the synchroniser's second stage.
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports hresetn]
-set_false_path -hold -from [get_ports hresetn]
+set bus_reset_stages {}
+foreach cell [all_registers -cells] {
+  if {[string match {u_bus_reset*} [get_full_name $cell]]} {
+    lappend bus_reset_stages $cell
+  }
+}
+if {[llength $bus_reset_stages] != 2} {
+  error "expected the two stages of u_bus_reset, found [llength $bus_reset_stages] cells"
+}
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports hresetn] -to $bus_reset_stages
+set_false_path -hold -from [get_ports hresetn] -to $bus_reset_stages

@@ -69,8 +69,8 @@ output_ns = [0.0, 8.0]
 # Bus bridge between hclk and clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_slave.bridge_request_n", "u_registers.bridge_acknowledge_n"]
-reason = "request and acknowledge levels of the bus bridge, each through a two-flop swr_synchroniser"
+from = ["u_ahb_slave.bridge_request_n", "u_registers.bridge_acknowledge_n", "u_core_reset_told.second_stage"]
+reason = "request and acknowledge levels of the bus bridge, and the bus side's settled view of a core reset, each through a two-flop swr_synchroniser"
 
 [[crossing]]
 scheme = "qualified"
