@@ -625,9 +625,10 @@ Every crossing between `clk` and `hclk` is bounded by `set_max_delay -ignore_clo
 `set_false_path -hold`, and no clock groups are declared. The bridge holds its address, data and direction in
 registers until the other side acknowledges, and only the request and acknowledge levels pass through two-flop
 synchronisers. The bound is one period of the faster clock, 7.5 ns, in both directions, so the held data has
-settled before the receiving side can act on the level that it samples. `rst_n` and `hresetn` are bounded in the
-same way to one period of their synchroniser's clock (7.5 ns and 20 ns). In shift mode every bound is one shift
-period.
+settled before the receiving side can act on the level that it samples. The paths from `rst_n` and `hresetn` into
+their reset synchronisers are bounded in the same way to one period of the synchroniser's clock (7.5 ns and 20 ns).
+`hresetn` also resets the slave's registers directly, so it is one of the AHB-Lite inputs above, and its recovery and
+removal are checked at those registers. In shift mode every bound is one shift period.
 
 Building the top
 ~~~~~~~~~~~~~~~~

@@ -1,10 +1,10 @@
 Integration notes
 =================
 
-Huahine-SWR is delivered as the top level `swr_top`, an L-shaped block of 8.08 mm2 that fits around the processor
+Huahine-SWR is delivered as the top level `swr_top`, an L-shaped block of 8.56 mm2 that fits around the processor
 cluster, with four instances of the hardened partition `swr_port_group` inside it. This page lists what the chip
-needs to know to place and connect it. The ports and registers are specified in doc/interface.rst and the
-floorplan in doc/floorplan.rst.
+needs to know to place and connect it. The ports and registers are specified in doc/interface.rst, and the
+floorplan, with the derivation of the outline, in doc/floorplan.rst (Top level, Outline).
 
 Placement and pins
 ------------------
@@ -29,7 +29,7 @@ Clocks and resets
    * - `rst_n`
      - Asserted asynchronously, released at any time. The codecs' link reset must include `rst_n`
    * - `hresetn`
-     - Asserted asynchronously and released on an `hclk` edge, as AHB-Lite requires, within the 8 ns budget
+     - Asserted asynchronously and released on an `hclk` edge, as AHB-Lite requires, within the AHB-Lite budget
    * - `test_mode`, `scan_en`
      - 0 in functional mode, 1 in scan shift, where both clocks run at 40 ns
 
@@ -37,8 +37,9 @@ Timing budgets
 --------------
 
 Link inputs and outputs have 3.75 ns and AHB-Lite ports 8 ns outside the block, counted from the mean clock
-arrival at the registers. Every input is driven by the equivalent of `sg13g2_buf_4`, and every output drives
-20 fF.
+arrival at the registers. The release of `hresetn` is an AHB-Lite input too, and its recovery and removal are
+checked at the registers that it resets. Every input is driven by the equivalent of `sg13g2_buf_4`, and every output
+drives 20 fF.
 
 Hand-off views
 --------------
@@ -63,5 +64,5 @@ Hand-off views
    * - `LEVEL.func.sdc`, `LEVEL.shift.sdc`
      - The committed constraints of each mode
 
-The partition's views come from its repaired routing (flow variant `eco2`). The top's views need its routed
+The partition's views come from its last repair round (flow variant `eco3`). The top's views need its routed
 database, which is not finished, so `make handoff` cannot complete yet. See the README for what is closed.

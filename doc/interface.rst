@@ -103,9 +103,9 @@ Link receive
 A character is transferred at a rising edge of `clk` at which `rx_valid` and `rx_ready` are both high. The switch can
 accept one character every cycle. `rx_ready` is low while the core is in reset, while the routing tables are being
 cleared after reset (256 cycles), while `link_running` of the port is low, and while the port is disabled in
-`PORT_ENABLE`. It also falls for a few cycles when headers arrive on the group's ports faster than the shared
-routing table serves them, because the decoder holds at most four characters behind a lookup. It is high otherwise,
-also while the input discards the rest of a packet cut by a disable (see Registers). The codec must not drop
+`PORT_ENABLE`. It also falls, for at most three cycles at a time, when headers arrive on the group's ports faster than
+the shared routing table serves them, because the decoder holds at most four characters behind a lookup. It is high
+otherwise, also while the input discards the rest of a packet cut by a disable (see Registers). The codec must not drop
 `rx_valid` or change `rx_data` while `rx_valid` is high and `rx_ready` is low.
 
 Credit. `rx_credit` is a one-cycle pulse. Each pulse allows the codec to send one flow-control token (FCT) to the far
@@ -121,7 +121,8 @@ The switch releases a token only while all of these hold:
   the new token;
 - the buffer is not in its hold state, or the packet now arriving at the link holds an output.
 
-While `link_running` is low, O is zero and no token is released. After reset, and each time `link_running` rises, seven tokens are normally released within 20 cycles.
+While `link_running` is low, O is zero and no token is released. Each time `link_running` rises while the port is
+enabled and the tables are cleared, seven tokens are released within 20 cycles, unless the input buffer is held.
 
 The codec's own link reset must include `rst_n`, so that both ends of every link start again with no credit when
 the switch is reset.
@@ -130,26 +131,33 @@ Link transmit
 -------------
 
 A character is transferred at a rising edge of `clk` at which `tx_valid` and `tx_ready` are both high. `tx_data` and
-`tx_valid` hold while `tx_valid` is high and `tx_ready` is low. `tx_valid` is low while the core is in reset and while
-`link_running` of the port is low. While `tx_valid` is low, `tx_data` holds the last character
-transmitted on the port, or zero after reset. The codec must keep `tx_ready` low until its link reaches the Run state.
+`tx_valid` hold while `tx_valid` is high and `tx_ready` is low. `tx_valid` is low while the core is in reset, while
+`link_running` of the port is low and while the port is disabled. While `tx_valid` is low, `tx_data` holds the last
+character transmitted on the port, or zero after reset. The codec must keep `tx_ready` low until its link reaches the
+Run state.
 
 Packets leave each port whole: once a header is transmitted, the characters of that packet follow in order up to and
-including its EOP or EEP, before any character of another packet.
+including its EOP or EEP, before any character of another packet. Only a stopped link or a disable cuts a packet
+short (see Link state and Registers).
 
 Link state
 ----------
 
 `link_running` is high while the codec's link is in the Connecting or Run state, and low in the ErrorReset, ErrorWait,
-Ready and Started states. When it falls on port p:
+Ready and Started states. `rx_ready`, `rx_credit` and `tx_valid` follow `link_running` two cycles late, so a
+character or a token can still be transferred at the first two edges that sample `link_running` low. When it falls on
+port p:
 
 - the input of port p ends a packet that it is receiving with an EEP, clears O to zero and releases no token until
   `link_running` rises again;
-- the output of port p accepts and drops characters from the crossbar, and drops the rest of the packet it was
-  transmitting. Once `link_running` is high again, it drops characters up to and including the end of that packet,
-  and transmits the next packets normally.
+- the output of port p drops the rest of a packet whose header it has already transmitted, including the characters
+  of it in its elastic buffer and FIFO. It sends no EEP for that packet, because the far end's link restart ends it.
 
-An output therefore never stays locked by a stopped link.
+A packet that reaches an output while the port is disabled or its link is down is dropped whole, up to and including
+its EOP or EEP, also when the link runs again before that end marker arrives. So is a packet that had reached the
+output, but whose header had not yet been transmitted at `tx`, when the link stopped or the port was disabled. The
+output accepts characters from the crossbar while it drops them, so an output never stays locked by a stopped link or
+a disabled port.
 
 Routing
 -------
@@ -223,9 +231,9 @@ released, and locks it until the EOP or EEP of that packet has passed. Requests 
 2. a high-priority request;
 3. a low-priority request.
 
-Within a rank the grant goes round robin, to the first requester after the last one granted, in the order input 0
-plane 0, input 0 plane 1, input 1 plane 0 and so on. An input has at most `PLANES` (2) packets open or requested at
-once, and never two to the same output.
+Within a rank the grant goes round robin, to the first requester after the last one granted by that output, whatever its
+rank, in the order input 0 plane 0, input 0 plane 1, input 1 plane 0 and so on. An input has at most `PLANES` (2)
+packets open or requested at once, and never two to the same output.
 
 Latency. Without contention and with `tx_ready` high, a logically addressed header whose header is not deleted is
 transmitted 12 to 15 cycles after it was received, counted from the edge at which it is transferred at `rx` to the
@@ -233,8 +241,10 @@ edge at which it is transferred at `tx`. It is 12 when the group's table port is
 group's other three ports look up in the same cycle. The limit of the specification is 15.
 
 Routing table access. A header lookup and a table write in the same cycle: the lookup takes the table first and sees
-the old entry. A write completes in all four partitions before its AHB-Lite response is given, so every header
-received after the response is routed by the new entry.
+the old entry. A `TABLE` or `PORT_ENABLE` write completes in all four partitions before its AHB-Lite response is
+given, so every header received after the response is routed by the new value. A header received between the start
+of the write (its address phase) and its response is routed by the old or the new value. Once a header of an input
+has been routed by the new value, so is every later header of that input.
 
 Resets
 ------
@@ -248,7 +258,11 @@ Resets
      - Every core register, buffer, counter and the routing tables return to their reset state. `rx_ready`,
        `rx_credit` and `tx_valid` go low at once and stay low until 256 cycles after the reset ends, while the tables
        are cleared. AHB-Lite transfers to any register get an ERROR response while the core is in reset. A transfer
-       in progress when `rst_n` falls ends with ERROR, or with OKAY if it had already completed in the core.
+       answered OKAY was performed. A transfer answered ERROR was not, unless the core performed it just before
+       `rst_n` fell, in which case the reset undoes it. The bus side sees `rst_n` through synchronisers. A
+       transfer that the core completed before `rst_n` fell can still be answered OKAY up to the third `hclk`
+       edge after the fall. A transfer whose address phase is sampled up to the fifth `hclk` edge after `rst_n`
+       rises can still be answered ERROR, or up to the sixth when a synchroniser stage resolves a cycle late.
    * - `hresetn` low
      - Only the `hclk` side of the bus bridge is reset. A transfer in progress is abandoned. A write that the core has
        already taken is completed in the core, whole. No register and no traffic changes otherwise. The first
@@ -311,21 +325,25 @@ Registers are 32 bits wide at word addresses. Only word transfers (`hsize` = 2) 
      - 0
      - Routing table entry n (0 to 255)
 
-Writes to `ID` and `LINK_STATUS` are ignored and answered OKAY. A write to `PORT_ENABLE` takes effect for headers that
-arrive after it completes. Disabling a port acts on its input and output as a falling `link_running` does, except
-that the outstanding credit O is kept, because the codec still holds it. Only a falling `link_running` clears O.
+Writes to `ID` and `LINK_STATUS` are ignored and answered OKAY. A `PORT_ENABLE` write takes effect at `rx` and `tx`
+before its response. Which headers it routes is given under Ordering and arbitration (Routing table access).
+Disabling a port acts on its input and output as a falling `link_running` does, with two differences, because the
+link keeps running. The outstanding credit O is kept, because the codec still holds it. Only a falling
+`link_running` clears O. When the disable cuts a packet whose header the output has already transmitted, the output
+transmits an EEP to end that packet as soon as the port is enabled again, before any other character. If
+`link_running` falls first, it sends no EEP, as for a stopped link.
 
-A disable while the input is receiving a packet cuts that packet, and the input ends it with an EEP of its own. The
-link is still running, so the far end holds the rest of that packet and sends it once the port is enabled again. The
-input therefore discards every character that it receives after the cut, up to and including the next EOP or EEP.
-These characters are accepted at `rx` as usual and each lowers O by one, but none is stored, forwarded or counted in
-`PACKETS` or `DISCARDS`, because the packet was counted when its header arrived. The character after the discarded
-end marker is a header. A disable while no packet is being received cuts nothing and starts no discard. A disable
-during a discard only pauses it.
+A disable while the input is receiving a packet cuts that packet after a character transferred between the start of the
+write and its response, and the input ends it with an EEP of its own. The link is still running, so the far end holds
+the rest of that packet and sends it once the port is enabled again. The input therefore discards every character that
+it receives after the cut, up to and including the next EOP or EEP. These characters are accepted at `rx` as usual and
+each lowers O by one, but none is stored, forwarded or counted in `PACKETS` or `DISCARDS`, because the packet was
+counted when its header arrived. The character after the discarded end marker is a header. A disable while no packet is
+being received cuts nothing and starts no discard. A disable during a discard only pauses it.
 
 When `link_running` falls, the discard ends at once and O is cleared, because the far end's link restarts with a
 header. Nothing that is received after the link runs again is discarded. You can disable and enable a port at any
-time, and no buffered packet is lost by it.
+time, and no packet buffered at the port's own input is lost by it.
 
 A write to `PACKETS[p]` or `DISCARDS[p]` clears the counter whatever the data. When the core counts an event in the
 same cycle as the write, the write wins and the event is not counted. When a table read sets `table_mismatch` in
@@ -345,10 +363,12 @@ Bus responses
    * - IDLE or BUSY
      - OKAY, no wait state
    * - NONSEQ or SEQ to a listed register, word size, core out of reset
-     - OKAY after wait states while the core side completes it (about 4 to 12 `hclk` cycles, more for a table
-       access during the clearing after reset)
+     - OKAY after at most 12 wait states. A `TABLE` access also waits for each group's table port, which header
+       lookups take first, and for the clearing after reset, and the first transfer after `hresetn` rises waits
+       until the core side is idle, so these have no fixed bound.
    * - Size other than word, an address that is not listed, or any register while the core is in reset
-     - ERROR, two cycles as AHB-Lite requires
+     - ERROR, two cycles as AHB-Lite requires. Near an edge of `rst_n`, Resets gives which response a transfer
+       gets.
 
 `hreadyout` is high in the cycle after `hresetn` rises and while no transfer is in progress. `hrdata` is zero except in
 the last cycle of an OKAY read.

@@ -30,7 +30,7 @@ Units
    * - `swr_output_port` (4)
      - partition
      - Two-slot elastic buffer, character FIFO with stop and go levels, link transmit register, discard while the
-       link is stopped
+       link is stopped or the port disabled, EEP for a packet that a disable cuts after its header
    * - `swr_crossbar_plane` (`PLANES`)
      - top
      - Bufferless 16x16 character multiplexer steered by the arbiters' locks, plane output registers, stop return
@@ -179,8 +179,8 @@ Release rule. With O the outstanding credit and F the free segments, a token is 
 - the buffer is not held, or the packet arriving at the link holds an output.
 
 Characters that have been accepted at `rx` but are not yet written count with O in the reserve. The free-space
-test is registered, so a token is released at most every second cycle, and the seven tokens after reset take 13
-cycles.
+test is registered, so a token is released at most every second cycle, and the seven tokens after `link_running`
+rises take 13 cycles.
 
 At O = 48 the reserve is R(57) = 26 segments, the most that is ever reserved, so the buffer can hold 38 full
 segments (152 characters) of packets that wait for busy outputs. O never exceeds 56, the seven FCTs that
@@ -293,7 +293,9 @@ which are held until the core acknowledges, and raises a request level. The core
 two-flop synchroniser, performs the access, and returns an acknowledge level through another. Each side is also
 cleared by the other side's reset, seen through a synchroniser, and applies that clear only when it is idle. The core
 side completes any request it has seen. The `hclk` side raises no new request until it has seen the core side's
-acknowledge fall. While the core is in reset, the `hclk` side answers transfers to core registers with ERROR.
+acknowledge fall. While the core is in reset, the `hclk` side answers transfers to core registers with ERROR. After
+a core reset the core side acts on no request until the `hclk` side has seen that reset, so that both sides agree on
+whether a request was performed.
 
 Modes and test
 --------------
@@ -335,34 +337,33 @@ AHB-Lite, clocks, resets and test ports enter on the notch's inner edge at the s
      - Value
      - Rule
    * - Partition outline
-     - 1251.36 x 1254.96 um
+     - 1252.32 x 1254.96 um
      - Synthesized cells, scan flops and SRAMs at 52% utilization
    * - Channel between partitions
      - 29.76 um
      - At most 30 um, plain
    * - Spine height
-     - 521.64 um
-     - Room for the 1,860 nets across its middle (run `swr_top_route_1`). The 36,018 placed cells of the top fill 30%
-       of it (run `swr_top_route_5`)
+     - 714.42 um
+     - At least 300 um, and room for the buses along it at 60% of the Metal3 and Metal5 tracks at its busiest cut
    * - Edge strips
      - 20 um
      - The top's port buffers
    * - Left arm a x height H
-     - 2535.36 x 3071.56 um
+     - 2534.40 x 3264.34 um
      - Two partitions and a channel wide, two partitions, the spine and two strips high
    * - Foot height f
      - 300 um
      - Grid and fill only
    * - Notch width u
-     - 972.00 um
-     - u = aH / (3H - 4f), so that the notch is a quarter of W x H
+     - 962.88 um
+     - A quarter of the bounding box
    * - Die area
-     - 8.08 mm2
-     - WH - u(H - f)
+     - 8.56 mm2
+     - The bounding box less the notch
 
-doc/floorplan.rst derives each figure, places the macros, pins and regions of both levels, and gives the port
-budgets of the partition. The partition grew from the plan's first estimate of 1.14 mm because the RTL holds about
-26,400 logic cells, against the 15,000 planned.
+doc/floorplan.rst (Top level, Outline) derives each figure of the delivered layout. It also places the macros, pins
+and regions of both levels and gives the port budgets of the partition. The partition grew from the plan's first
+estimate of 1.14 mm because the RTL holds about 26,400 logic cells, against the 15,000 planned.
 
 Power grid
 ----------
