@@ -16,8 +16,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # (run swr_top_route_22). The request, character and grant buses run the spine's full length on Metal3 and Metal5.
 # With 5% and none held back there, the global routes filled 82% of their tracks at the spine's busiest cut and the
 # detailed router left Metal3 and Metal5 shorts all along it (run swr_top_route_21). The taller spine leaves room to
-# hold back a share.
+# hold back a share. Metal4 carries most of the vertical routes between the planes and the partitions' pins on either
+# side of the spine. With 20% of it held back as well, the global router took 248 nets more than 100 um beyond their
+# pins' bounding box to find vertical tracks beside the planes, and with 5%, 88, most of them nets that must go
+# round a partition (runs/swr_top_trial_detours.rst).
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4 0.2
+set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.15
