@@ -66,8 +66,22 @@ partitions. Metal2 stays at 65%, because the detailed router's violations crowd 
 Fix
 ---
 
-`flow/swr_top/grt_layers.tcl` holds back 5% of Metal4 in every global route of the top. The detailed route and the
-timing of that setting were not run in this trial; the next layout of the top is the first to use it.
+`flow/swr_top/grt_layers.tcl` holds back 5% of Metal4 in every global route of the top.
+
+The first two passes of the detailed router were then run on the first two global routes of the table, in one
+session each on three threads, without the H-tree's guides, which neither had:
+
+.. code-block:: text
+
+   held back on Metal4     20%       5%
+   pass 0 violations       26,827    26,710
+   pass 1 violations       9,177     10,714
+   Metal4 after pass 1     1,410     2,756   (shorts and spacing)
+   wire length             5.288 m   5.198 m
+
+The vertical routes that no longer detour crowd Metal4 beside the planes, and the second pass leaves 17% more
+violations, almost all of them on Metal4. Whether later passes clear them, and what the shorter wires give the
+timing, was not run in this trial; the next layout of the top is the first to use the setting.
 
 The test_mode net showed slews of 17 to 37 ns in this trial at its four partition diodes and the reset
 synchronisers' bypass gates. It has no input buffer, because the flow's port buffering skips an input under case
