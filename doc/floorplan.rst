@@ -4,7 +4,7 @@ Floorplan
 Port group partition
 --------------------
 
-`swr_port_group` is a square block of 1251.36 x 1254.96 um, placed as N below the spine and as FS above it. In the N
+`swr_port_group` is a square block of 1253.76 x 1258.74 um, placed as N below the spine and as FS above it. In the N
 orientation its bottom edge faces the die edge and carries the link pins, and its top edge faces the spine and
 carries every other pin. The link band of decoders, link registers and transmit registers lies along the bottom
 edge, and the crossbar band of request, grant and character registers along the top edge. The five SRAMs sit
@@ -22,7 +22,8 @@ Outline
 counts every flop at the area of its scan twin, leaves out the buffers that the flow removes, adds the SRAMs, and
 divides by the utilization target of 52%. The core is made square, on the site grid, and the die adds a margin
 of 10.08 um across and 11.34 um (three rows) up. The plan's first estimate of 1.14 mm was made for 15,000 cells.
-The RTL synthesizes to about 26,400 logic cells, so the outline grew to 1.23 mm.
+The RTL synthesizes to about 26,500 logic cells, so the outline grew to 1.23 mm. The table gives the figures of
+`floorplan.py` in run `swr_port_group_eco_11`.
 
 .. list-table::
    :header-rows: 1
@@ -31,20 +32,20 @@ The RTL synthesizes to about 26,400 logic cells, so the outline grew to 1.23 mm.
      - Count
      - Area (um2)
    * - Logic cells, clock gates and ties
-     - 21,474
-     - 194,909
+     - 21,567
+     - 196,661
    * - Flops, at the area of their scan twins
-     - 4,938
-     - 313,583
+     - 4,954
+     - 314,599
    * - SRAMs
      - 5
      - 279,571
-   * - Core, 1231.20 x 1232.28 um
+   * - Core, 1233.60 x 1236.06 um
      -
-     - 1,517,183
+     - 1,524,804
    * - Utilization at the start of placement
      -
-     - 52.3%
+     - 51.9%
 
 Macros
 ~~~~~~
@@ -382,8 +383,8 @@ The spine is at least 300 um high, and tall enough for the buses that run its le
 60% of those layers' tracks at its busiest cut. Routed in a spine of 521.64 um, they crossed the cut at x = 1,450 um
 2,033 times, 82% of the tracks, and the detailed router left 9,030 of its 9,140 markers in the spine (run
 `swr_top_route_21`, `flow/swr_top/studies/spine_crossings.py`). It is taller still if the top's cells would fill
-more than half of it. The table gives the figures of `floorplan.py` for the routed partition's abstract (run
-`swr_port_group_eco_9`). The plan's first estimate assumed a partition of 1.14 mm and a spine of 300 um, which gives
+more than half of it. The table gives the figures of `floorplan.py` for the routed partition's abstract (runs
+`swr_port_group_eco_11` and `swr_top_route_25`). The plan's first estimate assumed a partition of 1.14 mm and a spine of 300 um, which gives
 6.3 mm2.
 
 .. list-table::
@@ -393,7 +394,7 @@ more than half of it. The table gives the figures of `floorplan.py` for the rout
      - Value
      - Rule
    * - Partition outline
-     - 1252.32 x 1254.96 um
+     - 1253.76 x 1258.74 um
      - From the partition's LEF
    * - Channel between the partitions
      - 29.76 um
@@ -405,21 +406,21 @@ more than half of it. The table gives the figures of `floorplan.py` for the rout
    * - Spine
      - 714.42 um
      - 2,033 crossings on 4.76 horizontal tracks a micron, at 60% of them, up to whole rows. The top's
-       347,779 um2 of synthesized cells fill 19.3%
+       348,060 um2 of synthesized cells fill 19.3%
    * - Left arm a x height H
-     - 2534.40 x 3264.34 um
-     - a = 2 x 1252.32 + 29.76, H = 2 x 1254.96 + 714.42 + 2 x 20
+     - 2537.28 x 3271.90 um
+     - a = 2 x 1253.76 + 29.76, H = 2 x 1258.74 + 714.42 + 2 x 20
    * - Foot f
      - 300 um
      - Grid only
    * - Notch u
-     - 962.88 um
-     - u = aH / (3H - 4f), rounded up to the site, 25.00% of the bounding box
+     - 963.84 um
+     - u = aH / (3H - 4f), rounded up to the site, 25.01% of the bounding box
    * - Bounding box W x H
-     - 3497.28 x 3264.34 um
+     - 3501.12 x 3271.90 um
      -
    * - Die area
-     - 8.56 mm2
+     - 8.59 mm2
      - WH - u(H - f)
 
 Run `swr_top_route_21` and those before it used the earlier rule, 1,860 nets across the middle at 75% of the
@@ -501,7 +502,7 @@ plane output registers `out_data` and `out_valid` of those outputs in both plane
 and the fan-in of the partition's `out_` pins. A cell claimed by two groups stays free. Each group's cells form a
 placement region, a band along the partition's spine edge that is as high as the cells need at 32% density
 (`SPINE_REGION_DENSITY`). The rest of the spine is left to the registers, the request ages, the bus bridge and the
-shared plane logic. The figures are those of run `swr_top_route_22`.
+shared plane logic. The figures are those of run `swr_top_route_25`.
 
 .. list-table::
    :header-rows: 1
@@ -510,16 +511,16 @@ shared plane logic. The figures are those of run `swr_top_route_22`.
      - Band (um)
      - Cells
    * - `spine_group0`
-     - 0 to 1252.32 across, 1274.96 to 1403.48 up
+     - 0 to 1253.76 across, 1278.74 to 1407.26 up
      - 5,490
    * - `spine_group1`
-     - 1282.08 to 2534.40 across, 1274.96 to 1403.48 up
+     - 1283.52 to 2537.28 across, 1278.74 to 1407.26 up
      - 5,471
    * - `spine_group2`
-     - 0 to 1252.32 across, 1860.86 to 1989.38 up
+     - 0 to 1253.76 across, 1864.64 to 1993.16 up
      - 5,468
    * - `spine_group3`
-     - 1282.08 to 2534.40 across, 1857.08 to 1989.38 up
+     - 1283.52 to 2537.28 across, 1860.86 to 1993.16 up
      - 5,508
 
 633 cells serve several groups and are free. The regions are dropped before detailed placement, because this
@@ -785,8 +786,8 @@ Open points
   the 225 ps of uncertainty. Timed by budgets alone, the link paths fail by 0.1 to 0.4 ns. The partition's link
   budget needs about 4.25 ns on both sides.
 - The spine grew from 302.40 um to 521.64 um, because about 1,860 nets cross its middle and the global router did
-  not converge at the smaller height (run `swr_top_route_1`). The die grows from 7.52 mm2 to 8.08 mm2 and the
-  notch's width to 972.00 um.
+  not converge at the smaller height (run `swr_top_route_1`). The die grew from 7.52 mm2 to 8.08 mm2 at that
+  spine, and the notch's width to 972.00 um.
 - Global routing of the top converges with no overflow once the clock nets may use TopMetal1 and TopMetal2 (run
   `swr_top_route_3`) and the local clock trees' buffers sit beside their loads (run `swr_top_route_6`). With the
   arbiter bands at 55% and a placement density of 0.72, the detailed router left 183,582 violations after its first
@@ -832,8 +833,7 @@ Open points
 - In run 21's final layout, the wires on Metal3, Metal5 and TopMetal2 crossed the spine's busiest cut, at
   x = 1,450 um just east of the channel, 2,033 times, 82% of the 2,484 tracks of Metal3 and Metal5 there, and more
   than 75% over 800 um of the spine's length (`flow/swr_top/studies/spine_crossings.py`). The global router held
-  back 5% of Metal3 and none of Metal5. The spine is now sized for 60% of the tracks at that count (714.42 um, die
-  8.56 mm2), and the global router holds back 20% of Metal3 and 15% of Metal5. On that floorplan, with the
+  back 5% of Metal3 and none of Metal5. The spine is now sized for 60% of the tracks at that count (714.42 um), and the global router holds back 20% of Metal3 and 15% of Metal5. On that floorplan, with the
   two-column via stacks, the first route's two passes leave 34,188 and 17,739 violations and the final route's first
   six 41,250, 18,315, 17,226, 5,868, 4,090 and 3,556, 32 to 63% fewer than run 21's at each pass, and Metal2 holds
   half of those left (run `swr_top_route_22`).

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Huahine-SWR is delivered as the top level `swr_top`, an L-shaped block of 8.56 mm2 that fits around the processor
+Huahine-SWR is delivered as the top level `swr_top`, an L-shaped block of 8.59 mm2 that fits around the processor
 cluster, with four instances of the hardened partition `swr_port_group` inside it. This page lists what the chip
 needs to know to place and connect it. The ports and registers are specified in doc/interface.rst, and the
 floorplan, with the derivation of the outline, in doc/floorplan.rst (Top level, Outline).

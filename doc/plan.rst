@@ -337,7 +337,7 @@ AHB-Lite, clocks, resets and test ports enter on the notch's inner edge at the s
      - Value
      - Rule
    * - Partition outline
-     - 1252.32 x 1254.96 um
+     - 1253.76 x 1258.74 um
      - Synthesized cells, scan flops and SRAMs at 52% utilization
    * - Channel between partitions
      - 29.76 um
@@ -349,21 +349,21 @@ AHB-Lite, clocks, resets and test ports enter on the notch's inner edge at the s
      - 20 um
      - The top's port buffers
    * - Left arm a x height H
-     - 2534.40 x 3264.34 um
+     - 2537.28 x 3271.90 um
      - Two partitions and a channel wide, two partitions, the spine and two strips high
    * - Foot height f
      - 300 um
      - Grid and fill only
    * - Notch width u
-     - 962.88 um
+     - 963.84 um
      - A quarter of the bounding box
    * - Die area
-     - 8.56 mm2
+     - 8.59 mm2
      - The bounding box less the notch
 
 doc/floorplan.rst (Top level, Outline) derives each figure of the delivered layout. It also places the macros, pins
 and regions of both levels and gives the port budgets of the partition. The partition grew from the plan's first
-estimate of 1.14 mm because the RTL holds about 26,400 logic cells, against the 15,000 planned.
+estimate of 1.14 mm because the RTL holds about 26,500 logic cells, against the 15,000 planned.
 
 Power grid
 ----------
