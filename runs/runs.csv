@@ -101,3 +101,4 @@ swr_top_route_23,swr_top,final route,,,,,1225,,"0721efb; bound at pass 5 on the 
 swr_top_route_23,swr_top,signoff,-1.626,-3.629,0.053,,214,613028,"whole signoff run --record on the GDS of 0721efb: SIGNOFF OPEN, 23 passed; open: slack (19 of 3,779 endpoints), electrical (10 slew, 4 capacitance pins), routing 1,123, antenna 251 nets, LVS 49 shorts, DRC 214, mutants (tool: row)"
 swr_top_route_24,swr_top,eco,-0.200,-0.200,0.051,,,,"90d2125: drive_loads.tcl buffered 6 nets at their drivers on run 23's first route (extracted -1.699); final route started 16:48 without a bound, 12 threads; not ended at this record"
 swr_top_trial_detours,swr_top,global route,,,,0,,,"7df404a RTL, views of the placed partition, separate build folder: 261 nets routed more than 100 um beyond their pins (248 on a second global route); Metal4 held back 5% instead of 20%: 88, wire 6.031 m instead of 6.149 m"
+swr_port_group_eco_11,swr_port_group,signoff,0.053,,0.020,,0,662733,"RTL of 5dd0ca9, empty build folder, ten threads, 3 h 23 min to the views beside a top trial: whole signoff run --record: SIGNOFF PASS, 28 passed; mutants 27 of 30"
