@@ -403,4 +403,12 @@ A review of that fix found cases T2 and T3 (Design review). Commit df5c6f3 remov
 a packet cut by a disable instead (Flow control, Cut by a disable). It changes `swr_rx_port` and takes the wait's
 signal back out of `swr_input_buffer` and `swr_port_group`, and the partition's ports stay as they were. The
 testbench now lets the far end finish a cut packet, and its `cut` run and the last steps of `registers` test T2 and
-T3 (Verification, Design fault). The RTL is frozen again at df5c6f3. Both levels are being built again from it.
+T3 (Verification, Design fault). The RTL was frozen again at df5c6f3.
+
+Commit 5dd0ca9 mends three faults, each found by reasoning about a case and each with a testbench section that fails
+on the RTL before it (Verification, Runs and Results). The input buffer's fast path no longer loads a header while a
+character of the same queue is in the write stage, so a packet of only an end marker is never overtaken. The output
+ends with an EEP a packet that a disable cut after its header. The core acts on no bus request after a reset until
+the `hclk` side's view of that reset has settled, so a transfer answered ERROR was not performed. The first two
+change the partition, whose ports stay as they were. The RTL is frozen again at 5dd0ca9, and both levels are built
+again from it.

@@ -9,110 +9,88 @@ input buffers of 16 virtual output queues. The design holds 20 SRAMs.
 
 <img src="doc/images/swr_top_route.png" width="400" alt="Routed top level from its GDS: four partitions around the spine, notch at the top right">
 
-The top level from its GDS (run `swr_top_route_23`): the four partitions, the spine between them and the notch for
+The top level from its GDS (run `swr_top_route_23`, RTL of df5c6f3): the four partitions, the spine between them and the notch for
 the processor cluster at the top right. The routed partition is in `doc/images/swr_port_group_route.png` (run
 `swr_port_group_eco_8`; run eco 9 differs from it by 19 buffers).
 
 ## Status
 
-The partition `swr_port_group` is **signed off** (SIGNOFF PASS, runs `swr_port_group_eco_9` and, from an empty
-build folder with the same figures, `swr_port_group_eco_10`); the top `swr_top` is **not** (SIGNOFF OPEN, run
-`swr_top_route_23`: every miss is on the pending list). The RTL is frozen at commit df5c6f3 (doc/plan.rst, RTL
-freeze). Two faults were fixed after the first freeze at 913a5b5. A port disabled and enabled again around single
-headers overran its input's free list (doc/design_review.rst, T1), and after a cut by a disable the rest of the far
-end's packet was taken as a new packet (T3). Since df5c6f3 the receive port discards the rest of a packet that a
-disable cuts, up to the far end's next end marker (T2, T3). On that RTL the bench passes at both levels, coverage
-stays at 97.6% and 96.3% (top) and 97.0% and 95.5% (partition), and the partition's mutant check passes (28 of 30),
-but the top's catches 25 of 30, one short of its limit. Its proof gives each mutant 20 s of processor time on the
-whole top and settles none of the five survivors, so the miss stands in `signoff/pending` as a fault of the command
-(a 'tool:' row). Run twice more with signoff 1.6d (`--only mutants`, and in run 23's whole sign-off), the check kept
-the same limit and result. In its place, `make mutant_proofs` proves four of them equivalent on their own module,
-and the fifth is unreachable by a cycle count (doc/verification.rst, Design fault and Mutants).
+The partition `swr_port_group` is **signed off** (SIGNOFF PASS, run `swr_port_group_eco_11`); the top `swr_top` is
+**not**. The RTL is frozen at commit 5dd0ca9 (doc/plan.rst, RTL freeze), and both levels were laid out again from
+it in an empty build folder. Against the earlier freeze at df5c6f3 it mends three faults, each with a testbench
+section that fails on the earlier RTL (doc/verification.rst): a packet of only an end marker could be overtaken by
+the next packet's header in the input buffer's fast path; an output left a packet that a disable cut after its
+header without an end, and now transmits an EEP once the port is enabled again; and a write answered ERROR across a
+short core reset could still take effect, because the core acted on the request before the bus side had seen the
+reset. `hresetn` is now timed as an AHB-Lite input, with recovery and removal checked at the slave's registers;
+only the path into its reset synchroniser keeps the 20 ns bound (constraints/swr_top.func.sdc).
 
-The figures below come from the runs named in the table: the partition on commits up to 30d2faa (run eco 9) and
-89a0daa (run eco 10), the top's run 23 on 0721efb (global route and every later stage), signed off with the sign-off
-configuration of 0721efb and the pending rows of run 21 (a3d6e72 gives them run 23's figures). HEAD adds `drive_loads.tcl` to the top's repair on its routed extraction (90d2125); run
-`swr_top_route_24` routes that repair and had not ended when these figures were written.
+The figures below come from the runs named in the table: the partition's run eco 11 (RTL of 5dd0ca9, its flow
+unchanged since run eco 9) and the top's run 25 (RTL and constraints of 5dd0ca9 and 2d6b059, flow of ba80dbb) as far
+as it had come when they were written, and the top's last whole sign-off, run 23, on the RTL of df5c6f3 and its
+layout.
 
-- Partition `swr_port_group` (run `swr_port_group_eco_9`, RTL of df5c6f3, commit 30d2faa): clock tree, three
-  rounds of timing repair with extracted parasitics, routing with no violation left, fill, GDS and a whole
-  `signoff run --record` in both modes at every corner: **SIGNOFF PASS**, 28 checks passed, none failed (frozen,
-  rebuilt, levels, goals, faults and record not applicable). Setup +0.155 ns at slow, hold +0.011 ns at fast, no
-  pin over the slew, capacitance or fanout limits, routing, antenna, DRC, LVS, IR drop, bench, coverage,
-  gate-level simulation, equivalence, mutants (28 of 30, 20 of 20) and the rest pass. The last repair round splits
-  the loads of the nets whose extracted capacitance stays over its target (`flow/swr_port_group/split_loads.tcl`,
-  19 buffers). The partition's hold margin at fast is 11 ps. Run `swr_port_group_eco_10` built the partition again
-  from an empty build folder in 2 h 17 min on ten threads, and its whole sign-off gave SIGNOFF PASS with every
-  figure of run eco 9.
-- Top `swr_top` (run `swr_top_route_23`, on the views of run `swr_port_group_eco_10`, RTL of df5c6f3): the spine of
-  714.42 um (die 8.56 mm2), global routes that leave 65% of Metal2 to the cells' pins and hold back 20% of Metal3
-  and Metal4 and 15% of Metal5 (`flow/swr_top/grt_layers.tcl`), global route with no overflow, its repair (-1.177 ns
-  at slow, TNS -2.3 ns, hold +0.078 ns), a first detailed route of two passes (28,491 and 9,576 violations, run 22:
-  34,188 and 17,739), the repair on its extraction (-1.699 ns extracted, -0.200 ns in its own view), a final detailed
-  route of six passes (37,672 ... 1,225 violations in 1 h 07 min on 14 threads; run 22: 3,556 in 2 h 58 min; the
-  flow's bound is ten passes, set to six on the command line), fill, GDS and a whole `signoff run --record` in both
-  modes at every corner: **SIGNOFF OPEN** with 23 checks passed, not signed off. Setup misses by 1.626 ns at slow on
-  19 of 3,779 endpoints (TNS -3.629 ns; run 21: -5.650 ns on 362) and meets typical (+1.736 ns); hold passes at every
-  corner in both modes (+0.053 ns at fast). 3.59 ns of the worst path lie in one gate that drives 386 fF on a net the
-  global route took 630 um east and back across the spine's middle; 10 pins are over the slew limit and 4 over the
-  capacitance limit at slow, on that net, one like it and their neighbours. Open besides: routing (1,123 violations
-  over 12 rules; run 21: 8,677), antenna (251 nets; the rounds after the router are skipped at its bound), LVS (49
-  shorts, among them VDD with VSS at one cell; run 21: 205), DRC (214 markers over 7 rules, 128 of them M2.b; run 21:
-  1,328) and mutants (25 of 30, the 'tool:' row). The cells that legalisation moved about 700 um in runs 21 to 23
-  are repair_design's buffers on the register slave's nets to the die's edges, placed over a partition where no row
-  is (runs/swr_top_route_23.rst).
-- Own scripts on run 23's layout: flat timing across both levels (`make checks_flat`) misses setup at slow in func
-  by 1.625 ns (TNS -3.435 ns) and meets every other mode and corner (hold +0.011 ns at fast, inside the partition);
-  clock insertion 2.720 ns at slow and 1.257 ns at fast, skew 0.557 ns and 0.355 ns, partition taps within 12.8 ps
-  and 3.8 ps (`make checks_clock`); hold buffers 0.04% of the top's cell area and 0.98% of the partition's,
-  utilization at the start 52.32%, both channels 29.76 um with no cell inside (`make checks_area`); static drop
-  (`make checks_ir`) 0.301% (VDD) and 0.344% (VSS) at the top, 0.131% and 1.258% in the partition, 0.432% and 1.603%
-  in all. The scan shift through all 11 top chains and both partition chains, and the four-state reset runs of the
-  RTL and of both netlists (no unknown control output), pass (`make sims`).
-- Earlier whole sign-offs of the top: run `swr_top_route_21` (old spine, 9,140 router violations left):
-  SIGNOFF OPEN, 23 passed, setup -5.650 ns; run `swr_top_route_20`: SIGNOFF FAIL, 21 passed, setup -7.254 ns; run
-  `swr_top_route_11` (RTL of 913a5b5, ten passes, 1,097 left): SIGNOFF FAIL, 22 passed, setup -2.535 ns. Run
-  `swr_top_route_22` (taller spine, 50% of Metal2 held back) was routed to GDS with 3,556 violations; only its
-  partial sign-off ran (records in runs/).
-- `make -k signoff` ran in this build folder from empty, in one checkout: the partition to its views and sign-off
-  (run eco 10), the top to GDS (run 23; the make was stopped and started again twice, for the new global route
-  inputs and for the final route's bound, and continued from its stamps), and the own checks and simulations. Its
-  top sign-off was run by hand with `--record`. With the final route's bound at six passes the top took 2 h 15 min
-  from synthesis to GDS (its stages on six threads, its detailed routes on fourteen). The flow's own bound (ten passes) and the antenna rounds after the router
-  have not yet run on the top; run `swr_top_route_24` runs them.
+- Partition `swr_port_group` (run `swr_port_group_eco_11`, RTL of 5dd0ca9): from an empty build folder to its views
+  in 3 h 23 min on ten threads, four routing rounds each ending with no violation, fill, GDS and a whole
+  `signoff run --record`: **SIGNOFF PASS**, 28 checks passed, none failed. Setup +0.053 ns at slow, hold +0.020 ns
+  at fast, no pin over the slew, capacitance or fanout limits; routing, antenna, DRC, LVS, IR drop, bench, coverage
+  (97.1% of lines, 95.4% of branches), gate-level simulation, equivalence and mutants (27 of 30, all control
+  mutants) pass. The outline grew to 1253.76 x 1258.74 um with the repairs' cells. The scan shift through both
+  chains and the four-state reset run of its netlist pass.
+- Top `swr_top`, run `swr_top_route_25` (views of run eco 11): every global route now holds back 5% of Metal4
+  instead of 20%, because the vertical routes beside the planes had detoured up to 630 um for tracks
+  (runs/swr_top_trial_detours.rst). Global route with no overflow and 94 nets detoured by more than 100 um (the
+  register slave's nets round the partitions), -0.202 ns at slow after its repair (run 23: -1.177 ns), hold
+  +0.083 ns, recovery and removal met; a first detailed route of two passes (27,720 and 10,750 violations); the
+  repair on its extraction from -0.484 ns (run 23: -1.699 ns) to +0.169 ns at slow and +0.051 ns of hold in its own
+  view. Its final route of six passes, fill, GDS, sign-off and own checks were still running when these figures
+  were written (runs/swr_top_route_25.rst); the layout of the current RTL has no top-level sign-off yet.
+- Top `swr_top`, run `swr_top_route_23` (RTL of df5c6f3, views of run eco 10, commit 0721efb), the last whole
+  `signoff run --record` of the top: **SIGNOFF OPEN** with 23 checks passed. Setup -1.626 ns at slow on 19 of 3,779
+  endpoints (TNS -3.629 ns), on two nets that the global route had detoured across the spine's middle; hold +0.053 ns;
+  routing 1,123 violations, DRC 214 markers, LVS 49 shorts and antenna 251 nets at the final route's remaining
+  violations after six passes; 10 pins over the slew limit and 4 over the capacitance limit on the detoured nets.
+  Its own scripts: flat timing -1.625 ns at slow in func, clock insertion 2.720 ns, skew 0.557 ns, IR drop 0.432% and
+  1.603% in all, scan shift and four-state runs pass.
+- Mutants: the top's check catches 24 of 30 on the RTL of 5dd0ca9 (`--only mutants`; 25 of 30 on df5c6f3), below
+  its limit of 85%. Its proof gives each mutant 20 s of processor time on the whole top and settles none of the
+  survivors, so the miss stands in `signoff/pending` as a fault of the command (a 'tool:' row). `make mutant_proofs`
+  proves the four survivors of df5c6f3 that it covers equivalent on their own modules; the survivors on the new RTL
+  include one in the output's new `tx_open` and, at the partition, one in the fast path's new write-stage test, which
+  the testbench's sections did not reach on every port.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, permutation traffic | 200 Mbit/s on every link | 200.0 Mbit/s (`link_mbps_min`) | `make bench_top`, ec1a9d7 |
-| Header latency without contention | at most 15 cycles | 15 cycles (`header_latency_max`) | `make bench_top`, ec1a9d7 |
-| Setup at 133.3 MHz, slow corner, 5% OCV, 225 ps | slack >= 0 | partition +0.155 ns (sign-off); top -1.626 ns on 19 of 3,779 endpoints (whole sign-off, 1,225 router violations left after six passes), 3.59 ns of it in one gate on a detoured net | `swr_port_group_eco_9` (30d2faa, RTL of df5c6f3) and `_eco_10` (89a0daa), `swr_top_route_23` (0721efb, partition views of eco 10) |
-| Hold, fast corner, 50 ps | slack >= 0 | partition +0.011 ns, top +0.053 ns (sign-off) | `swr_port_group_eco_9` and `_eco_10`, `swr_top_route_23` |
+| Throughput, permutation traffic | 200 Mbit/s on every link | 200.0 Mbit/s (`link_mbps_min`) | sign-off bench, RTL of 5dd0ca9 (run eco 11) |
+| Header latency without contention | at most 15 cycles | 15 cycles (`header_latency_max`) | sign-off bench, RTL of 5dd0ca9 (run eco 11) |
+| Setup at 133.3 MHz, slow corner, 5% OCV, 225 ps | slack >= 0 | partition +0.053 ns (sign-off); top: run 25 +0.169 ns in its repair's own view (not signed off), run 23 -1.626 ns on 19 of 3,779 endpoints at sign-off (RTL of df5c6f3) | `swr_port_group_eco_11` (RTL of 5dd0ca9), `swr_top_route_25` (ba80dbb), `swr_top_route_23` (0721efb) |
+| Hold, fast corner, 50 ps | slack >= 0 | partition +0.020 ns (sign-off); top: run 25 +0.051 ns in its repair's own view, run 23 +0.053 ns at sign-off | `swr_port_group_eco_11`, `swr_top_route_25`, `swr_top_route_23` |
 | Flat timing across both levels, extracted | slack >= 0 in each mode and corner | func slow -1.625 ns setup (TNS -3.435 ns); hold +0.011 ns at fast; shift mode met | `make checks_flat` on `swr_top_route_23` |
 | Clock insertion delay | at most 5.1 ns | 2.720 ns slow, 1.257 ns fast (both levels flat, extracted) | `make checks_clock`, `swr_top_route_23` |
 | Clock skew across the hierarchy | at most 0.6 ns | 0.557 ns slow, 0.355 ns fast (run 21: 0.428 and 0.300) | `make checks_clock`, `swr_top_route_23` |
 | Partition taps at both corners | within 120 ps | 12.8 ps slow, 3.8 ps fast | `make checks_clock`, `swr_top_route_23` |
 | Hold buffers | at most 10% of cell area | partition 0.98%, top 0.04% | `make checks_area` on the final databases of runs eco 10 and 23 |
-| Partition utilization at the start | 52% | 52.32% | `make checks_area`, run eco 10 |
+| Partition utilization at the start | 52% | 51.9% (`floorplan.py`); 52.32% by `make checks_area` on run eco 10 | run eco 11, run eco 10 |
 | Channels between partitions | at most 30 um | 29.76 um, no cells inside | `make checks_area`, run 23 |
 | Static IR drop | 1.5% a level, 3% in all | partition 0.131% VDD, 1.258% VSS; top 0.301% VDD, 0.344% VSS; total 0.432% and 1.603% | `make checks_ir` on the sign-off parasitics of runs eco 10 and 23 |
-| DRC and LVS | clean | partition clean (sign-off); top: LVS 49 shorts, DRC 214 markers over 7 rules (128 of M2.b, 33 of M4.b, 27 of M5.b and the rest) | `swr_port_group_eco_9` and `_eco_10`, `swr_top_route_23` |
-| Cells | about 74,000 (15,000 a partition, 14,000 top) | 29,346 a partition and 33,439 top at synthesis | sign-off `synth_cells`, runs eco 10 and 23 |
-| Mutants caught (sign-off) | 85% of all, 70% of control | partition 28 of 30, 20 of 20; top 25 of 30 (below the limit; four survivors proved equivalent by `make mutant_proofs`), 16 of 20 | whole sign-off of runs eco 10 and 23 (RTL of df5c6f3) |
-| Coverage (sign-off) | 90% of lines and branches | top 97.6% / 96.3%, partition 97.0% / 95.5% | the same runs, 43048e9 |
-| Scan chains flushed with 0011 | every chain | 2 of 2 partition chains, 11 of 11 top chains (final netlists) | `make scan_shift_group` on run eco 10, `make scan_shift_top` on run 23 |
+| DRC and LVS | clean | partition clean (sign-off); top: LVS 49 shorts, DRC 214 markers over 7 rules (128 of M2.b, 33 of M4.b, 27 of M5.b and the rest) on run 23's layout | `swr_port_group_eco_11`, `swr_top_route_23` |
+| Cells | about 74,000 (15,000 a partition, 14,000 top) | 29,402 a partition (RTL of 5dd0ca9) and 33,439 top (RTL of df5c6f3) at synthesis | sign-off `synth_cells`, runs eco 11 and 23 |
+| Mutants caught (sign-off) | 85% of all, 70% of control | partition 27 of 30, all control mutants; top 24 of 30 (below the limit, 'tool:' row), 16 of 20 | sign-off of run eco 11, `--only mutants` on the top (RTL of 5dd0ca9) |
+| Coverage (sign-off) | 90% of lines and branches | partition 97.1% / 95.4% (RTL of 5dd0ca9); top 97.6% / 96.3% (RTL of df5c6f3) | sign-off of run eco 11; run 23 |
+| Scan chains flushed with 0011 | every chain | 2 of 2 partition chains, 11 of 11 top chains (final netlists) | `make scan_shift_group` on run eco 11, `make scan_shift_top` on run 23 |
 | CI (`.ci/run` from a clean clone, empty HOME) | about 20 minutes | 20.9 min (1,253 s), exit 0; the top's mutant check open (pending) | a87d7ae |
 
 Open items are listed in `signoff/pending`, the open points of doc/floorplan.rst, doc/verification.rst,
-doc/design_review.rst and the run records. The top's open problems are the spine's last routing violations and two
-detoured nets. With the spine sized for its buses (run 22) and 65% of Metal2 left to the cells' pins at global
-route (run 23), six final passes leave 1,225 violations, half of them on Metal2, and sign-off counts 1,123 routing
-violations, 214 DRC markers and 49 LVS shorts on them. The antenna rounds after the router are skipped while it stops
-at its bound. The setup, slew and capacitance misses lie on two nets of plane 0 that the global route took 630 um
-east and back across the spine's middle; the repair on the routed extraction now buffers such nets at their drivers
-(`drive_loads.tcl`), and run `swr_top_route_24` routes it with the flow's own bound and the antenna rounds. The
-partition's hold margin at sign-off is 11 ps. A whole `make -k signoff` from an empty build folder takes about
-2 h 20 min for the partition (run eco 10), 2 h 15 min for the top to GDS with six final passes (run 23), about
-45 minutes for the top's sign-off and 20 for the partition's, and about 10 minutes for the own checks.
+doc/design_review.rst and the run records. The top's open problems are the spine's last routing violations and the
+sign-off of its new layout. Run 23's six final passes left 1,225 violations, half of them on Metal2, and sign-off
+counted 1,123 routing violations, 214 DRC markers and 49 LVS shorts on them; the antenna rounds after the router are
+skipped while it stops at its bound. Run 25 removes the detours that cost run 23 its setup, slew and capacitance
+misses, at the price of more Metal4 violations after the first route's second pass. The top's mutant figure is a
+'tool:' row. The partition's hold margin at sign-off is 20 ps. A whole `make -k signoff` from an empty build folder
+takes about 2 h 20 min for the partition on an otherwise idle machine (run eco 10; 3 h 23 min in run eco 11 beside
+other runs), about 1 h 10 min for the top to its final route and 1 h 10 min for a final route of six passes
+(runs 23 and 25), about 45 minutes for the top's sign-off and 50 for the partition's, and about 10 minutes for the own
+checks.
 
 ## Tools
 
@@ -140,9 +118,10 @@ make cases          # regenerate tests/cases from the reference model
 ```
 
 `.ci/run` installs what it uses and calls `make ci`. Build results go to `build/`, and each stage of the flows runs
-again when the content of one of its inputs changes. The figures above come from the stages of `make -k signoff`
-in a clean checkout. On a 15-core machine the partition took 2 h 17 min from an empty build folder to its views on
-10 threads, each of its four routing rounds 24 to 40 minutes (run `swr_port_group_eco_10`). The top's first
+again when the content of one of its inputs changes. The figures above come from the stages of `make -k signoff`'s
+targets in a clean checkout, run one level at a time. On a 15-core machine the partition took 2 h 17 min from an
+empty build folder to its views on 10 threads, each of its four routing rounds 24 to 40 minutes (run
+`swr_port_group_eco_10`). The top's first
 detailed route stops after two passes (16 minutes on 14 threads, run 23) and serves as the extraction for the
 repair on the routed top (`make top_eco`); the second, in the flow variant `eco`, routes the repaired top to GDS
 (`make top_final`). `TOP_ROUTE_LAST_PASS` bounds that route (the flow's default is ten passes); runs 21 to 23 ran
