@@ -64,5 +64,5 @@ Hand-off views
    * - `LEVEL.func.sdc`, `LEVEL.shift.sdc`
      - The committed constraints of each mode
 
-The partition's views come from its last repair round (flow variant `eco3`). The top's views need its routed
-database, which is not finished, so `make handoff` cannot complete yet. See the README for what is closed.
+The partition's views come from its last repair round (flow variant `eco3`). The top's views are written from its
+final database by `make handoff`, which has not yet completed on a routed top. See the README for what is closed.
