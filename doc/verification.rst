@@ -69,10 +69,13 @@ Runs
        so empty the free list as the single headers of T1 did (see Results). A character must be
        accepted within 200 cycles of each enable. When the codec has no credit left, the outputs are released
        and the input is enabled so that it can release a token. Every packet must leave whole once the outputs
-       run again. Then, on two input and output pairs, a packet of a header and an EOP, 3, 4 or 5 idle cycles, a
-       lone end marker (logical address 48+x with the header deleted, or path address 1+x) and a packet of a
-       header and two data characters arrive at one character a cycle, each taken in its planned cycle. The
-       output must transmit the lone end marker before the next header.
+       run again. Then a packet of a header and an EOP, 4 idle cycles, a lone end marker (logical address 48+x
+       with the header deleted, or path address 1+x) and a packet of a header and two data characters arrive at
+       input i at one character a cycle, each taken in its planned cycle. All 16 inputs send at once, input i to
+       output i + k (modulo 16), in 16 rounds k, so every input meets every output, its own included, and both
+       address kinds. The inputs of a group start 10 cycles apart, so their headers never wait for the routing
+       table. Two pairs repeat this with 3 and 5 idle cycles. The output must transmit the lone end marker before
+       the next header.
    * - `deadlock`
      - The crossed queues of R1, long packets ahead of and behind queued packets (S2), and one input against a
        stalled output, each within a bound. Complete packets queued behind an arriving packet that may not request
@@ -122,11 +125,14 @@ Runs
        characters of the tail must be accepted within 8 + 7n cycles of the enable, and the next packet of m
        characters, for idle output 9, must be delivered within a further 7(m + 2) + 15 cycles (its characters at
        the link rate, the latency limit of 15, and two transmit slots). The tail and the next packet must fit in
-       the kept credit, or the testbench stops with a message of its own. Then output cuts: an output is disabled
-       after it has transmitted 5 characters of a packet, or 3 with the rest held in its FIFO, and must transmit
-       an EEP as its first character after the enable and then the next packet whole. A packet whose header the
-       codec held off is lost whole, with no EEP, and so is the rest of a packet after a falling `link_running`,
-       also when the link stops and starts again while the port is disabled.
+       the kept credit, or the testbench stops with a message of its own. Then output cuts. One `PORT_ENABLE` write
+       disables all 16 outputs once each has transmitted at least 5 characters of a packet, which its input has
+       already taken whole. Output 14 is disabled after 3 characters with the rest held in its FIFO. Each must
+       transmit an EEP as its first character after the enable and then the next packet whole. A packet whose
+       header the codec held off is lost whole, with no EEP, and so is the rest of a packet after a falling
+       `link_running`, also when the link stops and starts again while the port is disabled. Last, all 16 ports
+       are disabled and enabled again with no packet in progress, and every output must then transmit its next
+       packet with no EEP before it.
 
 Results
 -------

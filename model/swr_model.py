@@ -65,9 +65,19 @@ TX_CUT_LINK_DISABLED = 2
 OUTPUT_CUT_LENGTH = 16
 OUTPUT_CUT_DOWN = 20
 
-# Idle cycles between a packet and the lone end marker behind it, stepped across the cycle in which the next header
-# would find its queue empty while the end marker is still being written
-OVERTAKE_GAPS = [3, 4, 5]
+# Cut of every output at once: the input that sends to output x is x + 5, and the inputs of a group start their
+# packets a few cycles apart, so that the headers never wait for the routing table
+OUTPUT_CUT_SHIFT = 5
+OUTPUT_CUT_STAGGER = 4
+
+# Idle cycles between a packet and the lone end marker behind it that bring the next header in the cycle in which it
+# would find its queue empty while the end marker is still being written, and the gaps either side. The inputs of a
+# group start their bursts a stagger apart, so that their headers never wait for the routing table, and each round
+# ends with enough idle cycles for its packets to leave.
+OVERTAKE_GAP = 4
+OVERTAKE_OTHER_GAPS = [3, 5]
+OVERTAKE_STAGGER = 10
+OVERTAKE_SETTLE = 30
 
 # Core reset pulses across a PORT_ENABLE write: widths, and the first and last start against the hclk edge that
 # samples the address phase, in ps. The widths reach one cycle of a reset generator on the 50 MHz fabric clock.
@@ -260,8 +270,18 @@ class Case:
         EEP, one that never started is lost whole, and after a link stop inside the disable the far end's restart
         ends it."""
         self.stop("tx_cut", output, port, sequence, count | down << 8 | mode << 16)
-        if mode & TX_CUT_LINK_DISABLED:
-            return
+        if not mode & TX_CUT_LINK_DISABLED:
+            self.mark_cut(output, port, sequence, count)
+
+    def output_cut_all(self, shift, count, down):
+        """Disable every output with one write once each has transmitted count characters of the last packet of
+        input output + shift."""
+        self.stop("tx_cut_all", shift, count | down << 8)
+        for output in range(PORTS):
+            port = (output + shift) % PORTS
+            self.mark_cut(output, port, self.sequence[port] - 1, count)
+
+    def mark_cut(self, output, port, sequence, count):
         for index, (at, source, number, flags, body) in enumerate(self.expect):
             if (source, number) != (port, sequence):
                 continue
@@ -584,20 +604,37 @@ def end_marker_overtaken(case):
     """A packet, idle cycles, then a packet of a deleted header and its end marker with a packet to the same output
     right behind it, all from the codec's buffer at one character a cycle. The lone end marker reaches its queue
     through the write stage while the first packet still holds the queue, and the header behind it must not pass it.
-    The gap steps that across one cycle, for a logical and a path address of the lone marker."""
-    pairs = ((2, 9), (13, 12))
-    for port, output in pairs:
+    Every input sends at once, to every output in turn, its own included, with the gap that brings the next header in
+    the cycle of the write, and logical and path addresses of the lone marker alternating over inputs and rounds. Two
+    pairs then step the gap by one cycle either side."""
+    for output in range(PORTS):
         case.write(table_address(32 + output), entry_value(1 << output))
         case.write(table_address(48 + output), entry_value(1 << output, delete=True))
-    for gap in OVERTAKE_GAPS:
-        for (port, output), lone in zip(pairs, (48, 1)):
-            case.stop("fast", 1 << output)
-            case.characters(port, [32 + output, case.marker()])
-            case.characters(port, [lone + output, case.marker()])
-            case.characters(port, [32 + output, 0x1E, 0x00, case.marker()])
-            case.stop("burst", port, 3, gap)
-            case.idle()
-            case.stop("fast", 0)
+    case.stop("fast", 0xFFFF)
+
+    # Every pair at the gap of the window
+    for shift in range(PORTS):
+        for port in range(PORTS):
+            output = (port + shift) % PORTS
+            lone = 48 if (port + shift // 8) % 2 == 0 else 1
+            overtake_burst(case, port, output, lone)
+        case.stop("burst", 0xFFFF, 3, OVERTAKE_GAP, OVERTAKE_STAGGER)
+        case.delay(OVERTAKE_SETTLE)
+
+    # A gap either side of it
+    for gap in OVERTAKE_OTHER_GAPS:
+        for (port, output), lone in zip(((2, 9), (13, 12)), (48, 1)):
+            overtake_burst(case, port, output, lone)
+        case.stop("burst", 1 << 2 | 1 << 13, 3, gap, OVERTAKE_STAGGER)
+        case.delay(OVERTAKE_SETTLE)
+    case.idle()
+    case.stop("fast", 0)
+
+
+def overtake_burst(case, port, output, lone):
+    case.characters(port, [32 + output, case.marker()])
+    case.characters(port, [lone + output, case.marker()])
+    case.characters(port, [32 + output, 0x1E, 0x00, case.marker()])
 
 
 def cut_by_disable(case):
@@ -685,13 +722,20 @@ def output_cuts(case):
     """Cut packets while outputs transmit them, the codec taking one character a rate slot, and send the next packet
     to the same output from another input once it is enabled again. A disable after the first character must leave
     an EEP as the output's first character after the enable, also with the rest of the packet held in the output. A
-    packet that the codec never started is lost whole. A link stop, alone or inside the disable, needs no EEP. Each
-    cut has its own ports, so the next one starts while the packet behind the last is still on its way."""
+    packet that the codec never started is lost whole. A link stop, alone or inside the disable, needs no EEP, and
+    neither does a disable with no packet in progress. Each cut has its own ports, so the next one starts while the
+    packet behind the last is still on its way."""
+    case.write(table_address(CUT_ENTRY), entry_value(1))
 
-    # Disable after 5 characters
-    cut = case.packet(6, CUT_ENTRY + 3, OUTPUT_CUT_LENGTH)
-    case.output_cut(3, 6, cut, 5, OUTPUT_CUT_DOWN)
-    case.packet(11, CUT_ENTRY + 3, 2)
+    # Disable every output after 5 characters. The inputs take their packets whole before the disable, which would
+    # otherwise cut them at the inputs as well.
+    for output in range(PORTS):
+        case.packet((output + OUTPUT_CUT_SHIFT) % PORTS, CUT_ENTRY + output, OUTPUT_CUT_LENGTH)
+    case.stop("burst", 0xFFFF, 1, 0, OUTPUT_CUT_STAGGER)
+    case.output_cut_all(OUTPUT_CUT_SHIFT, 5, OUTPUT_CUT_DOWN)
+    for output in range(PORTS):
+        case.packet((output + OUTPUT_CUT_SHIFT + 1) % PORTS, CUT_ENTRY + output, 2)
+    case.idle()
 
     # Disable with the rest of the packet in the output's FIFO
     cut = case.packet(1, CUT_ENTRY + 14, OUTPUT_CUT_LENGTH)
@@ -711,6 +755,14 @@ def output_cuts(case):
     cut = case.packet(15, CUT_ENTRY + 13, OUTPUT_CUT_LENGTH)
     case.output_cut(13, 15, cut, 5, OUTPUT_CUT_DOWN, TX_CUT_LINK_DISABLED)
     case.packet(7, CUT_ENTRY + 13, 2)
+    case.idle()
+
+    # Disable every output with no packet in progress
+    case.write(ADDRESS_PORT_ENABLE, 0)
+    case.delay(OUTPUT_CUT_DOWN)
+    case.write(ADDRESS_PORT_ENABLE, 0xFFFF)
+    for output in range(PORTS):
+        case.packet((output + OUTPUT_CUT_SHIFT) % PORTS, CUT_ENTRY + output, 2)
     case.idle()
 
 

@@ -243,6 +243,10 @@ module swr_tb;
   longint token_cycle [PORTS];
   string ready_context [PORTS];
 
+  // Bursts from the codecs' buffers
+  int burst_ids [PORTS][$];
+  longint burst_done [PORTS];
+
   // Samples of the design outputs
   logic [15:0] sampled_rx_ready;
   logic [15:0] sampled_rx_credit;
@@ -647,6 +651,7 @@ module swr_tb;
   endfunction
 
   function automatic void packet_complete(int p);
+    int match_count [2];
     int found_port;
     int found_index;
     int e;
@@ -654,6 +659,8 @@ module swr_tb;
     string heads;
     found_port = -1;
     found_index = -1;
+    match_count[0] = 0;
+    match_count[1] = 0;
     for (int i = 0; i < PORTS; i++) begin
       while (scoreboard[p][i].size() > 0 && expect_state[scoreboard[p][i][0]] != PENDING)
         void'(scoreboard[p][i].pop_front());
@@ -662,17 +669,22 @@ module swr_tb;
         if (expect_state[e] != PENDING)
           continue;
         if (entry_matches(e, p)) begin
-          if (found_port >= 0) begin
-            fail($sformatf("output %0d: packet matches two inputs", p));
-            return;
+          match_count[expect_started[e]]++;
+          if (found_port < 0 || (expect_started[e] && !expect_started[scoreboard[p][found_port][found_index]])) begin
+            found_port = i;
+            found_index = k;
           end
-          found_port = i;
-          found_index = k;
           break;
         end
         if (!expect_may_drop[e])
           break;
       end
+    end
+
+    // Prefer a packet whose header has arrived, because inputs may send packets of the same characters
+    if (match_count[1] > 1 || (match_count[1] == 0 && match_count[0] > 1)) begin
+      fail($sformatf("output %0d: packet matches two inputs", p));
+      return;
     end
     if (found_port < 0) begin
       heads = tail_source(p);
@@ -1775,7 +1787,9 @@ module swr_tb;
     else if (name == "cut_held")
       step_cut_held(int'(a), packet_of[a][b], packet_of[a][c], int'(d[7:0]), int'(d[15:8]));
     else if (name == "burst")
-      step_burst(int'(a), int'(b), int'(c));
+      step_burst(16'(a), int'(b), int'(c), int'(d));
+    else if (name == "tx_cut_all")
+      step_tx_cut_all(int'(a), int'(b[7:0]), int'(b[15:8]));
     else if (name == "tx_cut")
       step_tx_cut(int'(a), packet_of[b][c], int'(d[7:0]), int'(d[15:8]), int'(d[23:16]));
     else if (name == "pulse_write")
@@ -2063,64 +2077,104 @@ module swr_tb;
     ready_context[p] = "";
   endtask
 
-  // Send the last count packets queued at input p from its codec's buffer at one character a cycle, as a codec does
-  // when it empties its buffer, with gap idle cycles after the first packet. Every character must be taken in its
-  // planned cycle, or the case is not the one intended.
-  task automatic step_burst(int p, int count, int gap);
-    int ids [$];
-    int offsets [$];
-    int total;
+  // Note the cycle in which each input of a burst takes its last character
+  function automatic void burst_taken();
+    int last;
+    for (int p = 0; p < PORTS; p++) begin
+      if (burst_done[p] >= 0)
+        continue;
+      last = burst_ids[p][$];
+      if (packet_accepted[last] == packet_length[last])
+        burst_done[p] = cycle;
+    end
+  endfunction
+
+  // Send the last count packets queued at each input of the mask from its codec's buffer at one character a cycle, as
+  // a codec does when it empties its buffer, with gap idle cycles after the first packet. Input p starts stagger
+  // cycles later than the input below it in its group, so that the group's headers never meet at the routing table.
+  // Every character must be taken in its planned cycle, or the case is not the one intended.
+  task automatic step_burst(logic [15:0] mask, int count, int gap, int stagger);
+    int offsets [PORTS][$];
+    int total [PORTS];
+    int finish;
     int last;
     longint start;
     longint first_cycle;
-    if (send_queue[p].size() != count || far_packet[p] >= 0 || fifo_packet[p].size() > 0) begin
-      fail($sformatf("bench: burst of %0d packets at input %0d, which has other packets to send", count, p));
-      return;
-    end
+    for (int p = 0; p < PORTS; p++)
+      if (mask[p] && (send_queue[p].size() != count || far_packet[p] >= 0 || fifo_packet[p].size() > 0)) begin
+        fail($sformatf("bench: burst of %0d packets at input %0d, which has other packets to send", count, p));
+        return;
+      end
 
     // Plan the cycles
-    total = 0;
-    for (int k = 0; k < count; k++) begin
-      ids.push_back(send_queue[p].pop_front());
-      offsets.push_back(total);
-      total += packet_length[ids[k]] + (k == 0 ? gap : 0);
+    finish = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      burst_ids[p].delete();
+      total[p] = 0;
+      if (!mask[p])
+        continue;
+      for (int k = 0; k < count; k++) begin
+        burst_ids[p].push_back(send_queue[p].pop_front());
+        offsets[p].push_back(stagger * (p % 4) + total[p]);
+        total[p] += packet_length[burst_ids[p][k]] + (k == 0 ? gap : 0);
+      end
+      if (stagger * (p % 4) + total[p] > finish)
+        finish = stagger * (p % 4) + total[p];
     end
-    last = ids[count - 1];
 
-    // Wait for the codec's credit
+    // Wait for the codecs' credit
     start = cycle;
-    while (far_credit[p] < total && !failed) begin
-      tick(1);
-      if (cycle - start > IDLE_STALL_LIMIT)
-        fail($sformatf("bench: input %0d has %0d characters of credit for a burst of %0d", p, far_credit[p], total));
+    for (int p = 0; p < PORTS; p++)
+      while (mask[p] && far_credit[p] < total[p] && !failed) begin
+        tick(1);
+        if (cycle - start > IDLE_STALL_LIMIT)
+          fail($sformatf("bench: input %0d has %0d characters of credit for a burst of %0d", p, far_credit[p],
+                         total[p]));
+      end
+
+    // Fill the codecs' buffers a character a cycle
+    for (int p = 0; p < PORTS; p++)
+      burst_done[p] = mask[p] ? -1 : 0;
+    start = cycle;
+    for (int t = 0; t < finish; t++) begin
+      while (cycle - start < t) begin
+        tick(1);
+        burst_taken();
+      end
+      for (int p = 0; p < PORTS; p++)
+        for (int k = 0; k < burst_ids[p].size(); k++)
+          for (int i = 0; i < packet_length[burst_ids[p][k]]; i++)
+            if (offsets[p][k] + i == t) begin
+              fifo_packet[p].push_back(burst_ids[p][k]);
+              fifo_index[p].push_back(i);
+              far_credit[p]--;
+            end
     end
 
-    // Fill the codec's buffer a character a cycle
-    start = cycle;
-    for (int k = 0; k < count; k++)
-      for (int i = 0; i < packet_length[ids[k]]; i++) begin
-        while (cycle - start < offsets[k] + i)
-          tick(1);
-        fifo_packet[p].push_back(ids[k]);
-        fifo_index[p].push_back(i);
-        far_credit[p]--;
+    // Wait for the last characters
+    for (int p = 0; p < PORTS; p++)
+      while (burst_done[p] < 0 && !failed) begin
+        tick(1);
+        burst_taken();
+        if (cycle - start > finish + 200)
+          fail($sformatf("bench: burst at input %0d not taken within 200 cycles", p));
       end
 
     // Check the cycles of the transfers
-    while (packet_accepted[last] < packet_length[last] && !failed) begin
-      tick(1);
-      if (cycle - start > 200)
-        fail($sformatf("bench: burst at input %0d not taken within 200 cycles", p));
+    for (int p = 0; p < PORTS; p++) begin
+      if (!mask[p])
+        continue;
+      last = burst_ids[p][count - 1];
+      first_cycle = packet_header_cycle[burst_ids[p][0]];
+      for (int k = 1; k < count; k++)
+        if (packet_header_cycle[burst_ids[p][k]] - first_cycle != offsets[p][k] - offsets[p][0])
+          fail($sformatf("bench: header %0d of the burst at input %0d taken %0d cycles after the first, planned %0d",
+                         k, p, packet_header_cycle[burst_ids[p][k]] - first_cycle, offsets[p][k] - offsets[p][0]));
+      if (burst_done[p] - first_cycle != offsets[p][count - 1] - offsets[p][0] + packet_length[last] - 1)
+        fail($sformatf("bench: burst at input %0d took %0d cycles, planned %0d", p, burst_done[p] - first_cycle + 1,
+                       offsets[p][count - 1] - offsets[p][0] + packet_length[last]));
     end
-    first_cycle = packet_header_cycle[ids[0]];
-    for (int k = 1; k < count; k++)
-      if (packet_header_cycle[ids[k]] - first_cycle != offsets[k])
-        fail($sformatf("bench: header %0d of the burst at input %0d taken %0d cycles after the first, planned %0d", k,
-                       p, packet_header_cycle[ids[k]] - first_cycle, offsets[k]));
-    if (cycle - first_cycle != offsets[count - 1] + packet_length[last] - 1)
-      fail($sformatf("bench: burst at input %0d took %0d cycles, planned %0d", p, cycle - first_cycle + 1,
-                     offsets[count - 1] + packet_length[last]));
-    note($sformatf("burst of %0d packets at input %0d, %0d idle cycles after the first", count, p, gap));
+    note($sformatf("burst of %0d packets at inputs %04h, %0d idle cycles after the first", count, mask, gap));
   endtask
 
   // Cut packet id while output x transmits it, once count of its characters are transmitted: by a disable of x for
@@ -2189,6 +2243,46 @@ module swr_tb;
     // Enable with the codec taking characters again
     tx_stall[x] = 0;
     port_enable_write(port_enable_value() | (32'(1) << x));
+  endtask
+
+  // Disable every output with one write once each has transmitted count characters of the last packet of input
+  // x + shift, and enable them again after down cycles. Each packet must then end with an EEP.
+  task automatic step_tx_cut_all(int shift, int count, int down);
+    int ids [PORTS];
+    int e;
+    longint start;
+
+    // Wait for the packets at the outputs
+    start = cycle;
+    for (int x = 0; x < PORTS; x++) begin
+      ids[x] = last_enqueued[(x + shift) % PORTS];
+      while (!(packet_accepted[ids[x]] > 0 && assembly[x].size() >= count) && !failed) begin
+        tick(1);
+        if (cycle - start > 2000)
+          fail($sformatf("tx_cut: output %0d did not start the packet of input %0d sequence %0d", x,
+                         packet_port[ids[x]], packet_sequence[ids[x]]));
+      end
+    end
+    for (int x = 0; x < PORTS; x++) begin
+      e = expect_of[packet_port[ids[x]]][packet_sequence[ids[x]]][0];
+      if (e < 0 || !(expect_flags[e] & FLAG_OUTPUT_CUT))
+        fail($sformatf("bench: the model does not expect the packet of input %0d sequence %0d to be cut at output %0d",
+                       packet_port[ids[x]], packet_sequence[ids[x]], x));
+      else if (expect_state[e] != PENDING)
+        fail($sformatf("bench: packet of input %0d sequence %0d left output %0d whole before its cut",
+                       packet_port[ids[x]], packet_sequence[ids[x]], x));
+    end
+
+    // Disable and enable every port
+    port_enable_write(port_enable_value() & ~32'h0000_FFFF);
+    tick(down);
+    for (int x = 0; x < PORTS && !failed; x++) begin
+      e = expect_of[packet_port[ids[x]]][packet_sequence[ids[x]]][0];
+      expect_cut[e] = assembly[x].size();
+      note($sformatf("tx_cut: output %0d disabled with %0d characters of input %0d sequence %0d transmitted", x,
+                     assembly[x].size(), packet_port[ids[x]], packet_sequence[ids[x]]));
+    end
+    port_enable_write(port_enable_value() | 32'h0000_FFFF);
   endtask
 
   function automatic logic [31:0] port_enable_value();
@@ -2764,6 +2858,8 @@ module swr_tb;
       cut_windows[p] = 0;
       token_cycle[p] = 0;
       ready_context[p] = "";
+      burst_ids[p].delete();
+      burst_done[p] = 0;
       sampled_tx_data[p] = 9'h000;
       sampled_credit_counts[p] = 0;
       ready_low[p] = 0;
