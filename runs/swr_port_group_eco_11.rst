@@ -85,5 +85,8 @@ flow:
 The three survivors: `take_spare` stuck at 0 and a bit of `spare_char` stuck at 0 in the spare register (as in run
 eco 10), and bit 3 of `queue_writing` stuck at 0 in input 2's buffer, which only input 2 sending to output 3 can show
 and which the end-marker section of the `credit` run, on two input and output pairs, does not reach. The check
-passes at 90% (at least 85%). The setup margin fell from 155 ps to 53 ps with the larger netlist and core; the worst
+passes at 90% (at least 85%). The testbench's end-marker section then learnt to cover every input and output pair
+(commit 77ad713), and `signoff run signoff/swr_port_group.toml --only lock,design,bench,coverage,mutants -j 2` on it
+caught 28 of 30 (93.3%), the two survivors in the spare register alone; bench 15 of 15 and coverage 97.1% of lines
+and 95.4% of branches, as before. The layout's sign-off above was made with the testbench before that commit. The setup margin fell from 155 ps to 53 ps with the larger netlist and core; the worst
 path was not compared with run eco 10's. The 20 figures went to `runs/signoff.csv`.

@@ -35,7 +35,8 @@ layout.
   `signoff run --record`: **SIGNOFF PASS**, 28 checks passed, none failed. Setup +0.053 ns at slow, hold +0.020 ns
   at fast, no pin over the slew, capacitance or fanout limits; routing, antenna, DRC, LVS, IR drop, bench, coverage
   (97.1% of lines, 95.4% of branches), gate-level simulation, equivalence and mutants (27 of 30, all control
-  mutants) pass. The outline grew to 1253.76 x 1258.74 um with the repairs' cells. The scan shift through both
+  mutants) pass. With the testbench of 77ad713, whose end-marker section covers every input and output pair, the
+  partition's mutant check catches 28 of 30, the two survivors in the spare register (`--only` run). The outline grew to 1253.76 x 1258.74 um with the repairs' cells. The scan shift through both
   chains and the four-state reset run of its netlist pass.
 - Top `swr_top`, run `swr_top_route_25` (views of run eco 11): every global route now holds back 5% of Metal4
   instead of 20%, because the vertical routes beside the planes had detoured up to 630 um for tracks
@@ -75,7 +76,7 @@ layout.
 | Static IR drop | 1.5% a level, 3% in all | partition 0.131% VDD, 1.258% VSS; top 0.301% VDD, 0.344% VSS; total 0.432% and 1.603% | `make checks_ir` on the sign-off parasitics of runs eco 10 and 23 |
 | DRC and LVS | clean | partition clean (sign-off); top: LVS 49 shorts, DRC 214 markers over 7 rules (128 of M2.b, 33 of M4.b, 27 of M5.b and the rest) on run 23's layout | `swr_port_group_eco_11`, `swr_top_route_23` |
 | Cells | about 74,000 (15,000 a partition, 14,000 top) | 29,402 a partition (RTL of 5dd0ca9) and 33,439 top (RTL of df5c6f3) at synthesis | sign-off `synth_cells`, runs eco 11 and 23 |
-| Mutants caught (sign-off) | 85% of all, 70% of control | partition 27 of 30, all control mutants; top 24 of 30 (below the limit, 'tool:' row), 16 of 20 | sign-off of run eco 11, `--only mutants` on the top (RTL of 5dd0ca9) |
+| Mutants caught (sign-off) | 85% of all, 70% of control | partition 28 of 30, all control mutants; top 24 of 30 (below the limit, 'tool:' row), 16 of 20 | `--only` runs on the RTL of 5dd0ca9 and the testbench of 77ad713 (partition), of 5dd0ca9 (top) |
 | Coverage (sign-off) | 90% of lines and branches | partition 97.1% / 95.4% (RTL of 5dd0ca9); top 97.6% / 96.3% (RTL of df5c6f3) | sign-off of run eco 11; run 23 |
 | Scan chains flushed with 0011 | every chain | 2 of 2 partition chains, 11 of 11 top chains (final netlists) | `make scan_shift_group` on run eco 11, `make scan_shift_top` on run 23 |
 | CI (`.ci/run` from a clean clone, empty HOME) | about 20 minutes | 20.9 min (1,253 s), exit 0; the top's mutant check open (pending) | a87d7ae |
