@@ -53,12 +53,13 @@ layout.
   violations after six passes; 10 pins over the slew limit and 4 over the capacitance limit on the detoured nets.
   Its own scripts: flat timing -1.625 ns at slow in func, clock insertion 2.720 ns, skew 0.557 ns, IR drop 0.432% and
   1.603% in all, scan shift and four-state runs pass.
-- Mutants: the top's check catches 24 of 30 on the RTL of 5dd0ca9 (`--only mutants`; 25 of 30 on df5c6f3), below
-  its limit of 85%. Its proof gives each mutant 20 s of processor time on the whole top and settles none of the
-  survivors, so the miss stands in `signoff/pending` as a fault of the command (a 'tool:' row). `make mutant_proofs`
-  proves the four survivors of df5c6f3 that it covers equivalent on their own modules; the survivors on the new RTL
-  include one in the output's new `tx_open` and, at the partition, one in the fast path's new write-stage test, which
-  the testbench's sections did not reach on every port.
+- Mutants: the top's check catches 25 of 30 on the RTL of 5dd0ca9 with the testbench of 77ad713 (`--only` run;
+  24 of 30 before the output-cut section covered every output), below its limit of 85%. Its proof gives each mutant
+  20 s of processor time on the whole top and settles none of the five survivors, so the miss stands in
+  `signoff/pending` as a fault of the command (a 'tool:' row). The five are those of the RTL of df5c6f3, four of
+  which `make mutant_proofs` proves equivalent on their own modules (it passes on this RTL); the fifth is
+  unreachable by a cycle count (doc/verification.rst, Mutants). The top's coverage is 97.6% of lines and 96.1% of
+  branches on this RTL.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -76,8 +77,8 @@ layout.
 | Static IR drop | 1.5% a level, 3% in all | partition 0.131% VDD, 1.258% VSS; top 0.301% VDD, 0.344% VSS; total 0.432% and 1.603% | `make checks_ir` on the sign-off parasitics of runs eco 10 and 23 |
 | DRC and LVS | clean | partition clean (sign-off); top: LVS 49 shorts, DRC 214 markers over 7 rules (128 of M2.b, 33 of M4.b, 27 of M5.b and the rest) on run 23's layout | `swr_port_group_eco_11`, `swr_top_route_23` |
 | Cells | about 74,000 (15,000 a partition, 14,000 top) | 29,402 a partition (RTL of 5dd0ca9) and 33,439 top (RTL of df5c6f3) at synthesis | sign-off `synth_cells`, runs eco 11 and 23 |
-| Mutants caught (sign-off) | 85% of all, 70% of control | partition 28 of 30, all control mutants; top 24 of 30 (below the limit, 'tool:' row), 16 of 20 | `--only` runs on the RTL of 5dd0ca9 and the testbench of 77ad713 (partition), of 5dd0ca9 (top) |
-| Coverage (sign-off) | 90% of lines and branches | partition 97.1% / 95.4% (RTL of 5dd0ca9); top 97.6% / 96.3% (RTL of df5c6f3) | sign-off of run eco 11; run 23 |
+| Mutants caught (sign-off) | 85% of all, 70% of control | partition 28 of 30, all control mutants; top 25 of 30 (below the limit, 'tool:' row), 16 of 20 | `--only` runs on the RTL of 5dd0ca9 and the testbench of 77ad713 |
+| Coverage (sign-off) | 90% of lines and branches | partition 97.1% / 95.4%, top 97.6% / 96.1% | `--only` runs on the RTL of 5dd0ca9 and the testbench of 77ad713 |
 | Scan chains flushed with 0011 | every chain | 2 of 2 partition chains, 11 of 11 top chains (final netlists) | `make scan_shift_group` on run eco 11, `make scan_shift_top` on run 23 |
 | CI (`.ci/run` from a clean clone, empty HOME) | about 20 minutes | 20.9 min (1,253 s), exit 0; the top's mutant check open (pending) | a87d7ae |
 
