@@ -139,7 +139,7 @@ Results
 
 The partition is tested where it stands, through the top's testbench, with all four copies. On the current RTL,
 `signoff run signoff/NAME.toml --only lock,design,bench -j 4` passes every run at both levels, 15 of 15 bench
-items for `swr_port_group` and 16 of 16 for `swr_top`, in 59 s of runs. On the RTL of commit f931e5e, before the
+items for `swr_port_group` and 16 of 16 for `swr_top`, in 63 s of runs at the top. On the RTL of commit f931e5e, before the
 fast path waited for the write stage, the output ended a cut packet and the core waited for the bus side's view of
 its reset, `credit`, `cut` and `bus_reset` fail at both levels:
 

@@ -102,3 +102,7 @@ swr_top_route_23,swr_top,signoff,-1.626,-3.629,0.053,,214,613028,"whole signoff 
 swr_top_route_24,swr_top,eco,-0.200,-0.200,0.051,,,,"90d2125: drive_loads.tcl buffered 6 nets at their drivers on run 23's first route (extracted -1.699); final route started 16:48 without a bound, 12 threads; not ended at this record"
 swr_top_trial_detours,swr_top,global route,,,,0,,,"7df404a RTL, views of the placed partition, separate build folder: 261 nets routed more than 100 um beyond their pins (248 on a second global route); Metal4 held back 5% instead of 20%: 88, wire 6.031 m instead of 6.149 m"
 swr_port_group_eco_11,swr_port_group,signoff,0.053,,0.020,,0,662733,"RTL of 5dd0ca9, empty build folder, ten threads, 3 h 23 min to the views beside a top trial: whole signoff run --record: SIGNOFF PASS, 28 passed; mutants 27 of 30"
+swr_top_route_25,swr_top,global route,-0.202,-0.202,0.083,0,,,"ba80dbb (5% of Metal4 held back), RTL 5dd0ca9, views of eco 11: end of the global route stage -0.181, after grt_repair.tcl -0.202; 94 nets more than 100 um beyond their pins"
+swr_top_route_25,swr_top,first route,,,,,10750,,"two passes on 14 threads: 27,720 / 10,750 (run 23: 28,491 / 9,576) in 19.4 min"
+swr_top_route_25,swr_top,eco,0.169,0.000,0.051,,,,"extracted -0.484 (TNS -4.004; run 23 -1.699); repair_design 466 buffers in 410 nets, drive_loads.tcl 2 nets; 519 cells new, resized or moved"
+swr_top_route_25,swr_top,final route,,,,,,,"bound at pass 5, 14 threads, from 05:06: 34,356 / 12,704 after two passes (run 23: 37,672 / 12,394); not ended at this record"

@@ -36,8 +36,9 @@ layout.
   at fast, no pin over the slew, capacitance or fanout limits; routing, antenna, DRC, LVS, IR drop, bench, coverage
   (97.1% of lines, 95.4% of branches), gate-level simulation, equivalence and mutants (27 of 30, all control
   mutants) pass. With the testbench of 77ad713, whose end-marker section covers every input and output pair, the
-  partition's mutant check catches 28 of 30, the two survivors in the spare register (`--only` run). The outline grew to 1253.76 x 1258.74 um with the repairs' cells. The scan shift through both
-  chains and the four-state reset run of its netlist pass.
+  partition's mutant check catches 28 of 30, the two survivors in the spare register (`--only` run). The outline
+  grew to 1253.76 x 1258.74 um with the repairs' cells. The scan shift through both chains and the four-state reset
+  run of its netlist pass.
 - Top `swr_top`, run `swr_top_route_25` (views of run eco 11): every global route now holds back 5% of Metal4
   instead of 20%, because the vertical routes beside the planes had detoured up to 630 um for tracks
   (runs/swr_top_trial_detours.rst). Global route with no overflow and 94 nets detoured by more than 100 um (the
