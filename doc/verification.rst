@@ -321,7 +321,8 @@ Mutants
 
 The mutant check of `signoff` runs at both levels. At the partition (`signoff run signoff/swr_port_group.toml
 --only mutants`, 13 minutes on 3 cores) it catches 28 of 30 mutants over all modules (26 required) and 20 of
-20 in control logic (14 required). Directed tests were added for each survivor that a port can show:
+20 in control logic (14 required), also on the RTL of 5dd0ca9. Directed tests were added for each survivor that a
+port can show:
 
 .. list-table::
    :header-rows: 1
@@ -337,6 +338,8 @@ The mutant check of `signoff` runs at both levels. At the partition (`signoff ru
    * - The end of a packet is not seen while a header launch keeps it in the data register
      - `credit`: a queued output is released at offsets that bring its end marker to the data register in the
        cycle of the other slot's launch, on either slot, with the next packet queued behind it
+   * - Input 2's buffer does not see a character of queue 3 in the write stage (RTL of 5dd0ca9)
+     - `credit`: the end-marker section on every input and output pair
    * - Control: the hold is suspended for a request slot that is not granted
      - `credit`: every input fills its buffer behind an output that another input holds, and may accept at most
        216 characters (the hold level, 56 of credit and the 32 characters of the packet that holds the other
@@ -364,7 +367,9 @@ machine, over the 40 s that sign-off recommends, which slows its gate-level and 
 At the top (`make bench_top`, which runs `--only lock,design,bench,coverage,mutants` on `swr_top`, 33 minutes on
 3 cores for the mutants on a loaded machine) the check catches 25 of 30 mutants over all modules (26 required)
 and 16 of 20 in control logic (14 required), and proves two more control mutants equivalent. The draw changed with
-the discard after a cut, so the check now fails by one mutant. The mutants are drawn from the RTL, so the draw
+the discard after a cut, so the check now fails by one mutant. On the RTL of 5dd0ca9 the draw first left a sixth
+survivor, `tx_open` inverted in output 6, which the output-cut section of `cut` now reaches on every output; with
+it the check again catches 25 of 30 and 16 of 20, with the same five survivors. The mutants are drawn from the RTL, so the draw
 changes with every RTL change. Directed tests were added for each earlier survivor that a port can show: the
 round robin after a plane-1 grant on every input and output, complete packets behind an arriving packet that may
 not request, output links stopping mid-packet, and lone end markers held behind a stopped output. For this draw
