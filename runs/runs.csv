@@ -105,4 +105,4 @@ swr_port_group_eco_11,swr_port_group,signoff,0.053,,0.020,,0,662733,"RTL of 5dd0
 swr_top_route_25,swr_top,global route,-0.202,-0.202,0.083,0,,,"ba80dbb (5% of Metal4 held back), RTL 5dd0ca9, views of eco 11: end of the global route stage -0.181, after grt_repair.tcl -0.202; 94 nets more than 100 um beyond their pins"
 swr_top_route_25,swr_top,first route,,,,,10750,,"two passes on 14 threads: 27,720 / 10,750 (run 23: 28,491 / 9,576) in 19.4 min"
 swr_top_route_25,swr_top,eco,0.169,0.000,0.051,,,,"extracted -0.484 (TNS -4.004; run 23 -1.699); repair_design 466 buffers in 410 nets, drive_loads.tcl 2 nets; 519 cells new, resized or moved"
-swr_top_route_25,swr_top,final route,,,,,,,"bound at pass 5, 14 threads, from 05:06: 34,356 / 12,704 after two passes (run 23: 37,672 / 12,394); not ended at this record"
+swr_top_route_25,swr_top,final route,,,,,,,"bound at pass 5, 14 threads, from 05:06: 34,356 / 12,704 / 11,767 / 2,150 after four passes (run 23: 37,672 / 12,394 / 11,967 / 2,868); not ended at this record"

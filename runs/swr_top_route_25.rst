@@ -94,10 +94,10 @@ testbench's mutant runs at both levels (up to five jobs), which slowed its first
 
 .. code-block:: text
 
-   pass         0        1
-   violations   34,356   12,704
-   minutes      23.7     12.7
-   run 23       37,672   12,394
+   pass         0        1        2        3
+   violations   34,356   12,704   11,767   2,150
+   minutes      23.7     12.7     11.3     11.2
+   run 23       37,672   12,394   11,967   2,868
 
 This record was written while the route's later passes ran. The make chain that runs the route's remaining passes,
 fill and GDS, then `make -k checks sims` and `signoff run signoff/swr_top.toml --record`, had not ended, so the

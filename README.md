@@ -45,8 +45,9 @@ layout.
   register slave's nets round the partitions), -0.202 ns at slow after its repair (run 23: -1.177 ns), hold
   +0.083 ns, recovery and removal met; a first detailed route of two passes (27,720 and 10,750 violations); the
   repair on its extraction from -0.484 ns (run 23: -1.699 ns) to +0.169 ns at slow and +0.051 ns of hold in its own
-  view. Its final route of six passes, fill, GDS, sign-off and own checks were still running when these figures
-  were written (runs/swr_top_route_25.rst); the layout of the current RTL has no top-level sign-off yet.
+  view. Its final route of six passes had left 2,150 violations after its fourth (run 23: 2,868) when these
+  figures were written; its last passes, fill, GDS, sign-off and own checks were still running
+  (runs/swr_top_route_25.rst), so the layout of the current RTL has no top-level sign-off yet.
 - Top `swr_top`, run `swr_top_route_23` (RTL of df5c6f3, views of run eco 10, commit 0721efb), the last whole
   `signoff run --record` of the top: **SIGNOFF OPEN** with 23 checks passed. Setup -1.626 ns at slow on 19 of 3,779
   endpoints (TNS -3.629 ns), on two nets that the global route had detoured across the spine's middle; hold +0.053 ns;
