@@ -69,7 +69,7 @@ output_ns = [0.0, 8.0]
 # Bus bridge between hclk and clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_slave.bridge_request_n", "u_registers.bridge_acknowledge_n", "u_core_reset_told.second_stage"]
+from = ["u_ahb_slave.bridge_request_n", "u_registers.bridge_acknowledge_n", "u_core_reset_told.data_out"]
 reason = "request and acknowledge levels of the bus bridge, and the bus side's settled view of a core reset, each through a two-flop swr_synchroniser"
 
 [[crossing]]
