@@ -305,6 +305,8 @@ the net reaches all 458 clock gates. Global routing uses layer adjustments of 0.
 .. image:: images/swr_port_group_route.png
    :width: 400
 
+The routed partition from its GDS, run `swr_port_group_eco_11` (RTL of 5dd0ca9).
+
 The first routing (run `swr_port_group_route_3`) had no router violation, but sign-off times its slow corner with
 1.12 times the extracted capacitance, which the flow's repairs did not see, so setup read -0.231 ns in the flow
 and -0.719 ns in sign-off (run `swr_port_group_route_4`).
@@ -847,6 +849,20 @@ Open points
   violations, 214 DRC markers and 49 LVS shorts, and setup missed by 1.626 ns on 19 endpoints, most of it on two nets
   of plane 0 that the global route took 630 um east and back across the spine's middle. `drive_loads.tcl` now puts
   a buffer at the driver of each net whose extracted capacitance stays over the repair's target (90d2125).
+- The vertical nets beside the planes had gone 300 to 480 um sideways for tracks, with 20% of Metal4 held back
+  (runs/swr_top_trial_detours.rst). With 5% (ba80dbb), run `swr_top_route_25` has 94 nets more than 100 um beyond
+  their pins instead of 261, -0.202 ns after the repair at global route and -0.484 ns on the first route's
+  extraction (run 23: -1.177 and -1.699 ns). Its final route's ten passes left 125 violations (2,150 after the
+  fourth), and sign-off counted 118 routing violations, 12 DRC markers and 10 LVS shorts at about twenty places, and
+  setup -0.230 ns on 5 endpoints. Passes beyond the bound do not clear them (117 after seven more,
+  runs/swr_top_trial_route_end.rst). They are of three kinds. One register net from a buffer below partition 0 to
+  the spine (`u_registers/net8633`, from `link_running[0]`) runs up the die's first column of global-route cells on
+  TopMetal1, where the partition's abstract leaves 1.295 um free, and the detailed router puts it over the
+  partition's supply pins: the global router took that column's track in spite of `grt_partitions.tcl`. A cluster of
+  plane 0 at 1,040 to 1,105 by 1,935 to 1,970 um is placed at 90% with 0.29 signal pins a square micron (61% and
+  0.13 elsewhere in the spine). And Metal2 next to three of the spine's clock buffers is shorted to the clock
+  net. The antenna rounds that the bounded route skips are a stage of their own on the bounded route
+  (`route_antenna.tcl`).
 - The resizer bounds no wire length unless asked. One die-edge input of run 15 drove 581 to 644 fF of wire to a
   single gate (2.1 to 2.4 ns at slow). `repair_timing.tcl` now puts repeaters on every wire over the resizer's own
   least-delay length (1,245 um), and the top reads -0.089 ns at global route instead of -0.441 ns (run

@@ -105,4 +105,6 @@ swr_port_group_eco_11,swr_port_group,signoff,0.053,,0.020,,0,662733,"RTL of 5dd0
 swr_top_route_25,swr_top,global route,-0.202,-0.202,0.083,0,,,"ba80dbb (5% of Metal4 held back), RTL 5dd0ca9, views of eco 11: end of the global route stage -0.181, after grt_repair.tcl -0.202; 94 nets more than 100 um beyond their pins"
 swr_top_route_25,swr_top,first route,,,,,10750,,"two passes on 14 threads: 27,720 / 10,750 (run 23: 28,491 / 9,576) in 19.4 min"
 swr_top_route_25,swr_top,eco,0.169,0.000,0.051,,,,"extracted -0.484 (TNS -4.004; run 23 -1.699); repair_design 466 buffers in 410 nets, drive_loads.tcl 2 nets; 519 cells new, resized or moved"
-swr_top_route_25,swr_top,final route,,,,,,,"bound at pass 5, 14 threads, from 05:06: 34,356 / 12,704 / 11,767 / 2,150 after four passes (run 23: 37,672 / 12,394 / 11,967 / 2,868); not ended at this record"
+swr_top_route_25,swr_top,final route,,,,,125,,"the flow's bound (pass 9), 14 threads, again from the repaired database after the first was ended in its fifth pass: 34,356 / 12,704 / 11,767 / 2,150 / 700 / 475 / 346 / 259 / 170 / 125 in 1 h 27 min (run 23: 1,225 after six)"
+swr_top_route_25,swr_top,signoff,-0.230,-0.659,0.045,,12,608822,"whole signoff run --record on the bounded route: SIGNOFF FAIL, 22 passed; crossings failed on a flop name in the configuration (mended in 23e6026); routing 118, DRC 12, LVS 10 shorts, antenna 239 nets, 2 slew pins on test_mode; mutants 25 of 30"
+swr_top_trial_route_end,swr_top,detailed route,,,,,117,,"bounded route of run 25 carried on without a bound: 239 / 239 / 239 / 127 / 123 / 117 / 117 / 117, stopped; flow/swr_top/studies/route_end.tcl"

@@ -21,18 +21,22 @@ swr_port_group,timed_endpoints,31342
 swr_port_group,wire_length_um,2.02523e+06
 swr_top,bench_header_latency_max,15
 swr_top,bench_link_mbps_min,200
+swr_top,bench_reset_fall_okay_hclk,0
+swr_top,bench_reset_fall_okay_response_hclk,3
+swr_top,bench_reset_rise_error_hclk,5
+swr_top,bench_reset_rise_error_response_hclk,7
 swr_top,bench_workload_end_ns,26100
 swr_top,bench_workload_start_ns,6000
-swr_top,cell_area_um2,613028
-swr_top,core_area_um2,8.2486e+06
-swr_top,die_area_um2,1.14163e+07
-swr_top,excepted_endpoints,5676
+swr_top,cell_area_um2,608822
+swr_top,core_area_um2,8.27715e+06
+swr_top,die_area_um2,1.14553e+07
+swr_top,excepted_endpoints,5590
 swr_top,exceptions,20
-swr_top,hold_slack_ns,0.05315
+swr_top,hold_slack_ns,0.044828
 swr_top,max_delays_ns,67.5
 swr_top,period_ns,7.5
-swr_top,power_mw,157.037
-swr_top,setup_slack_ns,-1.62548
-swr_top,synth_cells,33439
-swr_top,timed_endpoints,10992
-swr_top,wire_length_um,5.43055e+06
+swr_top,power_mw,158.292
+swr_top,setup_slack_ns,-0.230413
+swr_top,synth_cells,33441
+swr_top,timed_endpoints,11014
+swr_top,wire_length_um,5.2585e+06

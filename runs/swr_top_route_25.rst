@@ -89,16 +89,105 @@ the die's edges (615 to 654 um), placed by repair_design over a partition and le
 Final route
 -----------
 
-`make top_final TOP_ROUTE_CORES=14 TOP_ROUTE_LAST_PASS=5`, from 05:06 by the machine's clock, beside the
-testbench's mutant runs at both levels (up to five jobs), which slowed its first passes:
+The first final route, `make top_final TOP_ROUTE_CORES=14 TOP_ROUTE_LAST_PASS=5` from 05:06 by the machine's clock,
+was ended by the end of the working session in its fifth pass. The build folder survived, and the final route ran
+again from the repaired database (`eco.done` kept) with the flow's own bound, `make top_final TOP_ROUTE_CORES=14`,
+from 06:57, on an otherwise idle machine. Its first four passes repeat the first route's counts exactly:
 
 .. code-block:: text
 
-   pass         0        1        2        3
-   violations   34,356   12,704   11,767   2,150
-   minutes      23.7     12.7     11.3     11.2
-   run 23       37,672   12,394   11,967   2,868
+   pass         0        1        2        3       4     5     6     7     8     9
+   violations   34,356   12,704   11,767   2,150   700   475   346   259   170   125
+   minutes      18.6     11.5     11.2     14.0    8.6   5.3   6.3   4.1   3.2   3.8
+   run 23       37,672   12,394   11,967   2,868   (six passes: 1,225 after the sixth)
 
-This record was written while the route's later passes ran. The make chain that runs the route's remaining passes,
-fill and GDS, then `make -k checks sims` and `signoff run signoff/swr_top.toml --record`, had not ended, so the
-final violations, the sign-off and the own checks of this layout are not in it.
+The detailed route took 1 h 27 min (10 h 35 min of processor time), and the finish and GDS stages 3 minutes
+more. Of the 125 left, 94 are on Metal2, 26 on TopMetal1, 4 on Metal3 and 1 on TopMetal2, at about twenty places
+(runs/swr_top_trial_route_end.rst, which carried this route on without a bound: 117 after seven more passes).
+
+Sign-off of the bounded route
+-----------------------------
+
+`signoff run signoff/swr_top.toml --record -j 10` on that GDS, from 08:57, 49 minutes: **SIGNOFF FAIL**, 22
+passed; failed crossings; open mutants, routing, antenna, DRC, LVS, slack and electrical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 23 (RTL of df5c6f3, six final passes)
+     - Run 25 (ten final passes)
+   * - slack
+     - setup -1.626 ns at slow on 19 endpoints (TNS -3.629 ns), hold +0.053 ns
+     - setup -0.230 ns at slow on 5 of 3,786 endpoints (TNS -0.659 ns); typical +1.657 ns, fast +2.306 ns; hold
+       +0.045 ns at fast, +0.108 ns at typical, +0.194 ns at slow
+   * - routing
+     - 1,123 violations over 12 rules
+     - 118 in the router's check (Metal2 57 shorts and 20 spacing, TopMetal1 34 shorts and 1 spacing, Metal3 3
+       shorts and 1 spacing, TopMetal2 2 shorts), 16 shorts between signal nets
+   * - DRC
+     - 214 markers over 7 rules
+     - 12 markers (M2.b 9, M2.a 2, M3.b 1), all at the router's places
+   * - LVS
+     - 49 shorts
+     - 10 shorts
+   * - antenna
+     - 251 nets
+     - 239 nets (the antenna rounds are skipped while the router stops at its bound)
+   * - electrical
+     - 10 pins over the slew limit, 4 over the capacitance limit
+     - 2 pins over the slew limit (`partition_diode_1036/A` 2.907 ns and `partition_diode_316/A` 2.877 ns against
+       2.507 ns, both on `test_mode`), none over the capacitance limit
+   * - crossings
+     - pass
+     - fail: the configuration named the second stage of `u_core_reset_told` as `second_stage`, but the layout's
+       netlist names that flop after the module's output, `u_core_reset_told.data_out`; with the name mended an
+       `--only crossings` run passes (8 of 8)
+
+The five setup misses are each a small gate driving a long net in the planes: `g_plane[0].u_plane/_07941_`
+(sg13g2_a22oi_1, 195 fF, 1.97 ns), `_07885_` and `_07886_` (166 and 124 fF), `g_plane[1].u_plane/_08567_` (273 fF,
+1.48 ns), `g_plane[0].u_plane/_13491_` (sg13g2_nand3_1, 182 fF, 2.04 ns) and `_07635_`, `_07665_`; the first is the
+gate whose detoured net cost run 23 3.59 ns. The repair's own view had read +0.169 ns. `hresetn` meets its
+checks at sign-off: its removal at the slave's registers is the top's worst hold path, +0.045 ns at fast
+(`u_ahb_slave/hrdata[2]`), and its recovery at slow is not among the five worst paths of the asynchronous group,
+whose least slack is +1.451 ns.
+
+The mutant check caught 25 of 30 with the same five survivors as the `--only` runs ('tool:' row).
+
+Own scripts
+-----------
+
+On this layout and the sign-off's parasitics and netlist, `make -k checks sims` and then `make -k checks_flat
+checks_clock checks_ir` (the first ran before the sign-off had written its files):
+
+.. code-block:: text
+
+   checks_flat   func slow setup -0.233 ns (TNS -0.796 ns)      FAIL, the paths of the sign-off's setup misses
+                 func fast hold +0.020 ns; shift met at both corners
+   checks_clock  insertion 2.687 ns slow, 1.199 ns fast; skew 0.571 ns slow, 0.313 ns fast;
+                 partition taps 19.7 ps slow, 5.1 ps fast           PASS
+   checks_area   hold buffers 0.74% (partition), 0.09% (top); channels 29.76 um, no cells inside   PASS
+   checks_ir     partition 0.153% VDD, 0.350% VSS; top 0.455% VDD, 0.341% VSS;
+                 total 0.608% and 0.691%                            PASS
+   sims          scan shift 2 of 2 partition chains and 11 of 11 top chains; four-state runs of the top's RTL
+                 and netlist and of the partition's netlist          PASS
+
+Antenna rounds on the bounded route
+-----------------------------------
+
+`make top_route_antenna TOP_ROUTE_CORES=14` (`flow/swr_top/route_antenna.tcl`), from 09:40 by the machine's clock,
+beside the sign-off above and the own scripts. `check_antennas` found 239 nets over the ratio on the bounded route,
+as sign-off did. A first attempt with a bound of four passes a round was stopped after its fourth pass; the stage
+now routes ten passes a round, in two rounds at most.
+
+.. code-block:: text
+
+   round 1: repair_antennas put in 457 diodes
+   pass         0       1       2       3     4     5     6     7     8     9
+   violations   7,559   1,374   1,189   365   263   240   206   206   206   205      (1 h 04 min)
+   then check_antennas: 7 nets
+   round 2: 11 diodes
+   pass         0       1       2       3     4
+   violations   640     431     423     409   407
+
+The diodes cost the route about 80 violations at the end of the first round (205 against 125).
