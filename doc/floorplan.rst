@@ -862,7 +862,8 @@ Open points
   plane 0 at 1,040 to 1,105 by 1,935 to 1,970 um is placed at 90% with 0.29 signal pins a square micron (61% and
   0.13 elsewhere in the spine). And Metal2 next to three of the spine's clock buffers is shorted to the clock
   net. The antenna rounds that the bounded route skips are a stage of their own on the bounded route
-  (`route_antenna.tcl`).
+  (`route_antenna.tcl`); two rounds took run 25's antenna nets from 239 to none and the router's violations from
+  125 to 384, so the flow runs none by default until the route is clean.
 - The resizer bounds no wire length unless asked. One die-edge input of run 15 drove 581 to 644 fF of wire to a
   single gate (2.1 to 2.4 ns at slow). `repair_timing.tcl` now puts repeaters on every wire over the resizer's own
   least-delay length (1,245 um), and the top reads -0.089 ns at global route instead of -0.441 ns (run

@@ -187,7 +187,12 @@ now routes ten passes a round, in two rounds at most.
    violations   7,559   1,374   1,189   365   263   240   206   206   206   205      (1 h 04 min)
    then check_antennas: 7 nets
    round 2: 11 diodes
-   pass         0       1       2       3     4
-   violations   640     431     423     409   407
+   pass         0       1       2       3     4     5     6     7     8     9
+   violations   640     431     423     409   407   392   392   385   385   384      (55 min)
+   then check_antennas: 0 nets
 
-The diodes cost the route about 80 violations at the end of the first round (205 against 125).
+The diodes cost the route 80 violations in the first round (205 against 125) and 179 more in the second, whose
+eleven diodes started the router's schedule again from 640. The flow therefore runs no round by default
+(`TOP_ANTENNA_ROUNDS = 0`, with which the stage passes the bounded route on unchanged), and run 25's layout of
+record is the bounded route above. The antenna rounds' layout went through fill and GDS and an `--only` run of the
+checks they change (below).

@@ -1,13 +1,13 @@
 # Antenna rounds on the bounded final route
 
-# The final route of the flow variant eco stops after its pass numbered TOP_ROUTE_LAST_PASS, and the stock flow then
-# skips its antenna rounds, since each of them would run the router to its end. This session reads the bounded
-# route with its wires and global routes and runs the stock flow's rounds itself: repair_antennas, then a detailed
-# route over the kept wires that stops after its pass numbered TOP_ANTENNA_ROUTE_LAST_PASS, as long as
-# check_antennas finds a violation, at most TOP_ANTENNA_ROUNDS times. On run swr_top_route_25's bounded route, a
-# detailed route over the kept wires recounted 239 violations in its first three passes and was back at 127 after its
-# fourth (runs/swr_top_trial_route_end.rst); after repair_antennas had put in 457 diodes, one counted 7,559, 1,374,
-# 1,189 and 365 in its first four passes (runs/swr_top_route_25.rst).
+# The final route of the flow variant eco stops after its pass numbered TOP_ROUTE_LAST_PASS and skips the stock
+# antenna rounds, so that the bounded route is saved once. This session reads that route with its wires and global
+# routes and runs the stock flow's rounds itself: repair_antennas, then a detailed route over the kept wires that
+# stops after its pass numbered TOP_ANTENNA_ROUTE_LAST_PASS, as long as check_antennas finds a violation, at most
+# TOP_ANTENNA_ROUNDS times; with none it writes the bounded route on unchanged. On run swr_top_route_25, a detailed
+# route over the kept wires recounted 239 violations in its first three passes and was back at 127 after its fourth
+# (runs/swr_top_trial_route_end.rst); two rounds took the antenna nets from 239 to 0 and the router's violations
+# from 125 to 384 (runs/swr_top_route_25.rst).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_bounded.odb 5_1_grt.sdc
 source $::env(TOP_FLOW)/detail_route.tcl

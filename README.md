@@ -50,7 +50,8 @@ unchanged since run eco 9) and the top's run 25 (RTL and constraints of 5dd0ca9 
   over the slew limit on `test_mode`, and the crossings check failed on a flop name in the configuration, which
   23e6026 mends (an `--only crossings` run then passes). The routing misses lie at about twenty places and further
   router passes do not clear them (runs/swr_top_trial_route_end.rst, doc/floorplan.rst, Open points). The antenna
-  rounds that the bounded route skips are now a stage of the flow (`route_antenna.tcl`).
+  rounds that the bounded route skips are a stage of their own (`route_antenna.tcl`), which runs none by default:
+  on run 25 two rounds took the antenna nets to none and the router's violations from 125 to 384.
 - Mutants: the top's check catches 25 of 30 on the RTL of 5dd0ca9 with the testbench of 77ad713 (in run 25's
   sign-off and in `--only` runs), below its limit of 85%. Its proof gives each mutant 20 s of processor time on the
   whole top and settles none of the five survivors, so the miss stands in `signoff/pending` as a fault of the
@@ -89,8 +90,9 @@ doc/design_review.rst and the run records. The top's open problems, after run 25
   keeps the net off the partition's edge, a lower density there at placement, and room at those clock buffers.
 - Setup -0.230 ns at slow on 5 endpoints behind small gates that drive long nets in the planes; the repair on the
   first route's extraction read them as met.
-- Antenna: 239 nets, since the antenna rounds were skipped; the flow now runs them on the bounded route
-  (`route_antenna.tcl`), a stage that has not yet been through sign-off.
+- Antenna: 239 nets, since the antenna rounds are skipped while the route is bounded. Run on the bounded route
+  (`make top_route_antenna TOP_ANTENNA_ROUNDS=2`), they clear them at the cost of 259 more routing violations, so
+  they wait for a route without the misses above.
 - Slew on `test_mode` at two partition diodes (2.907 ns against 2.507 ns): the flow's port buffering skips an input
   under case analysis, so it has no input buffer.
 - The top's mutant figure is a 'tool:' row. The partition's hold margin at sign-off is 20 ps.
@@ -133,8 +135,8 @@ empty build folder to its views on 10 threads, each of its four routing rounds 2
 detailed route stops after two passes (16 minutes on 14 threads, run 23) and serves as the extraction for the
 repair on the routed top (`make top_eco`); the second, in the flow variant `eco`, routes the repaired top to GDS
 (`make top_final`). `TOP_ROUTE_LAST_PASS` bounds that route (the flow's default is ten passes, which run 25
-ran; runs 21 to 23 ran six), and `make top_route_antenna` then runs the antenna rounds that the bounded route
-skips.
+ran; runs 21 to 23 ran six), and `make top_route_antenna TOP_ANTENNA_ROUNDS=N` runs up to N of the antenna
+rounds that the bounded route skips (none by default).
 
 ## Contents
 
