@@ -108,3 +108,4 @@ swr_top_route_25,swr_top,eco,0.169,0.000,0.051,,,,"extracted -0.484 (TNS -4.004;
 swr_top_route_25,swr_top,final route,,,,,125,,"the flow's bound (pass 9), 14 threads, again from the repaired database after the first was ended in its fifth pass: 34,356 / 12,704 / 11,767 / 2,150 / 700 / 475 / 346 / 259 / 170 / 125 in 1 h 27 min (run 23: 1,225 after six)"
 swr_top_route_25,swr_top,signoff,-0.230,-0.659,0.045,,12,608822,"whole signoff run --record on the bounded route: SIGNOFF FAIL, 22 passed; crossings failed on a flop name in the configuration (mended in 23e6026); routing 118, DRC 12, LVS 10 shorts, antenna 239 nets, 2 slew pins on test_mode; mutants 25 of 30"
 swr_top_trial_route_end,swr_top,detailed route,,,,,117,,"bounded route of run 25 carried on without a bound: 239 / 239 / 239 / 127 / 123 / 117 / 117 / 117, stopped; flow/swr_top/studies/route_end.tcl"
+swr_top_route_25,swr_top,antenna rounds,-0.145,-0.463,,,384,,"make top_route_antenna with two rounds of ten passes on the bounded route: 457 then 11 diodes, router 205 then 384; --only sign-off: antenna none, routing 174, LVS 18 shorts, 6 slew pins; not the flow's default"

@@ -196,3 +196,18 @@ eleven diodes started the router's schedule again from 640. The flow therefore r
 (`TOP_ANTENNA_ROUNDS = 0`, with which the stage passes the bounded route on unchanged), and run 25's layout of
 record is the bounded route above. The antenna rounds' layout went through fill and GDS and an `--only` run of the
 checks they change (below).
+
+`signoff run signoff/swr_top.toml --only antenna,routing,lvs,slack,electrical,crossings` on the antenna rounds'
+GDS (from 11:48, 19 minutes; not a verdict, DRC not run):
+
+.. code-block:: text
+
+   check        bounded route (whole sign-off)          after two antenna rounds
+   antenna      239 nets                                 none (the pending row then fails, having nothing under it)
+   routing      118 in the router's check, 16 shorts     174, 44 shorts
+   lvs          10 shorts                                18 shorts
+   slack        setup -0.230 ns on 5 endpoints           setup -0.145 ns on 6 endpoints (TNS -0.463 ns)
+   electrical   2 slew pins on test_mode                 6 slew pins, worst partition_diode_1036/A 2.825 ns
+   crossings    (name mended since)                      pass
+
+After that run the build was brought back to the flow's default, `make top_final` with no antenna round.
