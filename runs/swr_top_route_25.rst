@@ -92,7 +92,7 @@ Final route
 The first final route, `make top_final TOP_ROUTE_CORES=14 TOP_ROUTE_LAST_PASS=5` from 05:06 by the machine's clock,
 was stopped in its fifth pass, when the machine stopped. The build folder survived, and the final route ran
 again from the repaired database (`eco.done` kept) with the flow's own bound, `make top_final TOP_ROUTE_CORES=14`,
-from 06:57, on an otherwise idle machine. Its first four passes repeat the first route's counts exactly:
+from 06:57, beside an `--only` mutant run on one job. Its first four passes repeat the first route's counts exactly:
 
 .. code-block:: text
 
