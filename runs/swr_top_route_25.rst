@@ -211,3 +211,11 @@ GDS (from 11:48, 19 minutes; not a verdict, DRC not run):
    crossings    (name mended since)                      pass
 
 After that run the build was brought back to the flow's default, `make top_final` with no antenna round.
+
+Hand-off views
+--------------
+
+`make handoff` on this layout (the bounded route, as restored) and run eco 11's partition wrote GDS, LEF, Liberty at
+each corner, netlist, SPEF and both modes' SDC of each level to `build/handoff` in under two minutes. The top's
+view sessions, one a corner, read setup -0.230 ns at slow, +1.657 ns at typical and +2.306 ns at fast, and hold
++0.194, +0.108 and +0.045 ns, the sign-off's figures.

@@ -51,7 +51,9 @@ unchanged since run eco 9) and the top's run 25 (RTL and constraints of 5dd0ca9 
   23e6026 mends (an `--only crossings` run then passes). The routing misses lie at about twenty places and further
   router passes do not clear them (runs/swr_top_trial_route_end.rst, doc/floorplan.rst, Open points). The antenna
   rounds that the bounded route skips are a stage of their own (`route_antenna.tcl`), which runs none by default:
-  on run 25 two rounds took the antenna nets to none and the router's violations from 125 to 384.
+  on run 25 two rounds took the antenna nets to none and the router's violations from 125 to 384. `make handoff`
+  writes both levels' GDS, LEF, Liberty, netlist, SPEF and SDC from these layouts; the top's Liberty sessions read
+  the sign-off's slack at each corner.
 - Mutants: the top's check catches 25 of 30 on the RTL of 5dd0ca9 with the testbench of 77ad713 (in run 25's
   sign-off and in `--only` runs), below its limit of 85%. Its proof gives each mutant 20 s of processor time on the
   whole top and settles none of the five survivors, so the miss stands in `signoff/pending` as a fault of the
