@@ -37,8 +37,8 @@ CHECKS_FLAT_INPUTS = $(CHECKS_PARTITION_NETLIST) $(CHECKS_PARTITION_SPEF_SLOW) $
   $(CHECKS_TOP_NETLIST) $(CHECKS_TOP_SPEF_SLOW) $(CHECKS_TOP_SPEF_FAST) \
   constraints/swr_top.func.sdc constraints/swr_top.shift.sdc scripts/flat_timing.py scripts/flat_timing.tcl
 
-.PHONY: checks checks_flat checks_clock checks_area checks_ir
-checks: checks_flat checks_clock checks_area checks_ir
+.PHONY: checks checks_flat checks_clock checks_area checks_ir checks_antenna checks_antenna_group checks_antenna_top
+checks: checks_flat checks_clock checks_area checks_ir checks_antenna
 
 # Time both levels flat, one session for each mode and corner, then judge slack and the clock from those sessions
 $(CHECKS_FLAT_OUT)/sessions.done: $(CHECKS_FLAT_INPUTS)
@@ -65,6 +65,21 @@ checks_ir:
 	  --partition-activity $(CHECKS_PARTITION_ACTIVITY) --top-odb $(CHECKS_TOP_ODB) \
 	  --top-spef $(CHECKS_TOP_SPEF_TYPICAL) --top-activity $(CHECKS_TOP_ACTIVITY) \
 	  --threads $(CHECKS_THREADS) --out $(CHECKS_OUT)/ir
+
+# Antenna ratios of each level's GDS with the metal and gates inside its macros, by a strict copy of the kit's deck
+# (scripts/check_antenna_gds.py). It stands in for the sign-off command's antenna check, which sees of a macro only
+# its LEF (signoff/pending). The partition takes about half an hour.
+CHECKS_PARTITION_GDS ?= $(CHECKS_PARTITION_RESULTS)/6_final.gds
+CHECKS_TOP_GDS ?= $(CHECKS_TOP_RESULTS)/6_final.gds
+checks_antenna: checks_antenna_group checks_antenna_top
+
+checks_antenna_group:
+	scripts/check_antenna_gds.py --gds $(CHECKS_PARTITION_GDS) --top swr_port_group --out $(CHECKS_OUT)/antenna_group \
+	  --threads $(CHECKS_THREADS)
+
+checks_antenna_top:
+	scripts/check_antenna_gds.py --gds $(CHECKS_TOP_GDS) --top swr_top --out $(CHECKS_OUT)/antenna_top \
+	  --threads $(CHECKS_THREADS) --timeout 21600
 
 # The same checks on the placed top, with its parasitics estimated from placement and the default activity. Its
 # figures are estimates, and the clock figures see no tree at the top.
@@ -135,6 +150,19 @@ checks_selftest:
 	  $(CHECKS_CASES)/net_caps_good.txt $(CHECKS_CASES)/net_caps_bad.txt,unparsed line: net_b)
 	$(call checks_expect_failure,net_caps,NET_CAPS_ODB=$(CHECKS_CASES)/missing.odb \
 	  openroad -no_init -exit -threads 1 flow/swr_top/net_caps.tcl,NET_CAPS_SDC is not set)
+	python3 $(CHECKS_CASES)/antenna_gds.py $(CHECKS_SELFTEST)/antenna
+	$(call checks_expect_failure,check_antenna_gds_late,scripts/check_antenna_gds.py \
+	  --gds $(CHECKS_SELFTEST)/antenna/antenna_late.gds --top antenna_case --out $(CHECKS_SELFTEST)/antenna/late \
+	  --threads 1,^FAIL  Ant.b_Metal3 gate at (1.000, 0.500): ratio 253.6)
+	$(call checks_expect_failure,check_antenna_gds_none,scripts/check_antenna_gds.py \
+	  --gds $(CHECKS_SELFTEST)/antenna/antenna_none.gds --top antenna_case --out $(CHECKS_SELFTEST)/antenna/none \
+	  --threads 1,^FAIL  Ant.b_Metal3 gate at (1.000, 0.500): ratio 253.6)
+	$(call checks_expect_failure,check_antenna_gds_missing,scripts/check_antenna_gds.py \
+	  --gds $(CHECKS_SELFTEST)/antenna/missing.gds --top antenna_case --out $(CHECKS_SELFTEST)/antenna/missing \
+	  --threads 1,^FAIL  no GDS)
+	@echo "checks_selftest: the diode joined on Metal1 passes check_antenna_gds"
+	scripts/check_antenna_gds.py --gds $(CHECKS_SELFTEST)/antenna/antenna_early.gds --top antenna_case \
+	  --out $(CHECKS_SELFTEST)/antenna/early --threads 1
 	@echo "checks_selftest: PASS"
 
 # Property checks of the top's mutant survivors

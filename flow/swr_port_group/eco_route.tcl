@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
 
 # Repair slew and capacitance, then setup and hold, with the global routes of the other nets kept
 source $::env(FASTROUTE_TCL)
-source [file join [file dirname [info script]] global_route.tcl]
+source [file join [file dirname [info script]] grt_settings.tcl]
 global_route -start_incremental
 
 # Repair to 90% of the slew limit and 80% of the capacitance limit. Without a margin, three pins ended 22 ps over
@@ -41,6 +41,11 @@ set ::env(TNS_END_PERCENT) 100
 repair_timing_helper -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing_helper -hold
 
+# A diode beside each SRAM pin, each gate that an SRAM drives and each input of the partition, where the repair
+# moved or split the net away from the one it had
+source [file join [file dirname [info script]] .. antenna block_diodes.tcl]
+block_diodes::insert -halo $::env(MACRO_HALO_UM) -ports 1
+
 # Lock the cells that kept their master, so that legalisation moves only new and resized cells
 set locked {}
 foreach inst [$block getInsts] {
@@ -55,6 +60,11 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+# Legalisation can move a diode out of its gate's reach: give that gate another, three times at most
+set rounds 0
+while {[block_diodes::insert -halo $::env(MACRO_HALO_UM) -ports 1] > 0 && [incr rounds] <= 3} {
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

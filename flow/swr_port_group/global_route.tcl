@@ -1,9 +1,18 @@
 # Before global routing
 
-# Leave room on Metal2 and Metal3, where the cells' pins crowd the detailed router
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+source [file join [file dirname [info script]] grt_settings.tcl]
 
-# Repair every failing endpoint
-set ::env(TNS_END_PERCENT) 100
+# An antenna diode beside each SRAM pin, each gate that an SRAM drives and each input of the partition, which is a
+# hardened block at the top (flow/antenna/block_diodes.tcl). Nets that an earlier round moved get theirs here too.
+source [file join [file dirname [info script]] .. antenna block_diodes.tcl]
+
+# Legalisation can move a diode out of its gate's reach: give that gate another, three times at most.
+set rounds 0
+while {[block_diodes::insert -halo $::env(MACRO_HALO_UM) -ports 1] > 0} {
+  detailed_placement
+  if {[incr rounds] == 3} {
+    break
+  }
+}
+check_placement -verbose
+global_connect
