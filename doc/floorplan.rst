@@ -288,7 +288,25 @@ most 8 sinks, because of the library's fanout limit. After the tree, `cts.tcl` r
 built tree, so that the port budgets count from the mean clock arrival, and repairs setup and hold at both corners.
 It also lifts the case analysis on `test_mode` for one `repair_design`, because the resizer skips a constant net and
 the net reaches all 458 clock gates. Global routing uses layer adjustments of 0.65 on Metal2, 0.5 on Metal3 and
-0.15 above, and repairs antennas. The views for the top are written by `views.tcl`, one corner a session.
+0.15 above (`grt_settings.tcl`), and repairs antennas. The views for the top are written by `views.tcl`, one corner
+a session.
+
+Before each global route, `global_route.tcl` puts an `sg13g2_antennanp` beside each SRAM input, just outside the
+SRAM's 40 um halo on the side of the pin, beside each gate that an SRAM output drives, and beside each gate that a
+partition input drives (`flow/antenna/block_diodes.tcl`). The flow's antenna check reads an SRAM, and the top reads
+the partition, only by the LEF, so neither sees the SRAM's own metal and gates nor the parent's wires on the pins,
+and a net across such an edge can break the technology LEF's antenna ratio in the GDS while `check_antennas` finds
+nothing. A diode joined on the lowest metal beside the gate covers it on every layer, wherever the router puts the
+wire. The procedure adds a diode only where a target has none on its net within reach (the halo and 16 um beside an
+SRAM pin, 16 um beside a gate, 48 um beside a port's gate, where the port buffers crowd the edge), so it runs again
+after legalisation and in every later round; `eco_route.tcl` runs it after the last round's repair. In run
+`swr_port_group_eco_12` it placed 1,112 diodes before the first global route (865 beside SRAM inputs, 72 beside
+gates that the SRAMs drive and 175 beside gates behind input ports; 9 SRAM inputs share a tie net with a diode in
+reach), and the final layout holds 1,131 of them, 6,156 um2 of cells, beside 245 of the routers' antenna repair. `make checks_antenna_group` measures the ratios in the GDS with
+the SRAMs' metal and gates, by a stricter copy of the kit's antenna deck in which a diode or driver counts for a layer
+only when the metal up to that layer joins it (`scripts/check_antenna_gds.py`). It finds no gate over the ratio in
+run eco 12's GDS, and two gates at 235.0 on Metal3 inside the SRAM of port 2 in the first detailed route of the flow
+without these diodes (runs/swr_port_group_eco_12.rst).
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +323,7 @@ the net reaches all 458 clock gates. Global routing uses layer adjustments of 0.
 .. image:: images/swr_port_group_route.png
    :width: 400
 
-The routed partition from its GDS, run `swr_port_group_eco_11` (RTL of 5dd0ca9).
+The routed partition from its GDS, run `swr_port_group_eco_12` (RTL of 5dd0ca9, with the block diodes).
 
 The first routing (run `swr_port_group_route_3`) had no router violation, but sign-off times its slow corner with
 1.12 times the extracted capacitance, which the flow's repairs did not see, so setup read -0.231 ns in the flow

@@ -109,3 +109,6 @@ swr_top_route_25,swr_top,final route,,,,,125,,"the flow's bound (pass 9), 14 thr
 swr_top_route_25,swr_top,signoff,-0.230,-0.659,0.045,,12,608822,"whole signoff run --record on the bounded route: SIGNOFF FAIL, 22 passed; crossings failed on a flop name in the configuration (mended in 23e6026); routing 118, DRC 12, LVS 10 shorts, antenna 239 nets, 2 slew pins on test_mode; mutants 25 of 30"
 swr_top_trial_route_end,swr_top,detailed route,,,,,117,,"bounded route of run 25 carried on without a bound: 239 / 239 / 239 / 127 / 123 / 117 / 117 / 117, stopped; flow/swr_top/studies/route_end.tcl"
 swr_top_route_25,swr_top,antenna rounds,-0.145,-0.463,,,384,,"make top_route_antenna with two rounds of ten passes on the bounded route: 457 then 11 diodes, router 205 then 384; --only sign-off: antenna none, routing 174, LVS 18 shorts, 6 slew pins; not the flow's default"
+swr_port_group_eco_12,swr_port_group,eco3,0.076,,0.051,,0,,"flow of 32138f5 (block diodes), RTL of 5dd0ca9, empty build folder, ten threads, 3 h 47 min to the views; 1,131 block diodes and 245 of the routers' antenna repair; each round's route ends with no violation"
+swr_port_group_eco_12,swr_port_group,signoff,-0.022,-0.022,0.019,,0,668710,"whole signoff run --record: SIGNOFF FAIL, 27 passed, slack failed on 1 of 10,529 endpoints (clock gating check of g_port[0] queue 13); mutants 28 of 30; make checks_antenna_group: no gate over the ratio"
+swr_port_group_compare_358271d,swr_port_group,detailed route,,,,,,,"flow of 358271d (no block diodes) to its first detailed route on four threads beside eco 12: scripts/check_antenna_gds.py finds 2 gates at 235.0 on Metal3 inside the SRAM of port 2; eco 12's first detailed route: none"

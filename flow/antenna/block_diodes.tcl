@@ -2,8 +2,7 @@
 #
 # The antenna check of the flow reads a hardened block (an SRAM, or the partition at the top) only by what its LEF
 # states: neither the metal and gates inside the block nor the wires that a parent adds on its pins. A net across a
-# block's edge can then break the technology LEF's ratio in the GDS while check_antennas finds nothing, as the SRAM
-# input g_port[2].u_buffer.u_sram.u_macro/B_ADDR[0] did at 236 on Metal3 against 200 in the partition's GDS. A diode
+# block's edge can then break the technology LEF's ratio in the GDS while check_antennas finds nothing. A diode
 # joined on the lowest metal beside each such gate covers it on every layer, wherever the router puts the wire.
 #
 # block_diodes::insert puts an sg13g2_antennanp on the net

@@ -11,13 +11,14 @@ input buffers of 16 virtual output queues. The design holds 20 SRAMs.
 
 The top level from its GDS (run `swr_top_route_25`, RTL of 5dd0ca9, the final route's ten passes): the four
 partitions, the spine between them and the notch for the processor cluster at the top right. The routed partition
-is in `doc/images/swr_port_group_route.png` (run `swr_port_group_eco_11`).
+is in `doc/images/swr_port_group_route.png` (run `swr_port_group_eco_12`).
 
 ## Status
 
-The partition `swr_port_group` is **signed off** (SIGNOFF PASS, run `swr_port_group_eco_11`); the top `swr_top` is
-**not**. The RTL is frozen at commit 5dd0ca9 (doc/plan.rst, RTL freeze), and both levels were laid out again from
-it in an empty build folder. Against the earlier freeze at df5c6f3 it mends three faults, each with a testbench
+The partition `swr_port_group` is **not signed off** at present: run `swr_port_group_eco_12`, which added the
+antenna diodes below, misses setup by 22 ps on one endpoint (SIGNOFF FAIL; run `swr_port_group_eco_11`, without
+them, had SIGNOFF PASS). The top `swr_top` is **not** signed off. The RTL is frozen at commit 5dd0ca9 (doc/plan.rst,
+RTL freeze), and both levels were laid out again from it in an empty build folder. Against the earlier freeze at df5c6f3 it mends three faults, each with a testbench
 section that fails on the earlier RTL (doc/verification.rst): a packet of only an end marker could be overtaken by
 the next packet's header in the input buffer's fast path; an output left a packet that a disable cut after its
 header without an end, and now transmits an EEP once the port is enabled again; and a write answered ERROR across a
@@ -27,19 +28,31 @@ only the path into its reset synchroniser keeps the 20 ns bound (constraints/swr
 the top's sign-off. Every ECO of both levels is a stage of the flow that these layouts ran; the scripts in
 `flow/swr_top/studies/` are trials, each with its run record.
 
-The figures below come from the runs named in the table: the partition's run eco 11 (RTL of 5dd0ca9, its flow
-unchanged since run eco 9) and the top's run 25 (RTL and constraints of 5dd0ca9 and 2d6b059, flow of ba80dbb).
+The partition's flow now puts an antenna diode beside each SRAM input, each gate that an SRAM drives and each gate
+behind a partition input (`flow/antenna/block_diodes.tcl`, doc/floorplan.rst). The sign-off command's antenna check
+is `check_antennas` on the routed database, which reads an SRAM (and, at the top, the partition) by its LEF alone,
+and it passed the partition of 358271d, whose GDS breaks the technology LEF's ratio inside the SRAM of port 2 at
+`B_ADDR[0]` (236 on Metal3 against 200). `make checks_antenna` stands in for it: a stricter copy of the kit's antenna
+deck, built at run time, on each level's GDS with the macros' metal and gates (`scripts/check_antenna_gds.py`). This
+is a 'tool:' row in `signoff/pending`.
 
-- Partition `swr_port_group` (run `swr_port_group_eco_11`, RTL of 5dd0ca9): from an empty build folder to its views
-  in 3 h 23 min on ten threads, four routing rounds each ending with no violation, fill, GDS and a whole
-  `signoff run --record`: **SIGNOFF PASS**, 28 checks passed, none failed. Setup +0.053 ns at slow, hold +0.020 ns
-  at fast, no pin over the slew, capacitance or fanout limits; routing, antenna, DRC, LVS, IR drop, bench, coverage
-  (97.1% of lines, 95.4% of branches), gate-level simulation, equivalence and mutants (27 of 30, all control
-  mutants) pass. With the testbench of 77ad713, whose end-marker section covers every input and output pair, the
-  partition's mutant check catches 28 of 30, the two survivors in the spare register (`--only` run). The outline
-  grew to 1253.76 x 1258.74 um with the repairs' cells. The scan shift through both chains and the four-state reset
-  run of its netlist pass.
-- Top `swr_top`, run `swr_top_route_25` (views of run eco 11): every global route now holds back 5% of Metal4
+The figures below come from the runs named in the table: the partition's run eco 12 (RTL of 5dd0ca9, flow of
+32138f5) and the top's run 25 (RTL and constraints of 5dd0ca9 and 2d6b059, flow of ba80dbb), which was laid out on
+the views of the partition's run eco 11, before the diodes. The partition's outline and pins are unchanged; the top
+has not been laid out on the views of run eco 12, and the flat, clock and drop figures below are still those of runs
+eco 11 and 25.
+
+- Partition `swr_port_group` (run `swr_port_group_eco_12`, RTL of 5dd0ca9, flow of 32138f5): from an empty build
+  folder to its views in 3 h 47 min on ten threads (beside a four-thread run), four routing rounds each ending with
+  no violation, 1,131 diodes of the flow's procedure and 245 of the routers' antenna repair, fill, GDS and a whole
+  `signoff run --record`: **SIGNOFF FAIL**, 27 checks passed, slack failed: setup -0.022 ns at slow on 1 of 10,529
+  endpoints (`signoff/pending`), hold +0.019 ns at fast; routing, antenna, DRC, LVS, IR drop, bench, coverage,
+  gate-level simulation, equivalence and mutants (28 of 30, the two survivors in the spare register) pass.
+  `make checks_antenna_group` finds no gate over the ratio in its GDS, SRAMs included (19 minutes); the same check on the first detailed route
+  of 358271d's flow finds two gates at 235.0 on Metal3 inside the SRAM of port 2, beside its `B_ADDR[0]` pin
+  (runs/swr_port_group_eco_12.rst). The outline is 1253.76 x 1258.74 um, as in run eco 11. The scan shift through
+  both chains and the four-state reset run of its netlist pass.
+- Top `swr_top`, run `swr_top_route_25` (views of the partition's run eco 11): every global route now holds back 5% of Metal4
   instead of 20%, because the vertical routes beside the planes had detoured up to 630 um for tracks
   (runs/swr_top_trial_detours.rst). Global route with no overflow, -0.202 ns at slow after its repair (run 23:
   -1.177 ns); the repair on the first route's extraction from -0.484 ns (run 23: -1.699 ns) to +0.169 ns in its own
@@ -63,27 +76,35 @@ unchanged since run eco 9) and the top's run 25 (RTL and constraints of 5dd0ca9 
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, permutation traffic | 200 Mbit/s on every link | 200.0 Mbit/s (`link_mbps_min`) | sign-off bench, RTL of 5dd0ca9 (run eco 11) |
-| Header latency without contention | at most 15 cycles | 15 cycles (`header_latency_max`) | sign-off bench, RTL of 5dd0ca9 (run eco 11) |
-| Setup at 133.3 MHz, slow corner, 5% OCV, 225 ps | slack >= 0 | partition +0.053 ns (sign-off); top -0.230 ns on 5 of 3,786 endpoints at sign-off (run 23: -1.626 ns on 19) | `swr_port_group_eco_11` (RTL of 5dd0ca9), `swr_top_route_25` (RTL of 5dd0ca9) |
-| Hold, fast corner, 50 ps | slack >= 0 | partition +0.020 ns, top +0.045 ns (`hresetn` removal at the slave) at sign-off | `swr_port_group_eco_11`, `swr_top_route_25` |
+| Throughput, permutation traffic | 200 Mbit/s on every link | 200.0 Mbit/s (`link_mbps_min`) | sign-off bench, RTL of 5dd0ca9 (run eco 12) |
+| Header latency without contention | at most 15 cycles | 15 cycles (`header_latency_max`) | sign-off bench, RTL of 5dd0ca9 (run eco 12) |
+| Setup at 133.3 MHz, slow corner, 5% OCV, 225 ps | slack >= 0 | partition -0.022 ns on 1 of 10,529 endpoints at sign-off (run eco 11: +0.053 ns); top -0.230 ns on 5 of 3,786 endpoints at sign-off (run 23: -1.626 ns on 19) | `swr_port_group_eco_12` (RTL of 5dd0ca9), `swr_top_route_25` (RTL of 5dd0ca9) |
+| Hold, fast corner, 50 ps | slack >= 0 | partition +0.019 ns, top +0.045 ns (`hresetn` removal at the slave) at sign-off | `swr_port_group_eco_12`, `swr_top_route_25` |
 | Flat timing across both levels, extracted | slack >= 0 in each mode and corner | func slow -0.233 ns setup (TNS -0.796 ns); hold +0.020 ns at fast; shift mode met | `make checks_flat` on `swr_top_route_25` |
 | Clock insertion delay | at most 5.1 ns | 2.687 ns slow, 1.199 ns fast (both levels flat, extracted) | `make checks_clock`, `swr_top_route_25` |
 | Clock skew across the hierarchy | at most 0.6 ns | 0.571 ns slow, 0.313 ns fast (run 23: 0.557 and 0.355) | `make checks_clock`, `swr_top_route_25` |
 | Partition taps at both corners | within 120 ps | 19.7 ps slow, 5.1 ps fast | `make checks_clock`, `swr_top_route_25` |
-| Hold buffers | at most 10% of cell area | partition 0.74%, top 0.09% | `make checks_area` on the final databases of runs eco 11 and 25 |
-| Partition utilization at the start | 52% | 51.9% (`floorplan.py`); 52.20% by `make checks_area` | run eco 11 |
+| Hold buffers | at most 10% of cell area | partition 0.69%, top 0.09% | `check_area.py` on the final database of run eco 12, `make checks_area` on run 25 |
+| Partition utilization at the start | 52% | 51.9% (`floorplan.py`); 52.20% by `check_area.py` | runs eco 11 and 12 |
 | Channels between partitions | at most 30 um | 29.76 um, no cells inside | `make checks_area`, run 25 |
 | Static IR drop | 1.5% a level, 3% in all | partition 0.153% VDD, 0.350% VSS; top 0.455% VDD, 0.341% VSS; total 0.608% and 0.691% | `make checks_ir` on the sign-off parasitics of runs eco 11 and 25 |
-| DRC and LVS | clean | partition clean (sign-off); top: DRC 12 markers (9 of M2.b, 2 of M2.a, 1 of M3.b), LVS 10 shorts (run 23: 214 and 49) | `swr_port_group_eco_11`, `swr_top_route_25` |
+| DRC and LVS | clean | partition clean (sign-off of run eco 12); top: DRC 12 markers (9 of M2.b, 2 of M2.a, 1 of M3.b), LVS 10 shorts (run 23: 214 and 49) | `swr_port_group_eco_12`, `swr_top_route_25` |
+| Antenna ratio in the GDS, macros' metal and gates included | at most 200 (technology LEF; 220 may stand in the strict copy of the kit's deck) | partition: no gate over it (358271d's flow: 2 gates at 235.0 on Metal3 inside an SRAM); top: not run | `make checks_antenna_group` on run eco 12 |
 | Cells | about 74,000 (15,000 a partition, 14,000 top) | 29,402 a partition and 33,441 top at synthesis (RTL of 5dd0ca9) | sign-off `synth_cells`, runs eco 11 and 25 |
-| Mutants caught (sign-off) | 85% of all, 70% of control | partition 28 of 30, all control mutants; top 25 of 30 (below the limit, 'tool:' row), 16 of 20 | `--only` run and run 25's sign-off, RTL of 5dd0ca9 and the testbench of 77ad713 |
-| Coverage (sign-off) | 90% of lines and branches | partition 97.1% / 95.4%, top 97.6% / 96.1% | `--only` runs on the RTL of 5dd0ca9 and the testbench of 77ad713 |
-| Scan chains flushed with 0011 | every chain | 2 of 2 partition chains, 11 of 11 top chains (final netlists) | `make scan_shift_group` on run eco 11, `make scan_shift_top` on run 25 |
+| Mutants caught (sign-off) | 85% of all, 70% of control | partition 28 of 30, all control mutants; top 25 of 30 (below the limit, 'tool:' row), 16 of 20 | run eco 12's sign-off (partition), run 25's sign-off and `--only` runs (top), RTL of 5dd0ca9 and the testbench of 77ad713 |
+| Coverage (sign-off) | 90% of lines and branches | partition 97.1% / 95.4%, top 97.6% / 96.1% | run eco 12's sign-off (partition), `--only` runs (top), RTL of 5dd0ca9 and the testbench of 77ad713 |
+| Scan chains flushed with 0011 | every chain | 2 of 2 partition chains, 11 of 11 top chains (final netlists) | `make scan_shift_group` on run eco 12, `make scan_shift_top` on run 25 |
 | CI (`.ci/run` from a clean clone, empty HOME) | about 20 minutes | 16.0 min (961 s), passed | 66764dd |
 
 Open items are listed in `signoff/pending`, the open points of doc/floorplan.rst, doc/verification.rst,
-doc/design_review.rst and the run records. The top's open problems, after run 25's sign-off:
+doc/design_review.rst and the run records. The partition's open problem, after run eco 12's sign-off:
+
+- Setup -0.022 ns at slow on 1 of 10,529 endpoints, from `g_port[0].u_buffer.write_index[2]` to a queue's head
+  clock gate, behind two `sg13g2_nor2_2` that drive 154 and 167 fF; the last round's repair read +0.076 ns on its
+  own extraction. The repair that mends it is a round of its own, with a detailed route of every net (46 minutes in
+  this run) and another sign-off, and has not run.
+
+The top's open problems, after run 25's sign-off:
 
 - Routing: 118 violations, 12 DRC markers and 10 LVS shorts at about twenty places of three kinds, which more
   router passes do not clear: one register net from `link_running[0]` that the global router sent up partition 0's
@@ -97,12 +118,15 @@ doc/design_review.rst and the run records. The top's open problems, after run 25
   they wait for a route without the misses above.
 - Slew on `test_mode` at two partition diodes (2.907 ns against 2.507 ns): the flow's port buffering skips an input
   under case analysis, so it has no input buffer.
-- The top's mutant figure is a 'tool:' row. The partition's hold margin at sign-off is 20 ps.
+- The top's mutant figure is a 'tool:' row.
+- The top has not been laid out on the partition's views of run eco 12, nor has its GDS been through
+  `make checks_antenna_top`.
 
 A whole `make -k signoff` from an empty build folder takes about 2 h 20 min for the partition on an otherwise idle
-machine (run eco 10; 3 h 23 min in run eco 11 beside other runs), about 1 h 10 min for the top to its final route,
+machine (run eco 10; 3 h 23 min in run eco 11 and 3 h 47 min in run eco 12 beside other runs), about 1 h 10 min for the top to its final route,
 1 h 30 min for the final route's ten passes (run 25), about 50 minutes for the top's sign-off and the partition's
-each, and about 10 minutes for the own checks.
+each, about 10 minutes for the own checks, and 19 minutes for the partition's strict antenna check on four
+threads (`make checks_antenna_group`; the top's has not run).
 
 ## Tools
 
