@@ -148,6 +148,7 @@ make place          # both levels through detailed placement
 make bench          # testbench, coverage and mutants at both levels
 make -k signoff     # both levels to GDS, sign-off of each, own checks and simulations, hand-off views (hours)
 make handoff        # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff
+make checks_antenna # antenna ratios of each level's GDS with the macros' metal and gates (strict deck)
 make mutant_proofs  # property checks of the top's mutant survivors, on their own modules
 make model          # Murphi models of the flow control (outside CI)
 make cases          # regenerate tests/cases from the reference model
