@@ -306,7 +306,9 @@ reach), and the final layout holds 1,131 of them, 6,156 um2 of cells, beside 245
 the SRAMs' metal and gates, by a stricter copy of the kit's antenna deck in which a diode or driver counts for a layer
 only when the metal up to that layer joins it (`scripts/check_antenna_gds.py`). It finds no gate over the ratio in
 run eco 12's GDS, and two gates at 235.0 on Metal3 inside the SRAM of port 2 in the first detailed route of the flow
-without these diodes (runs/swr_port_group_eco_12.rst).
+without these diodes (runs/swr_port_group_eco_12.rst). In run eco 13's GDS, whose last round routed every net again,
+no gate is over 220 and two stand at 200.8 on Metal3 inside the SRAM of port 0, beside its A_DIN[8] pin
+(runs/swr_port_group_eco_13.rst).
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +325,7 @@ without these diodes (runs/swr_port_group_eco_12.rst).
 .. image:: images/swr_port_group_route.png
    :width: 400
 
-The routed partition from its GDS, run `swr_port_group_eco_12` (RTL of 5dd0ca9, with the block diodes).
+The routed partition from its GDS, run `swr_port_group_eco_13` (RTL of 5dd0ca9, with the block diodes).
 
 The first routing (run `swr_port_group_route_3`) had no router violation, but sign-off times its slow corner with
 1.12 times the extracted capacitance, which the flow's repairs did not see, so setup read -0.231 ns in the flow
@@ -344,8 +346,20 @@ variant of their own (`eco`, then `eco2`):
    detailed routing routes every net afresh.
 
 A repair on the routed database itself, with an incremental route of the changed nets, failed in the detailed
-router (runs `swr_port_group_eco_1` and `_2`). `make port_group_eco` runs both rounds and `make port_group_final`
-writes the GDS and the final netlist of the last one.
+router (runs `swr_port_group_eco_1` and `_2`). A last round (`eco3`, `eco_route.tcl`) therefore repairs the second
+round's routed database and then drops every wire, so that the detailed router routes all nets again along their
+kept global routes:
+
+4. It reads the second round's extraction as above. A net that the repair changes is routed again globally and
+   takes the estimate of that route. A placement estimate, which the first two rounds use, reads some long nets at
+   half their routed wire: in run `swr_port_group_eco_12` the repair counted 176 ps or more on a path where the
+   routing gave 78 ps, and sign-off missed setup by 22 ps there (runs/swr_port_group_eco_13.rst).
+5. It repairs slew and capacitance to 90% and 80% of their limits, splits the loads of nets still over that
+   target (`split_loads.tcl`), repairs setup with a margin of 0.05 ns and without pin swaps, and hold; adds the
+   block diodes that the changed nets need; and legalises only new and resized cells.
+
+`make port_group_eco` runs the three rounds and `make port_group_final` writes the GDS and the final netlist of the
+last one. In run `swr_port_group_eco_13` the last round's repair read +0.076 ns and sign-off +0.127 ns.
 
 .. list-table::
    :header-rows: 1

@@ -112,3 +112,5 @@ swr_top_route_25,swr_top,antenna rounds,-0.145,-0.463,,,384,,"make top_route_ant
 swr_port_group_eco_12,swr_port_group,eco3,0.076,,0.051,,0,,"flow of 32138f5 (block diodes), RTL of 5dd0ca9, empty build folder, ten threads, 3 h 47 min to the views; 1,131 block diodes and 245 of the routers' antenna repair; each round's route ends with no violation"
 swr_port_group_eco_12,swr_port_group,signoff,-0.022,-0.022,0.019,,0,668710,"whole signoff run --record: SIGNOFF FAIL, 27 passed, slack failed on 1 of 10,529 endpoints (clock gating check of g_port[0] queue 13); mutants 28 of 30; make checks_antenna_group: no gate over the ratio"
 swr_port_group_compare_358271d,swr_port_group,detailed route,,,,,,,"flow of 358271d (no block diodes) to its first detailed route on four threads beside eco 12: scripts/check_antenna_gds.py finds 2 gates at 235.0 on Metal3 inside the SRAM of port 2; eco 12's first detailed route: none"
+swr_port_group_eco_13,swr_port_group,eco3,0.076,,0.051,,0,,"eco_route.tcl: changed nets judged by their incremental global routes, setup repair without pin swaps; run eco 12's build folder, eight threads, last round only (repair, detailed route 51 min 49 s, fill, GDS, views); 38 + 5 + 4 buffers, 5 hold buffers, 2 block diodes, 54 cells new, resized or moved"
+swr_port_group_eco_13,swr_port_group,signoff,0.127,0,0.032,,0,668890,"whole signoff run --record -j 3: SIGNOFF PASS, 28 passed; mutants 28 of 30; make checks_antenna_group: PASS, no gate over 220, two at 200.8 on Metal3 inside port 0's SRAM; scan shift and four-state run pass"

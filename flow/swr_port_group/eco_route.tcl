@@ -7,10 +7,19 @@ set ::clock_tree_built 1
 read_sdc $::env(PORT_GROUP_SDC)
 set_propagated_clock [all_clocks]
 
-# Annotate the extracted wires at both corners. Nets that the repair changes fall back to placement estimates.
+# Annotate the extracted wires at both corners. A net that the repair changes takes the estimate of its own
+# incremental global route, which follows the route's layers and detours. A placement estimate can read far less
+# than the routed wire: on the second round's route of run swr_port_group_eco_12, 23 of the 650 nets of 80 fF or more
+# at slow were estimated at under 60% of their extraction from placement, and 6 from the global route. One of them
+# is the net of _36062_ in g_port[0].u_buffer (seven loads): 78 fF from placement, 138 fF from the global route and
+# 159 fF extracted. The repair's moves on that path read 176 ps in its own view and gave 78 ps once routed
+# (runs/swr_port_group_eco_13.rst).
 source [file join [file dirname [info script]] eco_corners.tcl]
 scale_corner_rc
-estimate_parasitics -placement
+source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] grt_settings.tcl]
+global_route -start_incremental
+estimate_parasitics -global_routing
 read_corner_parasitics $::env(OBJECTS_DIR)/eco_routed.spef
 puts "Slack before the repair"
 source [file join [file dirname [info script]] report_corners.tcl]
@@ -23,10 +32,6 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew and capacitance, then setup and hold, with the global routes of the other nets kept
-source $::env(FASTROUTE_TCL)
-source [file join [file dirname [info script]] grt_settings.tcl]
-global_route -start_incremental
-
 # Repair to 90% of the slew limit and 80% of the capacitance limit. Without a margin, three pins ended 22 ps over
 # the slew limit once the router had added its antenna diodes after this round, and one net 19 fF over the
 # capacitance limit (run swr_port_group_eco_5). With 10% on both, slew passed and five pins ended 3 to 16 fF over the
@@ -38,7 +43,10 @@ repair_design_helper
 source [file join [file dirname [info script]] split_loads.tcl]
 split_loads $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib sg13g2_buf_2
 set ::env(TNS_END_PERCENT) 100
-repair_timing_helper -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+# Without pin swaps: on the route of run swr_port_group_eco_12's second round the repair swapped the inputs of a
+# sg13g2_nor2_2 on the worst path and then found no further move (+0.017 ns against a margin of 0.05); without
+# them it buffered that gate's seven loads (+0.5 ns on the path) and met its margin on every endpoint.
+repair_timing_helper -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 repair_timing_helper -hold
 
 # A diode beside each SRAM pin, each gate that an SRAM drives and each input of the partition, where the repair

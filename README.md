@@ -11,13 +11,12 @@ input buffers of 16 virtual output queues. The design holds 20 SRAMs.
 
 The top level from its GDS (run `swr_top_route_25`, RTL of 5dd0ca9, the final route's ten passes): the four
 partitions, the spine between them and the notch for the processor cluster at the top right. The routed partition
-is in `doc/images/swr_port_group_route.png` (run `swr_port_group_eco_12`).
+is in `doc/images/swr_port_group_route.png` (run `swr_port_group_eco_13`).
 
 ## Status
 
-The partition `swr_port_group` is **not signed off** at present: run `swr_port_group_eco_12`, which added the
-antenna diodes below, misses setup by 22 ps on one endpoint (SIGNOFF FAIL; run `swr_port_group_eco_11`, without
-them, had SIGNOFF PASS). The top `swr_top` is **not** signed off. The RTL is frozen at commit 5dd0ca9 (doc/plan.rst,
+The partition `swr_port_group` is **signed off**: run `swr_port_group_eco_13`, with the antenna diodes below, has
+SIGNOFF PASS. The top `swr_top` is **not** signed off. The RTL is frozen at commit 5dd0ca9 (doc/plan.rst,
 RTL freeze), and both levels were laid out again from it in an empty build folder. Against the earlier freeze at df5c6f3 it mends three faults, each with a testbench
 section that fails on the earlier RTL (doc/verification.rst): a packet of only an end marker could be overtaken by
 the next packet's header in the input buffer's fast path; an output left a packet that a disable cut after its
@@ -25,8 +24,10 @@ header without an end, and now transmits an EEP once the port is enabled again; 
 short core reset could still take effect, because the core acted on the request before the bus side had seen the
 reset. `hresetn` is now timed as an AHB-Lite input, with recovery and removal checked at the slave's registers;
 only the path into its reset synchroniser keeps the 20 ns bound (constraints/swr_top.func.sdc). It meets both at
-the top's sign-off. Every ECO of both levels is a stage of the flow that these layouts ran; the scripts in
-`flow/swr_top/studies/` are trials, each with its run record.
+the top's sign-off. Every ECO of both levels is a stage of the flow that these layouts ran. The scripts in
+`flow/swr_top/studies/` are trials outside the flow, the build and CI, each with its run record, and each runs at
+the commit that added it: `via_columns.py` at f02aed8, `spine_crossings.py` at 9c52d71, `detours.tcl` at ba80dbb
+and `route_end.tcl` at 23e6026.
 
 The partition's flow now puts an antenna diode beside each SRAM input, each gate that an SRAM drives and each gate
 behind a partition input (`flow/antenna/block_diodes.tcl`, doc/floorplan.rst). The sign-off command's antenna check
@@ -36,22 +37,25 @@ and it passed the partition of 358271d, whose GDS breaks the technology LEF's ra
 deck, built at run time, on each level's GDS with the macros' metal and gates (`scripts/check_antenna_gds.py`). This
 is a 'tool:' row in `signoff/pending`.
 
-The figures below come from the runs named in the table: the partition's run eco 12 (RTL of 5dd0ca9, flow of
-32138f5) and the top's run 25 (RTL and constraints of 5dd0ca9 and 2d6b059, flow of ba80dbb), which was laid out on
-the views of the partition's run eco 11, before the diodes. The partition's outline and pins are unchanged; the top
-has not been laid out on the views of run eco 12, and the flat, clock and drop figures below are still those of runs
-eco 11 and 25.
+The figures below come from the runs named in the table: the partition's run eco 13 (RTL of 5dd0ca9, flow of
+32138f5 with the last round's repair of `eco_route.tcl` changed) and the top's run 25 (RTL and constraints of 5dd0ca9 and
+2d6b059, flow of ba80dbb), which was laid out on the views of the partition's run eco 11, before the diodes. The
+partition's outline and pins are unchanged; the top has not been laid out on the views of run eco 13, and the flat,
+clock and drop figures below are still those of runs eco 11 and 25.
 
-- Partition `swr_port_group` (run `swr_port_group_eco_12`, RTL of 5dd0ca9, flow of 32138f5): from an empty build
-  folder to its views in 3 h 47 min on ten threads (beside a four-thread run), four routing rounds each ending with
-  no violation, 1,131 diodes of the flow's procedure and 245 of the routers' antenna repair, fill, GDS and a whole
-  `signoff run --record`: **SIGNOFF FAIL**, 27 checks passed, slack failed: setup -0.022 ns at slow on 1 of 10,529
-  endpoints (`signoff/pending`), hold +0.019 ns at fast; routing, antenna, DRC, LVS, IR drop, bench, coverage,
-  gate-level simulation, equivalence and mutants (28 of 30, the two survivors in the spare register) pass.
-  `make checks_antenna_group` finds no gate over the ratio in its GDS, SRAMs included (19 minutes); the same check on the first detailed route
-  of 358271d's flow finds two gates at 235.0 on Metal3 inside the SRAM of port 2, beside its `B_ADDR[0]` pin
-  (runs/swr_port_group_eco_12.rst). The outline is 1253.76 x 1258.74 um, as in run eco 11. The scan shift through
-  both chains and the four-state reset run of its netlist pass.
+- Partition `swr_port_group` (run `swr_port_group_eco_13`, RTL of 5dd0ca9): run eco 12's first three routing rounds
+  (from an empty build folder, 1,131 diodes of the flow's procedure), then its last round again with a repair that
+  judges each net it changes by that net's own global route instead of a placement estimate, which had read some
+  long nets at half their routed wire: run eco 12's sign-off missed setup by 22 ps on a path where its repair read
+  +0.076 ns (runs/swr_port_group_eco_13.rst). The last round's detailed route of every net ends with no violation
+  (52 minutes on eight threads). Whole `signoff run --record`: **SIGNOFF PASS**, 28 checks passed; setup +0.127 ns
+  at slow, hold +0.032 ns at fast; routing, antenna, DRC, LVS, IR drop, bench, coverage (97.1% of lines, 95.4% of
+  branches), gate-level simulation, equivalence and mutants (28 of 30, all 20 control mutants; the two survivors in
+  the spare register) pass. `make checks_antenna_group` passes on its GDS, SRAMs included: no gate over 220, two at
+  200.8 inside the SRAM of port 0; the same check on the first detailed route of 358271d's flow finds two gates at
+  235.0 on Metal3 inside the SRAM of port 2, beside its `B_ADDR[0]` pin (runs/swr_port_group_eco_12.rst). The
+  outline is 1253.76 x 1258.74 um, as in run eco 11. The scan shift through both chains and the four-state reset
+  run of its netlist pass.
 - Top `swr_top`, run `swr_top_route_25` (views of the partition's run eco 11): every global route now holds back 5% of Metal4
   instead of 20%, because the vertical routes beside the planes had detoured up to 630 um for tracks
   (runs/swr_top_trial_detours.rst). Global route with no overflow, -0.202 ns at slow after its repair (run 23:
@@ -76,33 +80,30 @@ eco 11 and 25.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, permutation traffic | 200 Mbit/s on every link | 200.0 Mbit/s (`link_mbps_min`) | sign-off bench, RTL of 5dd0ca9 (run eco 12) |
-| Header latency without contention | at most 15 cycles | 15 cycles (`header_latency_max`) | sign-off bench, RTL of 5dd0ca9 (run eco 12) |
-| Setup at 133.3 MHz, slow corner, 5% OCV, 225 ps | slack >= 0 | partition -0.022 ns on 1 of 10,529 endpoints at sign-off (run eco 11: +0.053 ns); top -0.230 ns on 5 of 3,786 endpoints at sign-off (run 23: -1.626 ns on 19) | `swr_port_group_eco_12` (RTL of 5dd0ca9), `swr_top_route_25` (RTL of 5dd0ca9) |
-| Hold, fast corner, 50 ps | slack >= 0 | partition +0.019 ns, top +0.045 ns (`hresetn` removal at the slave) at sign-off | `swr_port_group_eco_12`, `swr_top_route_25` |
+| Throughput, permutation traffic | 200 Mbit/s on every link | 200.0 Mbit/s (`link_mbps_min`) | sign-off bench, RTL of 5dd0ca9 (run eco 13) |
+| Header latency without contention | at most 15 cycles | 15 cycles (`header_latency_max`) | sign-off bench, RTL of 5dd0ca9 (run eco 13) |
+| Setup at 133.3 MHz, slow corner, 5% OCV, 225 ps | slack >= 0 | partition +0.127 ns at sign-off; top -0.230 ns on 5 of 3,786 endpoints at sign-off (run 23: -1.626 ns on 19) | `swr_port_group_eco_13` (RTL of 5dd0ca9), `swr_top_route_25` (RTL of 5dd0ca9) |
+| Hold, fast corner, 50 ps | slack >= 0 | partition +0.032 ns, top +0.045 ns (`hresetn` removal at the slave) at sign-off | `swr_port_group_eco_13`, `swr_top_route_25` |
 | Flat timing across both levels, extracted | slack >= 0 in each mode and corner | func slow -0.233 ns setup (TNS -0.796 ns); hold +0.020 ns at fast; shift mode met | `make checks_flat` on `swr_top_route_25` |
 | Clock insertion delay | at most 5.1 ns | 2.687 ns slow, 1.199 ns fast (both levels flat, extracted) | `make checks_clock`, `swr_top_route_25` |
 | Clock skew across the hierarchy | at most 0.6 ns | 0.571 ns slow, 0.313 ns fast (run 23: 0.557 and 0.355) | `make checks_clock`, `swr_top_route_25` |
 | Partition taps at both corners | within 120 ps | 19.7 ps slow, 5.1 ps fast | `make checks_clock`, `swr_top_route_25` |
-| Hold buffers | at most 10% of cell area | partition 0.69%, top 0.09% | `check_area.py` on the final database of run eco 12, `make checks_area` on run 25 |
+| Hold buffers | at most 10% of cell area | partition 0.69%, top 0.09% | `check_area.py` on the final database of run eco 13, `make checks_area` on run 25 |
 | Partition utilization at the start | 52% | 51.9% (`floorplan.py`); 52.20% by `check_area.py` | runs eco 11 and 12 |
 | Channels between partitions | at most 30 um | 29.76 um, no cells inside | `make checks_area`, run 25 |
 | Static IR drop | 1.5% a level, 3% in all | partition 0.153% VDD, 0.350% VSS; top 0.455% VDD, 0.341% VSS; total 0.608% and 0.691% | `make checks_ir` on the sign-off parasitics of runs eco 11 and 25 |
-| DRC and LVS | clean | partition clean (sign-off of run eco 12); top: DRC 12 markers (9 of M2.b, 2 of M2.a, 1 of M3.b), LVS 10 shorts (run 23: 214 and 49) | `swr_port_group_eco_12`, `swr_top_route_25` |
-| Antenna ratio in the GDS, macros' metal and gates included | at most 200 (technology LEF; 220 may stand in the strict copy of the kit's deck) | partition: no gate over it (358271d's flow: 2 gates at 235.0 on Metal3 inside an SRAM); top: not run | `make checks_antenna_group` on run eco 12 |
+| DRC and LVS | clean | partition clean (sign-off of run eco 13); top: DRC 12 markers (9 of M2.b, 2 of M2.a, 1 of M3.b), LVS 10 shorts (run 23: 214 and 49) | `swr_port_group_eco_13`, `swr_top_route_25` |
+| Antenna ratio in the GDS, macros' metal and gates included | at most 200 (technology LEF; 220 may stand in the strict copy of the kit's deck) | partition: no gate over 220, two at 200.8 on Metal3 inside an SRAM stand (run eco 12: none over 200; 358271d's flow: 2 gates at 235.0 on Metal3 inside an SRAM); top: not run | `make checks_antenna_group` on runs eco 13 and 12 |
 | Cells | about 74,000 (15,000 a partition, 14,000 top) | 29,402 a partition and 33,441 top at synthesis (RTL of 5dd0ca9) | sign-off `synth_cells`, runs eco 11 and 25 |
-| Mutants caught (sign-off) | 85% of all, 70% of control | partition 28 of 30, all control mutants; top 25 of 30 (below the limit, 'tool:' row), 16 of 20 | run eco 12's sign-off (partition), run 25's sign-off and `--only` runs (top), RTL of 5dd0ca9 and the testbench of 77ad713 |
-| Coverage (sign-off) | 90% of lines and branches | partition 97.1% / 95.4%, top 97.6% / 96.1% | run eco 12's sign-off (partition), `--only` runs (top), RTL of 5dd0ca9 and the testbench of 77ad713 |
-| Scan chains flushed with 0011 | every chain | 2 of 2 partition chains, 11 of 11 top chains (final netlists) | `make scan_shift_group` on run eco 12, `make scan_shift_top` on run 25 |
+| Mutants caught (sign-off) | 85% of all, 70% of control | partition 28 of 30, all control mutants; top 25 of 30 (below the limit, 'tool:' row), 16 of 20 | run eco 13's sign-off (partition), run 25's sign-off and `--only` runs (top), RTL of 5dd0ca9 and the testbench of 77ad713 |
+| Coverage (sign-off) | 90% of lines and branches | partition 97.1% / 95.4%, top 97.6% / 96.1% | run eco 13's sign-off (partition), `--only` runs (top), RTL of 5dd0ca9 and the testbench of 77ad713 |
+| Scan chains flushed with 0011 | every chain | 2 of 2 partition chains, 11 of 11 top chains (final netlists) | `make scan_shift_group` on run eco 13, `make scan_shift_top` on run 25 |
 | CI (`.ci/run` from a clean clone, empty HOME) | about 20 minutes | 23.2 min (1,390 s), passed, beside another sign-off run | a434b51 |
 
 Open items are listed in `signoff/pending`, the open points of doc/floorplan.rst, doc/verification.rst,
-doc/design_review.rst and the run records. The partition's open problem, after run eco 12's sign-off:
-
-- Setup -0.022 ns at slow on 1 of 10,529 endpoints, from `g_port[0].u_buffer.write_index[2]` to a queue's head
-  clock gate, behind two `sg13g2_nor2_2` that drive 154 and 167 fF; the last round's repair read +0.076 ns on its
-  own extraction. The repair that mends it is a round of its own, with a detailed route of every net (46 minutes in
-  this run) and another sign-off, and has not run.
+doc/design_review.rst and the run records. In the partition, `make checks_antenna_group` lets two gates stand at
+200.8 on Metal3 inside the SRAM of port 0, beside its A_DIN[8] pin, within the 220 that the strict deck allows;
+run eco 12's layout had none over 200.
 
 The top's open problems, after run 25's sign-off:
 
