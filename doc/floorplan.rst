@@ -895,7 +895,15 @@ Open points
   0.13 elsewhere in the spine). And Metal2 next to three of the spine's clock buffers is shorted to the clock
   net. The antenna rounds that the bounded route skips are a stage of their own on the bounded route
   (`route_antenna.tcl`); two rounds took run 25's antenna nets from 239 to none and the router's violations from
-  125 to 384, so the flow runs none by default until the route is clean.
+  125 to 384, so the flow runs none by default until the route is clean. The repair on the routed extraction
+  (`eco.tcl`) now puts the router's antenna diodes in before the final route instead (514 in run
+  `swr_top_route_26`, for the nets over the ratio less 30% on the first route's wires).
+- Run `swr_top_route_26`, on the partition with the block diodes (placed on the views of run
+  `swr_port_group_eco_12`), falls more slowly in its final route than run 25: 859 violations after seven passes
+  against 346. After the sixth, 782 of its 958 lay in 150 x 100 um of plane 0 (x 1,000 to 1,150, y 1,900 to
+  2,000 um), the cluster above, whose cells cover 75% of that box after the first route, and the passes used two
+  to three of the fourteen threads (runs/swr_top_route_26.rst). The cluster needs a lower density at placement
+  before the top can route clean.
 - The resizer bounds no wire length unless asked. One die-edge input of run 15 drove 581 to 644 fF of wire to a
   single gate (2.1 to 2.4 ns at slow). `repair_timing.tcl` now puts repeaters on every wire over the resizer's own
   least-delay length (1,245 um), and the top reads -0.089 ns at global route instead of -0.441 ns (run

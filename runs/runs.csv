@@ -114,3 +114,6 @@ swr_port_group_eco_12,swr_port_group,signoff,-0.022,-0.022,0.019,,0,668710,"whol
 swr_port_group_compare_358271d,swr_port_group,detailed route,,,,,,,"flow of 358271d (no block diodes) to its first detailed route on four threads beside eco 12: scripts/check_antenna_gds.py finds 2 gates at 235.0 on Metal3 inside the SRAM of port 2; eco 12's first detailed route: none"
 swr_port_group_eco_13,swr_port_group,eco3,0.076,,0.051,,0,,"eco_route.tcl: changed nets judged by their incremental global routes, setup repair without pin swaps; run eco 12's build folder, eight threads, last round only (repair, detailed route 51 min 49 s, fill, GDS, views); 38 + 5 + 4 buffers, 5 hold buffers, 2 block diodes, 54 cells new, resized or moved"
 swr_port_group_eco_13,swr_port_group,signoff,0.127,0,0.032,,0,668890,"whole signoff run --record -j 3: SIGNOFF PASS, 28 passed; mutants 28 of 30; make checks_antenna_group: PASS, no gate over 220, two at 200.8 on Metal3 inside port 0's SRAM; scan shift and four-state run pass"
+swr_top_route_26,swr_top,global route,-0.083,-0.083,0.069,0,,,"RTL 5dd0ca9, flow of ba80dbb, views of eco 12 (build/swr_top_views_eco12): end of the global route stage +0.024, after grt_repair.tcl -0.083; antenna repair 425 nets, 1,139 diodes"
+swr_top_route_26,swr_top,first route,,,,,11010,,"two passes on 14 threads beside the partition's last round: 28,745 / 11,010 (run 25: 27,720 / 10,750) in 37 min"
+swr_top_route_26,swr_top,eco,-0.022,,0.055,,,,"extracted -0.373 (run 25 -0.484); repair_design 485 buffers in 410 nets; own view -0.022 on 3 endpoints (u_registers/bridge_rdata[1]), run 25 +0.169; 530 cells new, resized or moved; eco.tcl's new antenna repair: 271 nets on the first route's wires, 514 diodes"

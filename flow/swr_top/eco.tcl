@@ -141,6 +141,26 @@ source $::env(TOP_FLOW)/grt_partitions.tcl
 global_route -congestion_iterations 100 -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# Antenna diodes before the final route. The flow's global route stage repairs antennas on its own route
+# (MAX_REPAIR_ANTENNAS_ITER_GRT), but the route above replaces that one, and the final route skips the stock rounds
+# while it is bounded, so that run swr_top_route_25 ended with 239 nets over the ratio. The wires of the first
+# route are still in the database here, so repair_antennas judges each net by them (GRT-0121 says so) and puts
+# diodes where that route breaks the ratio with a margin of 30%; the final route follows the new global route, whose
+# layers differ for some nets. Diodes only, as in global_route.tcl.
+proc count_diodes { block } {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      incr count
+    }
+  }
+  return $count
+}
+set diodes [count_diodes $block]
+repair_antennas -diode_only -iterations 5 -ratio_margin 30 -allow_congestion
+check_placement -verbose
+puts "Antenna diodes added on the new global route: [expr {[count_diodes $block] - $diodes}]"
+
 # Drop every wire. The detailed router then routes all nets again along the new global routes. Kept wires don't
 # serve: with only the 292 touched nets dropped, the router stopped with DRT-1010 on untouched nets whose wires hold
 # an extended point (1,820 nets have one), and with those dropped too, its first pass stood at 659,330 violations half

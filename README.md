@@ -16,7 +16,10 @@ is in `doc/images/swr_port_group_route.png` (run `swr_port_group_eco_13`).
 ## Status
 
 The partition `swr_port_group` is **signed off**: run `swr_port_group_eco_13`, with the antenna diodes below, has
-SIGNOFF PASS. The top `swr_top` is **not** signed off. The RTL is frozen at commit 5dd0ca9 (doc/plan.rst,
+SIGNOFF PASS. The top `swr_top` is **not** signed off, and its figures below are still those of run
+`swr_top_route_25`, laid out on the partition of run eco 11, before the diodes: its GDS holds that partition. The
+top's run `swr_top_route_26` on the partition with the diodes had not ended its final route at this commit, and
+that route was falling more slowly than run 25's (below). The RTL is frozen at commit 5dd0ca9 (doc/plan.rst,
 RTL freeze), and both levels were laid out again from it in an empty build folder. Against the earlier freeze at df5c6f3 it mends three faults, each with a testbench
 section that fails on the earlier RTL (doc/verification.rst): a packet of only an end marker could be overtaken by
 the next packet's header in the input buffer's fast path; an output left a packet that a disable cut after its
@@ -40,8 +43,8 @@ is a 'tool:' row in `signoff/pending`.
 The figures below come from the runs named in the table: the partition's run eco 13 (RTL of 5dd0ca9, flow of
 32138f5 with the last round's repair of `eco_route.tcl` changed) and the top's run 25 (RTL and constraints of 5dd0ca9 and
 2d6b059, flow of ba80dbb), which was laid out on the views of the partition's run eco 11, before the diodes. The
-partition's outline and pins are unchanged; the top has not been laid out on the views of run eco 13, and the flat,
-clock and drop figures below are still those of runs eco 11 and 25.
+partition's outline and pins are unchanged; the top has not been signed off on the views of run eco 13, and the
+flat, clock and drop figures below are still those of runs eco 11 and 25.
 
 - Partition `swr_port_group` (run `swr_port_group_eco_13`, RTL of 5dd0ca9): run eco 12's first three routing rounds
   (from an empty build folder, 1,131 diodes of the flow's procedure), then its last round again with a repair that
@@ -120,8 +123,18 @@ The top's open problems, after run 25's sign-off:
 - Slew on `test_mode` at two partition diodes (2.907 ns against 2.507 ns): the flow's port buffering skips an input
   under case analysis, so it has no input buffer.
 - The top's mutant figure is a 'tool:' row.
-- The top has not been laid out on the partition's views of run eco 12, nor has its GDS been through
-  `make checks_antenna_top`.
+- The top's layout on the partition with the diodes (run `swr_top_route_26`, runs/swr_top_route_26.rst) was
+  placed, routed and repaired on the views of run eco 12, whose abstract obstructs 0.96 um more at the left edge
+  than eco 13's and whose pins are the same, and is to take eco 13's GDS and views for its GDS and sign-off. Its
+  final route held 859 violations after seven of its ten passes, against run 25's 346, 782 of the 958 after the
+  sixth in 150 x 100 um of plane 0, the cluster of the routing problem above, whose cells cover 75% of that box.
+  Its repair on the first route's extraction read -0.022 ns in its own view (run 25: +0.169 ns). It has no GDS,
+  sign-off or `make checks_antenna_top` at this commit; the top's layout that the chip would take is still run
+  25's, whose partitions lack the diodes.
+- The top's repair on the routed extraction (`flow/swr_top/eco.tcl`) now runs the router's antenna repair before
+  the final route (run 26: 514 diodes for 271 nets over the ratio less 30% on the first route's wires), since the
+  bounded final route skips the stock antenna rounds. Its effect on the antenna count at sign-off has not been
+  measured.
 
 A whole `make -k signoff` from an empty build folder takes about 2 h 20 min for the partition on an otherwise idle
 machine (run eco 10; 3 h 23 min in run eco 11 and 3 h 47 min in run eco 12 beside other runs), about 1 h 10 min for the top to its final route,
