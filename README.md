@@ -41,7 +41,7 @@ deck, built at run time, on each level's GDS with the macros' metal and gates (`
 is a 'tool:' row in `signoff/pending`.
 
 The figures below come from the runs named in the table: the partition's run eco 13 (RTL of 5dd0ca9, flow of
-32138f5 with the last round's repair of `eco_route.tcl` changed) and the top's run 25 (RTL and constraints of 5dd0ca9 and
+685a8c1) and the top's run 25 (RTL and constraints of 5dd0ca9 and
 2d6b059, flow of ba80dbb), which was laid out on the views of the partition's run eco 11, before the diodes. The
 partition's outline and pins are unchanged; the top has not been signed off on the views of run eco 13, and the
 flat, clock and drop figures below are still those of runs eco 11 and 25.
