@@ -101,7 +101,7 @@ flat, clock and drop figures below are still those of runs eco 11 and 25.
 | Mutants caught (sign-off) | 85% of all, 70% of control | partition 28 of 30, all control mutants; top 25 of 30 (below the limit, 'tool:' row), 16 of 20 | run eco 13's sign-off (partition), run 25's sign-off and `--only` runs (top), RTL of 5dd0ca9 and the testbench of 77ad713 |
 | Coverage (sign-off) | 90% of lines and branches | partition 97.1% / 95.4%, top 97.6% / 96.1% | run eco 13's sign-off (partition), `--only` runs (top), RTL of 5dd0ca9 and the testbench of 77ad713 |
 | Scan chains flushed with 0011 | every chain | 2 of 2 partition chains, 11 of 11 top chains (final netlists) | `make scan_shift_group` on run eco 13, `make scan_shift_top` on run 25 |
-| CI (`.ci/run` from a clean clone, empty HOME) | about 20 minutes | 23.2 min (1,390 s), passed, beside another sign-off run | a434b51 |
+| CI (`.ci/run` from a clean clone, empty HOME) | about 20 minutes | 21.7 min (1,300 s), passed, beside the top's detailed route | f7e3935 |
 
 Open items are listed in `signoff/pending`, the open points of doc/floorplan.rst, doc/verification.rst,
 doc/design_review.rst and the run records. In the partition, `make checks_antenna_group` lets two gates stand at
