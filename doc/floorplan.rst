@@ -899,8 +899,8 @@ Open points
   (`eco.tcl`) now puts the router's antenna diodes in before the final route instead (514 in run
   `swr_top_route_26`, for the nets over the ratio less 30% on the first route's wires).
 - Run `swr_top_route_26`, on the partition with the block diodes (placed on the views of run
-  `swr_port_group_eco_12`), falls more slowly in its final route than run 25: 859 violations after seven passes
-  against 346. After the sixth, 782 of its 958 lay in 150 x 100 um of plane 0 (x 1,000 to 1,150, y 1,900 to
+  `swr_port_group_eco_12`), falls more slowly in its final route than run 25: 759 violations after nine passes
+  against 170. After the sixth, 782 of its 958 lay in 150 x 100 um of plane 0 (x 1,000 to 1,150, y 1,900 to
   2,000 um), the cluster above, whose cells cover 75% of that box after the first route, and the passes used two
   to three of the fourteen threads (runs/swr_top_route_26.rst). The cluster needs a lower density at placement
   before the top can route clean.

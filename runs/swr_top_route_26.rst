@@ -89,9 +89,9 @@ From 10:26 by the machine's clock, on fourteen threads, beside the partition's s
 .. code-block:: text
 
    pass         0        1        2        3       4       5     6     7     8     9
-   run 26       36,209   14,360   13,130   2,596   1,200   958   859
+   run 26       36,209   14,360   13,130   2,596   1,200   958   859   835   759
    run 25       34,356   12,704   11,767   2,150   700     475   346   259   170   125
-   minutes      38.8     26.0     26.1    29.1    23.4    20.9  13.8
+   minutes      38.8     26.0     26.1    29.1    23.4    20.9  13.8  about 11 each
 
 After the sixth pass (958 violations, `5_route_drc.rpt-5.rpt`), 956 lie in the spine (`drc_map.py`): 560 on Metal2,
 178 on Metal3, 101 on Metal5, 90 on Metal4, 24 on TopMetal2 and 4 on TopMetal1; 403 are Metal2 shorts. 782 of them
@@ -106,6 +106,6 @@ processor time in 23 minutes), since the work left lies in that one cluster.
 State at this record
 --------------------
 
-The final route was in its eighth pass when this record was written. The top has no GDS of this run, no sign-off
+The final route was in its tenth and last pass when this record was written. The top has no GDS of this run, no sign-off
 and no strict antenna check yet; `make top_final` (fill, finish, GDS with the partition's GDS of run eco 13) follows
 the route.

@@ -126,7 +126,7 @@ The top's open problems, after run 25's sign-off:
 - The top's layout on the partition with the diodes (run `swr_top_route_26`, runs/swr_top_route_26.rst) was
   placed, routed and repaired on the views of run eco 12, whose abstract obstructs 0.96 um more at the left edge
   than eco 13's and whose pins are the same, and is to take eco 13's GDS and views for its GDS and sign-off. Its
-  final route held 859 violations after seven of its ten passes, against run 25's 346, 782 of the 958 after the
+  final route held 759 violations after nine of its ten passes, against run 25's 170, 782 of the 958 after the
   sixth in 150 x 100 um of plane 0, the cluster of the routing problem above, whose cells cover 75% of that box.
   Its repair on the first route's extraction read -0.022 ns in its own view (run 25: +0.169 ns). It has no GDS,
   sign-off or `make checks_antenna_top` at this commit; the top's layout that the chip would take is still run
