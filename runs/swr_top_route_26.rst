@@ -106,6 +106,7 @@ processor time in 23 minutes), since the work left lies in that one cluster.
 State at this record
 --------------------
 
-The final route was in its tenth and last pass when this record was written. The top has no GDS of this run, no sign-off
-and no strict antenna check yet; `make top_final` (fill, finish, GDS with the partition's GDS of run eco 13) follows
-the route.
+The final route was stopped at 14:33 by the machine's clock, 90% through its tenth and last pass (682 violations
+counted there), so that the build folder holds no run in flight; it keeps the repaired database (`eco.done`), from
+which `make top_final TOP_VIEWS=build/swr_top_views_eco12 TOP_ROUTE_CORES=14` routes again. The top has no GDS of
+this run, no sign-off and no strict antenna check.
