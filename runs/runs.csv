@@ -117,4 +117,4 @@ swr_port_group_eco_13,swr_port_group,signoff,0.127,0,0.032,,0,668890,"whole sign
 swr_top_route_26,swr_top,global route,-0.083,-0.083,0.069,0,,,"RTL 5dd0ca9, flow of ba80dbb, views of eco 12 (build/swr_top_views_eco12): end of the global route stage +0.024, after grt_repair.tcl -0.083; antenna repair 425 nets, 1,139 diodes"
 swr_top_route_26,swr_top,first route,,,,,11010,,"two passes on 14 threads beside the partition's last round: 28,745 / 11,010 (run 25: 27,720 / 10,750) in 37 min"
 swr_top_route_26,swr_top,eco,-0.022,,0.055,,,,"extracted -0.373 (run 25 -0.484); repair_design 485 buffers in 410 nets; own view -0.022 on 3 endpoints (u_registers/bridge_rdata[1]), run 25 +0.169; 530 cells new, resized or moved; eco.tcl's new antenna repair: 271 nets on the first route's wires, 514 diodes"
-swr_top_route_26,swr_top,final route,,,,,759,,"flow bound of ten passes, 14 threads, beside the partition's sign-off until 11:53: 36,209 / 14,360 / 13,130 / 2,596 / 1,200 / 958 / 859 / 835 / 759 after nine (run 25: 170); 782 of 958 after the sixth in 150 x 100 um of plane 0 at 75% cells; tenth pass stopped at 90% (682 counted) when the session ended its runs; no GDS or sign-off"
+swr_top_route_26,swr_top,final route,,,,,759,,"flow bound of ten passes, 14 threads, beside the partition's sign-off until 11:53: 36,209 / 14,360 / 13,130 / 2,596 / 1,200 / 958 / 859 / 835 / 759 after nine (run 25: 170); 782 of 958 after the sixth in 150 x 100 um of plane 0 at 75% cells; tenth pass stopped at 90% (682 counted) at 14:33; no GDS or sign-off"

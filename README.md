@@ -18,8 +18,8 @@ is in `doc/images/swr_port_group_route.png` (run `swr_port_group_eco_13`).
 The partition `swr_port_group` is **signed off**: run `swr_port_group_eco_13`, with the antenna diodes below, has
 SIGNOFF PASS. The top `swr_top` is **not** signed off, and its figures below are still those of run
 `swr_top_route_25`, laid out on the partition of run eco 11, before the diodes: its GDS holds that partition. The
-top's run `swr_top_route_26` on the partition with the diodes had not ended its final route at this commit, and
-that route was falling more slowly than run 25's (below). The RTL is frozen at commit 5dd0ca9 (doc/plan.rst,
+top's run `swr_top_route_26` on the partition with the diodes was stopped in the last of its final route's ten
+passes, which was falling more slowly than run 25's (below). The RTL is frozen at commit 5dd0ca9 (doc/plan.rst,
 RTL freeze), and both levels were laid out again from it in an empty build folder. Against the earlier freeze at df5c6f3 it mends three faults, each with a testbench
 section that fails on the earlier RTL (doc/verification.rst): a packet of only an end marker could be overtaken by
 the next packet's header in the input buffer's fast path; an output left a packet that a disable cut after its
@@ -129,7 +129,7 @@ The top's open problems, after run 25's sign-off:
   final route held 759 violations after nine of its ten passes, against run 25's 170, 782 of the 958 after the
   sixth in 150 x 100 um of plane 0, the cluster of the routing problem above, whose cells cover 75% of that box.
   Its repair on the first route's extraction read -0.022 ns in its own view (run 25: +0.169 ns). It has no GDS,
-  sign-off or `make checks_antenna_top` at this commit; the top's layout that the chip would take is still run
+  sign-off or `make checks_antenna_top`; the top's layout that the chip would take is still run
   25's, whose partitions lack the diodes.
 - The top's repair on the routed extraction (`flow/swr_top/eco.tcl`) now runs the router's antenna repair before
   the final route (run 26: 514 diodes for 271 nets over the ratio less 30% on the first route's wires), since the
